@@ -1,0 +1,38 @@
+# ipr_top settings past placement, by stage
+
+# scan stitching
+# Chains 0 to 11 pass through the pipes, scan_in[2p+k] to u_pipe<p> chain k
+# and back to scan_out[2p+k]. The top's own flops take the last four.
+set pipe_scan_chains 2
+set top_clock_chains {clk {12 13 14} ring_clk {15}}
+set scan_strip_width 8.0
+# Stage names of the two-flop synchronizer (ipr_sync), matched on flop names.
+set sync_first_stage {*stage1*}
+set scan_out_buffer BUFx4_ASAP7_75t_L
+set scan_clamp_inverter INVx1_ASAP7_75t_L
+set scan_clamp_gate OA21x2_ASAP7_75t_L
+
+# clock tree
+set cts_buffers {BUFx12_ASAP7_75t_L}
+set cts_clock_layer M5
+set pipe_clock_gate ICGx5
+# The pipes' clock pins are balanced to the top's mean register latency
+# within this tolerance at the slow corner.
+set pipe_clock_tolerance 15
+set hold_margin 4
+set setup_margin 0
+
+# routing
+# Signals stay below M8, which carries only supplies. The clock roots come
+# from the north edge over the upper pipes, where only M7 is open.
+set clock_routing_layers {M4 M7}
+set route_layer_adjustments {M2 0.5 M3 0.3 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
+set pipe_blocked_layers {M1 M2 M3 M4 M5 M6}
+set route_end_iteration 64
+
+# Fill after routing, without decaps, which can break spacing to wires.
+# Each threshold voltage needs its own filler for its implant.
+set fill_cells {}
+foreach tag {R L SL} {
+  lappend fill_cells FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+}
