@@ -8,9 +8,9 @@ module ipr_power (
   input  logic       rst_n,
   input  logic       power_on,
   input  logic       input_fire,
-  input  logic       input_descriptor,
-  input  logic       input_end_of_picture,
-  input  logic [1:0] input_size,
+  input  logic       taken_descriptor,
+  input  logic       taken_end_of_picture,
+  input  logic [1:0] taken_size,
   input  logic       picture_open,
   input  logic       matrix_empty,
   input  logic [5:0] pipe_idle,
@@ -34,13 +34,19 @@ module ipr_power (
   logic       drained_q;
   logic       port_open_q;
   logic       port_open_next;
+  logic       taken_q;
   logic       end_of_picture_q;
   logic [7:0] residuals_left_q;
   logic [7:0] residual_beats;
+  logic       last_residual;
 
-  // picture tracking at the input port
+  // Picture tracking at the input port. The fields of a beat are read from
+  // the input skid buffer's register, which keeps itx_data off the ready
+  // path, so the count lags the port by one beat. A descriptor taken at the
+  // last edge cannot be followed by its TU's last residual now, because every
+  // TU has at least two residual beats.
   always_comb begin
-    case (input_size)
+    case (taken_size)
       2'd0:    residual_beats = 8'd2;
       2'd1:    residual_beats = 8'd8;
       2'd2:    residual_beats = 8'd32;
@@ -48,12 +54,15 @@ module ipr_power (
     endcase
   end
 
+  assign last_residual = end_of_picture_q & ~(taken_q & taken_descriptor) & (taken_q ? residuals_left_q == 8'd2 : residuals_left_q == 8'd1);
+
+  // The first beat taken in a closed picture is its first descriptor.
   always_comb begin
     port_open_next = port_open_q;
     if (input_fire) begin
-      if (input_descriptor) begin
+      if (!port_open_q) begin
         port_open_next = 1'b1;
-      end else if (end_of_picture_q && residuals_left_q == 8'd1) begin
+      end else if (last_residual) begin
         port_open_next = 1'b0;
       end
     end
@@ -62,13 +71,15 @@ module ipr_power (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       port_open_q <= 1'b0;
+      taken_q <= 1'b0;
       end_of_picture_q <= 1'b0;
       residuals_left_q <= 8'd0;
     end else begin
       port_open_q <= port_open_next;
-      if (input_fire) begin
-        if (input_descriptor) begin
-          end_of_picture_q <= input_end_of_picture;
+      taken_q <= input_fire;
+      if (taken_q) begin
+        if (taken_descriptor) begin
+          end_of_picture_q <= taken_end_of_picture;
           residuals_left_q <= residual_beats;
         end else begin
           residuals_left_q <= residuals_left_q - 8'd1;

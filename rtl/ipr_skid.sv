@@ -14,7 +14,8 @@ module ipr_skid #(
   output logic             out_valid,
   output logic [WIDTH-1:0] out_data,
   input  logic             out_ready,
-  output logic             empty
+  output logic             empty,
+  output logic [WIDTH-1:0] taken_data
 );
 
   logic             ready_q;
@@ -62,5 +63,9 @@ module ipr_skid #(
   assign out_valid = out_valid_q;
   assign out_data = out_data_q;
   assign empty = ~out_valid_q & ~skid_valid_q;
+
+  // The skid register loads at every edge with ready high, so it holds the
+  // beat taken at the last edge whenever one was taken.
+  assign taken_data = skid_data_q;
 
 endmodule

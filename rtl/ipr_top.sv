@@ -61,6 +61,7 @@ module ipr_top (
   logic [127:0]      tu_data;
 
   logic              input_empty;
+  logic [127:0]      input_taken_data;
   logic              crossbar_empty;
   logic              merge_empty;
   logic              output_empty;
@@ -171,9 +172,9 @@ module ipr_top (
     .rst_n                (core_reset_n),
     .power_on             (power_on),
     .input_fire           (input_fire),
-    .input_descriptor     (itx_data[127]),
-    .input_end_of_picture (itx_data[126]),
-    .input_size           (itx_data[123:122]),
+    .taken_descriptor     (input_taken_data[127]),
+    .taken_end_of_picture (input_taken_data[126]),
+    .taken_size           (input_taken_data[123:122]),
     .picture_open         (picture_open),
     .matrix_empty         (matrix_empty),
     .pipe_idle            (pipe_idle),
@@ -190,16 +191,17 @@ module ipr_top (
   ipr_skid #(
     .WIDTH (128)
   ) u_input_skid (
-    .clk       (clk),
-    .rst_n     (core_reset_n),
-    .in_enable (input_enable),
-    .in_valid  (itx_valid),
-    .in_data   (itx_data),
-    .in_ready  (itx_ready),
-    .out_valid (dispatch_in_valid),
-    .out_data  (dispatch_in_data),
-    .out_ready (dispatch_in_ready),
-    .empty     (input_empty)
+    .clk        (clk),
+    .rst_n      (core_reset_n),
+    .in_enable  (input_enable),
+    .in_valid   (itx_valid),
+    .in_data    (itx_data),
+    .in_ready   (itx_ready),
+    .out_valid  (dispatch_in_valid),
+    .out_data   (dispatch_in_data),
+    .out_ready  (dispatch_in_ready),
+    .empty      (input_empty),
+    .taken_data (input_taken_data)
   );
 
   ipr_dispatch u_dispatch (
@@ -250,16 +252,17 @@ module ipr_top (
   ipr_skid #(
     .WIDTH (128)
   ) u_output_skid (
-    .clk       (clk),
-    .rst_n     (core_reset_n),
-    .in_enable (1'b1),
-    .in_valid  (merge_valid),
-    .in_data   (merge_data),
-    .in_ready  (merge_ready),
-    .out_valid (lf_valid),
-    .out_data  (lf_data),
-    .out_ready (lf_ready),
-    .empty     (output_empty)
+    .clk        (clk),
+    .rst_n      (core_reset_n),
+    .in_enable  (1'b1),
+    .in_valid   (merge_valid),
+    .in_data    (merge_data),
+    .in_ready   (merge_ready),
+    .out_valid  (lf_valid),
+    .out_data   (lf_data),
+    .out_ready  (lf_ready),
+    .empty      (output_empty),
+    .taken_data ()
   );
 
   // Scan chains are stitched after synthesis.
