@@ -58,3 +58,9 @@ reason = "scan flops are swapped in and chains stitched after synthesis"
 [[fault]]
 patch = "tests/faults/dispatch_mask_not_cleared.patch"
 fails = "bench"
+
+# The testbench holds scan_en and test_mode at 0 in every run, as the
+# constraints take them to be static.
+[[fault]]
+patch = "tests/faults/scan_en_toggled.patch"
+fails = "bench:run/test=workload"

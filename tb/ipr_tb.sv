@@ -337,6 +337,12 @@ module ipr_tb;
       pipes_known_off = 1;
   end
 
+  // Test controls. The flow times scan_en and test_mode as static (a multicycle path in the
+  // partition, a maximum delay at the top), so every run here must hold both at 0 throughout.
+  always @(scan_en, test_mode)
+    if ($realtime > 0.0 || scan_en !== 1'b0 || test_mode !== 1'b0)
+      fail($sformatf("scan_en %b test_mode %b changed during a functional run", scan_en, test_mode));
+
   // clk domain driver and monitor. Everything is decided at the falling edge, where the
   // outputs of the unit are settled and the inputs take effect at the next rising edge.
   always @(negedge clk) begin
