@@ -16,11 +16,16 @@ set scan_clamp_gate OA21x2_ASAP7_75t_L
 set cts_buffers {BUFx12_ASAP7_75t_L}
 set cts_clock_layer M5
 set pipe_clock_gate ICGx5
+set pipe_clock_driver BUFx24_ASAP7_75t_L
 # The pipes' clock pins are balanced to the top's mean register latency
 # within this tolerance at the slow corner.
 set pipe_clock_tolerance 15
 set hold_margin 4
 set setup_margin 0
+# Setup repair stops after this many moves. Paths out of a pipe whose clock
+# pin is one ideal-clock net of about 1.2 pF cannot be mended at the top,
+# and repair would spend hours on them.
+set setup_repair_iterations 400
 
 # routing
 # Signals stay below M8, which carries only supplies. The clock roots come
