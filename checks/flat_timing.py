@@ -29,6 +29,10 @@ def read_session(path, mode, corner):
             match = SUMMARY.match(line)
             if match and match.group(1) == mode and match.group(2) == corner:
                 summaries[match.group(3)] = (float(match.group(4)), float(match.group(5)), int(match.group(6)))
+            if line == f"flat {mode} {corner} setup crossing: none":
+                crossings["setup"] = []
+            if line == f"flat {mode} {corner} hold crossing: none":
+                crossings["hold"] = []
             match = CROSSING.match(line)
             if match and match.group(1) == mode and match.group(2) == corner:
                 crossings.setdefault(match.group(3), []).append(
@@ -40,8 +44,8 @@ def read_session(path, mode, corner):
     for check in CHECKS[corner]:
         if check not in summaries:
             raise ValueError(f"no {check} summary")
-        if not crossings.get(check):
-            raise ValueError(f"no {check} path across a partition's ports")
+        if check not in crossings:
+            raise ValueError(f"no {check} paths across a partition's ports were searched")
     return summaries, crossings, notes
 
 
@@ -70,8 +74,8 @@ def main():
             notes.update(note for note in session_notes if not note.startswith(("inputs", "constraints")))
             for check in CHECKS[corner]:
                 slack, total, failing = summaries[check]
-                crossing = crossings[check][0][0]
-                print(f"{mode:<11} {corner:<6} {check:<6} {slack:>9.1f} {total:>11.1f} {failing:>8d} {crossing:>12.1f}")
+                crossing = f"{crossings[check][0][0]:.1f}" if crossings[check] else "none"
+                print(f"{mode:<11} {corner:<6} {check:<6} {slack:>9.1f} {total:>11.1f} {failing:>8d} {crossing:>12}")
                 if check not in worst or slack < worst[check][0]:
                     worst[check] = (slack, total, f"{mode} {corner}")
                 if slack < 0:

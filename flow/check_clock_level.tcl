@@ -14,6 +14,10 @@ proc fail {text} {
   exit 1
 }
 
+if {$::env(CLOCK_CLOCKS) ne "propagated"} {
+  fail "clocks are $::env(CLOCK_CLOCKS), so there is no arrival to measure"
+}
+
 set extra_libs {}
 if {$level eq "ipr_top"} {
   set extra_libs [list $::env(CLOCK_ABSTRACT_LIB)]

@@ -8,8 +8,12 @@ set out $::env(ESTIMATE_OUT)
 
 read_db $::env(ESTIMATE_ODB)
 read_libs $timing_extra_libs slow
+# Clocks are propagated, so that a built tree's nets get parasitics too.
+set ::clock_tree_built 1
 source $::env(SDC_FILE)
 source $platform_dir/setRC.tcl
+source $::env(FLOW_DIR)/${design}_closing.tcl
+set_wire_rc -clock -layer $cts_clock_layer
 estimate_parasitics -placement -spef_file $out.spef
 
 # taps, fill and decaps carry no timing

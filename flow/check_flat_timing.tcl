@@ -47,6 +47,9 @@ foreach pipe $pipes {
   if {$leaves < 1000} {
     fail "$pipe holds $leaves cells; it did not link to the partition netlist"
   }
+  if {[llength [get_pins -quiet $pipe/*]] == 0} {
+    fail "$pipe has no ports to time through"
+  }
 }
 puts "flat cells: [sta::network_leaf_instance_count]"
 
@@ -107,7 +110,7 @@ if {$clocks eq "propagated" && $mode eq "func_on"} {
 # Each search frees the paths of the one before, so every path is read at
 # once. A path between two pipes passes the ports of both.
 proc crossing_paths {delay} {
-  global pipes path_count
+  global pipes path_count clocks
   set found {}
   foreach pipe $pipes {
     foreach path [find_timing_paths -path_delay $delay -through [get_pins $pipe/*] \
@@ -116,8 +119,14 @@ proc crossing_paths {delay} {
       set end [get_full_name [get_property $path endpoint]]
       set launch_clock [get_property $path startpoint_clock]
       set capture_clock [get_property $path endpoint_clock]
-      set launch [pin_arrival [register_clock_pin [get_property $path startpoint]]]
-      set capture [pin_arrival [get_property $path endpoint_clock_pin]]
+      # Ideal clocks still carry the tree's delay at the pins, so no skew
+      # is read from them.
+      set launch ""
+      set capture ""
+      if {$clocks eq "propagated"} {
+        set launch [pin_arrival [register_clock_pin [get_property $path startpoint]]]
+        set capture [pin_arrival [get_property $path endpoint_clock_pin]]
+      }
       lappend found [list [get_property $path slack] $start $end \
         [expr {$launch_clock eq "" ? "input" : [get_name $launch_clock]}] \
         [expr {$capture_clock eq "" ? "output" : [get_name $capture_clock]}] $launch $capture]
@@ -142,9 +151,13 @@ foreach delay $checks {
   set count [sta::endpoint_violation_count $delay]
   puts [format "flat %s %s %s: worst %.1f ps, total %.1f ps, %d failing endpoints" \
     $mode $corner $check $worst $total $count]
+  # In scan shift only the chains may cross, and only once they are
+  # stitched.
   set crossing [crossing_paths $delay]
-  if {[llength $crossing] == 0} {
+  if {[llength $crossing] == 0 && $mode eq "func_on"} {
     fail "no $check path crosses a partition's ports"
+  } elseif {[llength $crossing] == 0} {
+    puts "flat $mode $corner $check crossing: none"
   }
   set rank 0
   foreach entry $crossing {

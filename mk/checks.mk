@@ -1,7 +1,7 @@
 # Own checks of the targets that sign-off does not measure: flat timing,
 # clock skew, SLVT share, partition utilization and top channels.
 
-CHECKS_DIR = $(BUILD)/checks
+CHECKS_DIR ?= $(BUILD)/checks
 CHECK_THREADS ?= 2
 CHECK_ENV = FLOW_DIR=$(FLOW) THREADS=$(CHECK_THREADS)
 CHECK_OPENROAD = openroad -exit -no_init -threads $(CHECK_THREADS)
@@ -49,7 +49,8 @@ CHECK_TIMING_SETTINGS = "=$(CHECK_CLOCKS) $(CHECK_PARASITICS)"
 # placement estimate of each level
 CHECK_ESTIMATE_FILES = $(foreach level,ipr_pipe ipr_top,$(CHECKS_DIR)/estimate/$(level).v $(CHECKS_DIR)/estimate/$(level).spef)
 $(CHECKS_DIR)/stamps/estimate: FORCE
-	@$(STAMP) $@ $(CHECK_PIPE_ODB) $(CHECK_TOP_ODB) $(FLOW)/check_estimate.tcl constraints/ipr_pipe.sdc constraints/ipr_top.sdc
+	@$(STAMP) $@ $(CHECK_PIPE_ODB) $(CHECK_TOP_ODB) $(FLOW)/check_estimate.tcl constraints/ipr_pipe.sdc constraints/ipr_top.sdc \
+	  $(FLOW)/ipr_pipe_closing.tcl $(FLOW)/ipr_top_closing.tcl
 $(CHECK_ESTIMATE_FILES) &: $(CHECKS_DIR)/stamps/estimate
 	mkdir -p $(CHECKS_DIR)/estimate
 	$(ipr_pipe_ENV) $(CHECK_ENV) ESTIMATE_ODB=$(CHECK_PIPE_ODB) ESTIMATE_OUT=$(CHECKS_DIR)/estimate/ipr_pipe \
@@ -86,7 +87,7 @@ $(CHECKS_DIR)/clock/stamps/$(1)_$(2): $(CHECK_TIMING_INPUTS) FORCE
 	@$(STAMP) $$@ $(3) $(4) $(5) $(FLOW)/check_clock_level.tcl $(FLOW)/check_clock_arrival.tcl $(FLOW)/asap7.tcl \
 	  $(if $(filter ipr_top,$(1)),$(subst CORNER,$(if $(filter slow,$(2)),SS,FF),$(CHECK_PIPE_ABSTRACT))) $(CHECK_TIMING_SETTINGS)
 $(CHECKS_DIR)/clock/$(1)_$(2).log: $(CHECKS_DIR)/clock/stamps/$(1)_$(2)
-	-$(CHECK_ENV) CLOCK_LEVEL=$(1) CLOCK_CORNER=$(2) CLOCK_NETLIST=$(3) CLOCK_SPEF=$(4) CLOCK_SDC=$(5) \
+	-$(CHECK_ENV) CLOCK_LEVEL=$(1) CLOCK_CORNER=$(2) CLOCK_CLOCKS=$(CHECK_CLOCKS) CLOCK_NETLIST=$(3) CLOCK_SPEF=$(4) CLOCK_SDC=$(5) \
 	  CLOCK_ABSTRACT_LIB=$(CHECK_PIPE_ABSTRACT) CLOCK_PARASITICS="$(CHECK_PARASITICS)" \
 	  $(CHECK_STA) $(FLOW)/check_clock_level.tcl > $$@ 2>&1 || rm -f $$<
 endef
