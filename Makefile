@@ -3,6 +3,13 @@
 THREADS ?= 4
 BUILD ?= build
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+# The partition reads only its own hierarchy, so a change in the top alone
+# leaves the partition's stages as they are.
+PIPE_MODULES = ipr_pipe pipe_ingress pipe_horizon edge_gather pipe_core edge_prepare edge_select \
+  pred_control pred_filter recon pipe_egress pipe_line pipe_line_store pipe_line_fetch \
+  ipr_sram_line ipr_sram_edge ipr_clock_gate
+ipr_pipe_RTL = $(sort $(addprefix rtl/,$(addsuffix .sv,$(PIPE_MODULES))))
+ipr_top_RTL = $(RTL_FILES)
 FLOW = flow
 STAMP = $(FLOW)/stamp.sh
 export FLOW_DIR = $(FLOW)
@@ -26,10 +33,10 @@ $(1)_ENV = DESIGN=$(1) RESULTS=$$($(1)_DIR) SETTINGS=$(FLOW)/$(1)_settings.tcl \
 $(1)_SETTINGS = $(FLOW)/$(1)_settings.tcl $(COMMON_SCRIPTS)
 
 $$($(1)_DIR)/stamps/synth: $$($(1)_SYNTH_INPUTS) FORCE
-	@$(STAMP) $$@ $$(RTL_FILES) $$($(1)_SETTINGS) $(FLOW)/synth.tcl $(FLOW)/scan_swap.tcl $$($(1)_SYNTH_INPUTS) "=$$(RTL_FILES)"
+	@$(STAMP) $$@ $$($(1)_RTL) $$($(1)_SETTINGS) $(FLOW)/synth.tcl $(FLOW)/scan_swap.tcl $$($(1)_SYNTH_INPUTS) "=$$($(1)_RTL)"
 $$($(1)_DIR)/1_synth.odb: $$($(1)_DIR)/stamps/synth
 	mkdir -p $$($(1)_DIR)
-	$$($(1)_ENV) RTL_FILES="$$(RTL_FILES)" $(YOSYS) -l $$($(1)_DIR)/synth.log -c $(FLOW)/synth.tcl
+	$$($(1)_ENV) RTL_FILES="$$($(1)_RTL)" $(YOSYS) -l $$($(1)_DIR)/synth.log -c $(FLOW)/synth.tcl
 	$$($(1)_ENV) $(OPENROAD) -log $$($(1)_DIR)/scan_swap.log $(FLOW)/scan_swap.tcl
 	tail -6 $$($(1)_DIR)/synth_cells.txt
 
@@ -61,7 +68,7 @@ $(1)-global_place: $$($(1)_DIR)/4_gplace.odb
 $(1)-place: $$($(1)_DIR)/5_place.odb
 endef
 
-# The top takes the placed partition's abstract: LEF, and Liberty per corner.
+# The top takes the partition's abstract: LEF, and Liberty per corner.
 PIPE_ABSTRACT = $(BUILD)/ipr_pipe/abstract
 ipr_top_SYNTH_INPUTS = $(PIPE_ABSTRACT)/ipr_pipe.lef
 ipr_top_FLOORPLAN_INPUTS = $(PIPE_ABSTRACT)/ipr_pipe.lef
@@ -71,13 +78,18 @@ $(eval $(call level,ipr_pipe))
 $(eval $(call level,ipr_top))
 
 # partition abstract, one corner per session
-$(BUILD)/ipr_pipe/stamps/abstract: $(BUILD)/ipr_pipe/5_place.odb FORCE
-	@$(STAMP) $@ $< $(FLOW)/abstract.tcl constraints/ipr_pipe.sdc $(ipr_pipe_SETTINGS)
+# The hand-off views come from the routed partition. CI takes them from the
+# placed one (PIPE_ABSTRACT_SOURCE=5_place), so that the top can start
+# before the partition is routed.
+PIPE_ABSTRACT_SOURCE ?= final
+PIPE_ABSTRACT_INPUTS = $(BUILD)/ipr_pipe/$(PIPE_ABSTRACT_SOURCE).odb $(if $(filter final,$(PIPE_ABSTRACT_SOURCE)),$(BUILD)/ipr_pipe/final.spef)
+$(BUILD)/ipr_pipe/stamps/abstract: $(PIPE_ABSTRACT_INPUTS) FORCE
+	@$(STAMP) $@ $(PIPE_ABSTRACT_INPUTS) $(FLOW)/abstract.tcl constraints/ipr_pipe.sdc $(ipr_pipe_SETTINGS)
 $(PIPE_ABSTRACT)/ipr_pipe.lef $(PIPE_ABSTRACT)/ipr_pipe_SS.lib $(PIPE_ABSTRACT)/ipr_pipe_TT.lib $(PIPE_ABSTRACT)/ipr_pipe_FF.lib &: $(BUILD)/ipr_pipe/stamps/abstract
 	mkdir -p $(PIPE_ABSTRACT)
-	$(ipr_pipe_ENV) ABSTRACT_CORNER=slow SDC_NO_DRIVERS=1 $(OPENROAD) -log $(PIPE_ABSTRACT)/slow.log $(FLOW)/abstract.tcl
-	$(ipr_pipe_ENV) ABSTRACT_CORNER=typical SDC_NO_DRIVERS=1 $(OPENROAD) -log $(PIPE_ABSTRACT)/typical.log $(FLOW)/abstract.tcl
-	$(ipr_pipe_ENV) ABSTRACT_CORNER=fast SDC_NO_DRIVERS=1 $(OPENROAD) -log $(PIPE_ABSTRACT)/fast.log $(FLOW)/abstract.tcl
+	$(ipr_pipe_ENV) ABSTRACT_SOURCE=$(PIPE_ABSTRACT_SOURCE) ABSTRACT_CORNER=slow SDC_NO_DRIVERS=1 $(OPENROAD) -log $(PIPE_ABSTRACT)/slow.log $(FLOW)/abstract.tcl
+	$(ipr_pipe_ENV) ABSTRACT_SOURCE=$(PIPE_ABSTRACT_SOURCE) ABSTRACT_CORNER=typical SDC_NO_DRIVERS=1 $(OPENROAD) -log $(PIPE_ABSTRACT)/typical.log $(FLOW)/abstract.tcl
+	$(ipr_pipe_ENV) ABSTRACT_SOURCE=$(PIPE_ABSTRACT_SOURCE) ABSTRACT_CORNER=fast SDC_NO_DRIVERS=1 $(OPENROAD) -log $(PIPE_ABSTRACT)/fast.log $(FLOW)/abstract.tcl
 ipr_pipe-abstract: $(PIPE_ABSTRACT)/ipr_pipe.lef $(PIPE_ABSTRACT)/ipr_pipe_SS.lib $(PIPE_ABSTRACT)/ipr_pipe_TT.lib $(PIPE_ABSTRACT)/ipr_pipe_FF.lib
 
 # global route with its congestion map, and pictures, of a placed level
@@ -191,7 +203,7 @@ $(PIPE_DIR)/6_scan.odb $(PIPE_DIR)/scan_chains.txt &: $(PIPE_DIR)/stamps/scan
 ipr_pipe-scan: $(PIPE_DIR)/6_scan.odb
 
 $(PIPE_DIR)/stamps/cts: $(PIPE_DIR)/6_scan.odb FORCE
-	@$(STAMP) $@ $< $(FLOW)/cts.tcl $(PIPE_TIMING_INPUTS)
+	@$(STAMP) $@ $< $(FLOW)/cts.tcl $(FLOW)/scan_order.tcl $(PIPE_TIMING_INPUTS)
 $(PIPE_DIR)/7_cts.odb: $(PIPE_DIR)/stamps/cts
 	$(PIPE_CLOSING_ENV) $(OPENROAD) -log $(PIPE_DIR)/cts.log $(FLOW)/cts.tcl
 .PHONY: ipr_pipe-cts
@@ -252,3 +264,6 @@ $(PIPE_DIR)/final_report.txt: $(PIPE_DIR)/stamps/final_report
 	cat $@
 .PHONY: ipr_pipe-final_report
 ipr_pipe-final_report: $(PIPE_DIR)/final_report.txt
+
+# further flow and check targets, one file per area
+-include $(sort $(wildcard mk/*.mk))

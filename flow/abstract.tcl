@@ -13,11 +13,19 @@ set corner $::env(ABSTRACT_CORNER)
 set kit_corner [dict get $corner_names $corner]
 set abstract $results/abstract
 
-read_db $results/5_place.odb
+set source $::env(ABSTRACT_SOURCE)
+read_db $results/$source.odb
 read_libs $timing_extra_libs $corner
+if {$source eq "final"} {
+  set ::clock_tree_built 1
+}
 source $::env(SDC_FILE)
 source $platform_dir/setRC.tcl
-estimate_parasitics -placement
+if {$source eq "final"} {
+  read_spef $results/final.spef
+} else {
+  estimate_parasitics -placement
+}
 
 write_timing_model -library_name ${design}_$kit_corner $abstract/${design}_$kit_corner.lib
 if {$corner eq "slow"} {

@@ -38,8 +38,8 @@ top_job=$!
 
 # flow of the partition to global placement, with its own checks
 step flow_ipr_pipe make THREADS=$THREADS ipr_pipe-global_place
-step flow_ipr_pipe_abstract make THREADS=$THREADS ipr_pipe-abstract
-step flow_ipr_top_synth make THREADS=$THREADS ipr_top-synth
+step flow_ipr_pipe_abstract make THREADS=$THREADS PIPE_ABSTRACT_SOURCE=5_place ipr_pipe-abstract
+step flow_ipr_top_synth make THREADS=$THREADS PIPE_ABSTRACT_SOURCE=5_place ipr_top-synth
 step floorplan_check make check-floorplan-ipr_pipe
 step floorplan_check_bad make test-check-floorplan
 
