@@ -316,29 +316,29 @@ pins on the east edge, and ring, clock, reset and scan pins on the north edge. T
 partitions is placed R0 with its pins on its south edge, the bottom row MX with its pins on its north
 edge, so every partition faces the spine.
 
-The outline was sized from the first scan netlist of the partition, 9,818 um2 of cells with every
-flop swapped for ``SDFHx1``:
+The outline is sized from the partition's scan netlist, 8,730 um2 of cells with every flop swapped
+for ``SDFHx1``:
 
 ====================================== ====================================================
 Item                                   Value
 ====================================== ====================================================
-cells after growth (16% for the tree   9,818 x 1.16 + 100 (taps) = 11,489 um2
+cells after growth (16% for the tree   8,730 x 1.16 + 100 (taps) = 10,227 um2
 and repair, taps measured at 87 um2)
 SRAMs                                  1,404 + 2 x 361 = 2,127 um2 (256x128 is 16.72 x 84 um,
                                        128x64 is 16.72 x 21.6 um)
-core at 54% utilization                13,616 / 0.54 = 25,215 um2
-partition outline                      172.8 x 147.96 um (core 171.72 x 146.88 um, 25,222 um2)
-die width                              3 x 172.8 + 4 x 5 (channels) = 538.4 um
-die height at 3:2                      359.1 um
-spine height                           359.1 - 2 x 147.96 - 2 x 5 = 53.18 um
-die area                               193,339 um2
+core at 54% utilization                12,354 / 0.54 = 22,878 um2
+partition outline                      165.888 x 139.32 um (core 164.808 x 138.24 um, 22,783 um2)
+die width                              3 x 165.888 + 4 x 5 (channels) = 517.664 um
+die height at 3:2                      345.11 um
+spine height                           345.11 - 2 x 139.32 - 2 x 5 = 56.47 um
+die area                               178,650 um2
 ====================================== ====================================================
 
-Plain channels between partitions and at the die edge are 5 um, under the 12 um limit, and the
-spine gives about 1,940 horizontal tracks on M4 and M6 against a worst cut of about 500 wires (the TU
-bus, the edge collection chain, the broadcast bus and the merge chain). The RTL has since shrunk to
-8,698 um2 of cells, so the placed partition sits at 44% utilization. The outline is redone from the
-frozen RTL's scan netlist, which would give about 163 x 141 um.
+The spine-facing edge is a multiple of the site and of the M5 and M7 pitches (48 x 3.456 um), and the
+core height is 512 rows. Plain channels between partitions and at the die edge are 5 um, under the
+12 um limit, and the spine gives about 2,060 horizontal tracks on M4 and M6 against a worst cut of
+about 500 wires (the TU bus, the edge collection chain, the broadcast bus and the merge chain). The
+top's settings read the partition outline from its abstract and derive the die from it.
 
 Inside a partition the 256x128 SRAM (``u_line``) stands flush with the edge away from the spine, R0,
 with the two 128x64 SRAMs (``u_edge``, ``u_left``) beside it and their pins facing the logic. Each

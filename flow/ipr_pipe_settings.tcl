@@ -13,13 +13,13 @@ set synth_dont_use {DFFHQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DHL* 
 set synth_first_vt L
 
 # floorplan
-# The scan netlist holds 9,818 um2 of cells. With 16% for the tree and
-# repair, 100 um2 of taps and 2,127 um2 of SRAM it needs 13,616 um2, and at
-# 54% a core of 25,215 um2. The spine-facing edge is the long one at
-# 172.8 um, a multiple of the site and of the M5 and M7 pitches, which
-# leaves 146.88 um (544 rows) of core height.
-set die_width 172.8
-set die_height 147.96
+# The scan netlist holds 8,730 um2 of cells. With 16% for the tree and
+# repair, 100 um2 of taps and 2,127 um2 of SRAM it needs 12,354 um2, and at
+# 54% a core of 22,880 um2. The spine-facing edge is 165.888 um, a multiple
+# of the site and of the M5 and M7 pitches (48 x 3.456 um). The core is
+# 164.808 um wide and 138.24 um (512 rows) tall, 22,783 um2.
+set die_width 165.888
+set die_height 139.32
 set core_margin 0.54
 set utilization_target 54
 set pin_edge bottom

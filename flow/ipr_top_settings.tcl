@@ -15,15 +15,20 @@ set synth_dont_use {DFFHQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DHL* 
 set synth_first_vt L
 
 # floorplan
-# Three 172.8 um pipes and four 5 um channels make the die 538.4 um wide,
-# and 3:2 makes it 359.1 um tall. Two 147.96 um rows and two 5 um edge
-# channels leave 53.18 um for the spine, about 1,940 tracks on M4 and M6
-# against a worst cut of about 500 wires.
-set pipe_width 172.8
-set pipe_height 147.96
+# The pipe outline comes from its abstract. Three 165.888 um pipes and
+# four 5 um channels make the die 517.664 um wide, and 3:2 makes it
+# 345.1 um tall. Two 139.32 um rows and two 5 um edge channels leave
+# 56.47 um for the spine, about 2,060 tracks on M4 and M6 against a worst
+# cut of about 500 wires.
+set lef_file [open $pipe_abstract/ipr_pipe.lef]
+set lef_text [read $lef_file]
+close $lef_file
+if {![regexp {SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)} $lef_text -> pipe_width pipe_height]} {
+  error "ipr_top settings: no SIZE in $pipe_abstract/ipr_pipe.lef"
+}
 set channel 5.0
-set spine_height 53.18
 set die_width [expr {3 * $pipe_width + 4 * $channel}]
+set spine_height [expr {round((2.0 * $die_width / 3.0 - 2 * $pipe_height - 2 * $channel) * 100) / 100.0}]
 set die_height [expr {2 * $pipe_height + $spine_height + 2 * $channel}]
 set core_margin 0.54
 # Rows stop a channel's width from each pipe, so the channels stay plain
