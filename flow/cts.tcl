@@ -36,15 +36,56 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $sram_clocks] SRAM clock pins held off the tree"
 
+# SRAM clock gates beside their pins
+# An ICGx1 placed among the logic drove the macro pin through a long wire
+# and clocked the SRAM 70 to 120 ps after its flops, which cost thousands
+# of hold buffers on the SRAM inputs. The gate is upsized and moved next to
+# the pin, outside the halo.
+foreach entry $sram_clocks {
+  lassign $entry pin net
+  set gate {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set gate [$iterm getInst]
+    }
+  }
+  if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+    error "cts: the clock of [[$pin getInst] getName] does not come from a clock gate"
+  }
+  set vt [lindex [split [[$gate getMaster] getName] _] end]
+  set master [[ord::get_db] findMaster ${sram_clock_gate}_ASAP7_75t_$vt]
+  if {$master eq "NULL"} {
+    error "cts: no master ${sram_clock_gate}_ASAP7_75t_$vt"
+  }
+  $gate swapMaster $master
+  set box [$pin getBBox]
+  set macro_box [[$pin getInst] getBBox]
+  set halo [expr {round($macro_halo * [$block getDbUnitsPerMicron])}]
+  if {[$box xMin] - [$macro_box xMin] < [$macro_box xMax] - [$box xMax]} {
+    set x [expr {[$macro_box xMin] - $halo - [$master getWidth]}]
+  } else {
+    set x [expr {[$macro_box xMax] + $halo}]
+  }
+  set y [expr {[$box yMin] - [$master getHeight]}]
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  puts "cts: [$gate getName] is [$master getName] beside [[$pin getInst] getName]/clk"
+}
+detailed_placement
+
 # The tree builder stops when it looks for the master of its dummy load
-# (CTS-0118, CKINVDCx10), so leaves are balanced without them.
+# (CTS-0118, CKINVDCx10), so leaves are balanced without them. Levels are
+# balanced across the clock gates, which otherwise leave gated flops later
+# than free ones.
 clock_tree_synthesis -buf_list $cts_buffers -root_buf [lindex $cts_buffers 0] \
-  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load -balance_levels
 
 foreach entry $sram_clocks {
   lassign $entry pin net
   $pin connect $net
 }
+
+source $::env(FLOW_DIR)/scan_order.tcl
 
 # new buffers legal before timing
 estimate_parasitics -placement

@@ -10,13 +10,16 @@ set scan_out_buffer BUFx4_ASAP7_75t_L
 # clock tree
 set cts_buffers {BUFx12_ASAP7_75t_L}
 set cts_clock_layer M5
+set sram_clock_gate ICGx3
 # Hold inside the block reads 4 to 6 ps worse in flat timing than alone.
 set hold_margin 6
 set setup_margin 0
 
 # routing
 set clock_routing_layers {M4 M6}
-set route_layer_adjustment 0.25
+# M2 carries the pin access of every cell and the M2 rails, so global
+# route leaves half of it to the detailed router.
+set route_layer_adjustments {M2 0.5 M3 0.3 M4 0.15 M5 0.15 M6 0.15}
 set route_end_iteration 64
 
 # Fill after routing, without decaps, which can break spacing to wires.

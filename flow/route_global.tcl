@@ -15,7 +15,9 @@ read_constraints $::env(SDC_FILE)
 source $platform_dir/setRC.tcl
 set_flow_dont_use
 set_routing_layers -signal [join $routing_layers -] -clock [join $clock_routing_layers -]
-set_global_routing_layer_adjustment [join $routing_layers -] $route_layer_adjustment
+foreach {layer adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 
 # Without -allow_congestion any overflow stops the stage.
 global_route -congestion_iterations 30 -verbose \
