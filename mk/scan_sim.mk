@@ -9,9 +9,11 @@ SCAN_CELLS = $(SCAN_DIR)/cells.v
 SCAN_LEVEL_DIR ?= $(SCAN_DIR)
 
 # The netlists give no timescale, and a flat gate netlist trips many lint
-# rules that say nothing about the shift.
+# rules that say nothing about the shift. The C++ is compiled unoptimized
+# because the compile, not the shift, takes the time.
 SCAN_VERILATOR = verilator --binary --timing -j $(SCAN_SIM_THREADS) --threads 1 --top-module scan_tb \
-  --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-PINMISSING
+  --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-PINMISSING \
+  -MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_SLOW=-O0
 
 .PHONY: scan-sim-ipr_pipe scan-sim-ipr_top test-scan-sim
 
@@ -46,6 +48,15 @@ define scan_run
 	echo "scan-sim: shift run took $$(( $$(date +%s) - start )) s"; \
 	test $$status -eq 0 && grep -q "^SCAN-SIM PASS" $(1)/scan_sim.log
 endef
+
+# Netlist of a scanned database ahead of its final.v, named after the
+# database's folder and stage
+.PHONY: scan-sim-netlist
+scan-sim-netlist:
+	@test -s "$(ODB)" || { echo "scan-sim: missing database ODB=$(ODB)"; exit 1; }
+	mkdir -p $(SCAN_DIR)/netlists
+	SCAN_ODB=$(ODB) SCAN_NETLIST=$(SCAN_DIR)/netlists/$(notdir $(patsubst %/,%,$(dir $(ODB))))_$(notdir $(ODB:.odb=.v)) \
+	  openroad -exit -no_init -threads $(SCAN_SIM_THREADS) -log $(SCAN_DIR)/netlists/write.log tests/scan/write_netlist.tcl
 
 # partition
 scan-sim-ipr_pipe: NETLIST ?= $(BUILD)/ipr_pipe/final.v
