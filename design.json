@@ -80,7 +80,8 @@
       "+test=power",
       "+test=backpressure",
       "+test=line",
-      "+test=dependency"
+      "+test=dependency",
+      "+test=offsets"
     ]
   },
   "spec": "doc/spec.rst",

@@ -69,7 +69,8 @@
       "+test=power",
       "+test=backpressure",
       "+test=line",
-      "+test=dependency"
+      "+test=dependency",
+      "+test=offsets"
     ]
   },
   "spec": "doc/spec.rst",

@@ -73,6 +73,9 @@ module ipr_tb;
   int            itx_gap_percent;
   int            itx_gap_max;
   int            itx_gap_left;
+  int            itx_sweep_period;
+  int            itx_sweep_gap;
+  int            itx_swept;
   bit            itx_fire;
   bit            itx_hold_check;
   logic [127:0]  itx_previous_data;
@@ -216,6 +219,7 @@ module ipr_tb;
     itx_first_accept = -1;
     itx_last_accept = -1;
     itx_next = 0;
+    itx_swept = -1;
     itx_count = beats;
     $display("itx driver: case %s, %0d beats", name, beats);
   endtask
@@ -403,6 +407,11 @@ module ipr_tb;
     // next input beat
     if (!holding || itx_drop) begin
       offer = itx_enable && !itx_drop && itx_next < itx_count && itx_next != itx_pause_at;
+      if (offer && itx_sweep_period > 0 && itx_swept != itx_next && is_descriptor(itx_beats[itx_next])) begin
+        itx_swept = itx_next;
+        itx_gap_left = itx_sweep_gap;
+        itx_sweep_gap = (itx_sweep_gap + 1) % itx_sweep_period;
+      end
       if (offer && itx_gap_left > 0) begin
         itx_gap_left--;
         offer = 0;
@@ -1046,6 +1055,17 @@ module ipr_tb;
     finish_quietly();
   endtask
 
+  // Edge beats and line-buffer writes at every offset from the work they meet. Each descriptor
+  // is held back 0 to 26 cycles in turn, so that broadcast beats arrive in every cycle of a
+  // consumer's horizon reads, and the part column's bottom-row beats reach its owner back to back
+  // in varied orders at the end of every CTU row.
+  task automatic run_offsets();
+    itx_sweep_period = 27;
+    bring_up("column");
+    wait_picture_done("column");
+    finish_quietly();
+  endtask
+
   // Pictures one after another with the pipes ON. The registers are written between pictures,
   // while none is in flight. +picture=NAME runs that picture alone.
   task automatic run_pictures(input string names [$]);
@@ -1093,6 +1113,9 @@ module ipr_tb;
     itx_gap_percent = 0;
     itx_gap_max = 1;
     itx_gap_left = 0;
+    itx_sweep_period = 0;
+    itx_sweep_gap = 0;
+    itx_swept = -1;
     itx_fire = 0;
     itx_hold_check = 0;
     itx_previous_data = '0;
@@ -1146,6 +1169,7 @@ module ipr_tb;
       "backpressure": watchdog_cycles = 250000;
       "line":         watchdog_cycles = 200000;
       "dependency":   watchdog_cycles = 60000;
+      "offsets":      watchdog_cycles = 30000;
       default:        fatal($sformatf("unknown test %s", test_name));
     endcase
     $display("test %s, clk period %0.3f ns, ring_clk period 5.000 ns", test_name, clk_period_ns);
@@ -1168,6 +1192,7 @@ module ipr_tb;
       "backpressure": run_backpressure();
       "line":         run_pictures('{"line32", "line64", "line128"});
       "dependency":   run_pictures('{"column", "corner_a", "corner_b"});
+      "offsets":      run_offsets();
       default:        fatal($sformatf("unknown test %s", test_name));
     endcase
   end
