@@ -23,3 +23,62 @@ $(TOP_DIR)/7_cts.odb: $(TOP_DIR)/stamps/cts
 	grep "^cts:" $(TOP_DIR)/cts.log
 .PHONY: ipr_top-cts
 ipr_top-cts: $(TOP_DIR)/7_cts.odb
+
+$(TOP_DIR)/stamps/groute: $(TOP_DIR)/7_cts.odb FORCE
+	@$(STAMP) $@ $< $(FLOW)/top_route_global.tcl $(TOP_TIMING_INPUTS)
+$(TOP_DIR)/8_groute.odb: $(TOP_DIR)/stamps/groute
+	$(TOP_CLOSING_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(TOP_DIR)/route_global.log $(FLOW)/top_route_global.tcl
+	grep -A12 "Final congestion report" $(TOP_DIR)/route_global.log | tail -13
+.PHONY: ipr_top-groute
+ipr_top-groute: $(TOP_DIR)/8_groute.odb
+
+$(TOP_DIR)/stamps/droute: $(TOP_DIR)/8_groute.odb FORCE
+	@$(STAMP) $@ $< $(FLOW)/top_route_detail.tcl $(TOP_CLOSING_INPUTS) "=$(ROUTE_THREADS)"
+$(TOP_DIR)/9_route.odb: $(TOP_DIR)/stamps/droute
+	$(TOP_CLOSING_ENV) THREADS=$(ROUTE_THREADS) openroad -exit -no_init -threads $(ROUTE_THREADS) \
+	  -log $(TOP_DIR)/route_detail.log $(FLOW)/top_route_detail.tcl
+.PHONY: ipr_top-route
+ipr_top-route: $(TOP_DIR)/9_route.odb
+
+$(TOP_DIR)/stamps/finish: $(TOP_DIR)/9_route.odb FORCE
+	@$(STAMP) $@ $< $(FLOW)/top_finish.tcl $(TOP_CLOSING_INPUTS)
+$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef &: $(TOP_DIR)/stamps/finish
+	$(TOP_CLOSING_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(TOP_DIR)/finish.log $(FLOW)/top_finish.tcl
+
+# The pipes' layout is merged from the partition's GDS. Until that exists
+# the stream leaves ipr_pipe an empty cell, which only it may be.
+PIPE_GDS ?= $(BUILD)/ipr_pipe/final.gds
+TOP_STREAM_LEFS = $(STREAM_LEFS) $(PIPE_ABSTRACT)/ipr_pipe.lef
+TOP_STREAM_GDS = $(STREAM_GDS) $(wildcard $(PIPE_GDS))
+TOP_ALLOW_EMPTY = $(if $(wildcard $(PIPE_GDS)),fakeram.*,fakeram.*|ipr_pipe)
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(wildcard $(PIPE_GDS))
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7_DIR)/KLayout/asap7.lyt \
+	  --output $(TOP_DIR)/klayout.lyt --lef-files $(TOP_STREAM_LEFS) --reference-dir $(TOP_DIR)
+	GDS_ALLOW_EMPTY='$(TOP_ALLOW_EMPTY)' klayout -zz -rd design_name=ipr_top -rd in_def=$$(realpath $(TOP_DIR)/final.def) \
+	  -rd in_files="$(TOP_STREAM_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(TOP_DIR)/klayout.lyt \
+	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(TOP_DIR)/stream.log 2>&1 || (cat $(TOP_DIR)/stream.log; rm -f $@; exit 1)
+	grep -E "ERROR|WARNING|INFO\] All|No orphan|GDS_ALLOW_EMPTY" $(TOP_DIR)/stream.log
+.PHONY: ipr_top-final
+ipr_top-final: $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds
+
+# routed timing, one session per mode and corner
+TOP_REPORT_ENV = DESIGN=ipr_top RESULTS=$(TOP_DIR) SETTINGS=$(FLOW)/ipr_top_settings.tcl SDC_FILE=constraints/ipr_top.sdc
+$(TOP_DIR)/stamps/final_report: $(TOP_DIR)/final.odb $(TOP_DIR)/final.spef FORCE
+	@$(STAMP) $@ $(TOP_DIR)/final.odb $(TOP_DIR)/final.spef $(FLOW)/top_final_report.tcl $(TOP_TIMING_INPUTS)
+$(TOP_DIR)/final_report.txt: $(TOP_DIR)/stamps/final_report
+	rm -f $@.new
+	for mode in func_on func_off scan_shift; do for corner in slow fast; do \
+	  $(TOP_REPORT_ENV) SIGNOFF_MODE=$$mode REPORT_CORNER=$$corner $(OPENROAD) \
+	    -log $(TOP_DIR)/final_$${mode}_$$corner.log $(FLOW)/top_final_report.tcl || exit 1; \
+	  grep -E "^final |^worst slack|^tns|^wns" $(TOP_DIR)/final_$${mode}_$$corner.log | sed "s/^/$$mode $$corner: /" >> $@.new; \
+	done; done
+	grep -h "violations" $(TOP_DIR)/route_detail.log | tail -1 >> $@.new
+	mv $@.new $@
+	cat $@
+.PHONY: ipr_top-final_report
+ipr_top-final_report: $(TOP_DIR)/final_report.txt
+
+# small picture of the routed top for runs/
+.PHONY: ipr_top-routed-picture
+ipr_top-routed-picture: $(TOP_DIR)/final.odb
+	convert $(TOP_DIR)/images/ipr_top_routed.png -resize 640x -colors 32 -strip PNG8:runs/ipr_top_routed.png

@@ -1,0 +1,93 @@
+# ipr_top global route with repair on its parasitics, congestion map and antenna check (openroad)
+
+source $::env(FLOW_DIR)/asap7.tcl
+source $::env(FLOW_DIR)/flow_checks.tcl
+set design $::env(DESIGN)
+set results $::env(RESULTS)
+source $::env(SETTINGS)
+source $::env(CLOSING_SETTINGS)
+
+read_db $results/7_cts.odb
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$block getDbUnitsPerMicron]
+read_libs $timing_extra_libs
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+source $platform_dir/setRC.tcl
+set_flow_dont_use
+set_routing_layers -signal [join $routing_layers -] -clock [join $clock_routing_layers -]
+foreach {layer adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# pipes open on M7 only
+# The abstract blocks M1 to M6 over the pipe's core, but leaves its margin
+# free. The whole outline is blocked on those layers apart from a strip at
+# the pin edge, so that no top wire runs along the pipe's own edge wiring.
+set pin_strip [expr {round(0.2 * $dbu)}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "ipr_pipe"} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x0 [$box xMin]
+  set x1 [$box xMax]
+  if {[$inst getOrient] eq "R0"} {
+    set y0 [expr {[$box yMin] + $pin_strip}]
+    set y1 [$box yMax]
+  } else {
+    set y0 [$box yMin]
+    set y1 [expr {[$box yMax] - $pin_strip}]
+  }
+  foreach layer_name $pipe_blocked_layers {
+    odb::dbObstruction_create $block [$tech findLayer $layer_name] $x0 $y0 $x1 $y1
+  }
+}
+
+# Without -allow_congestion any overflow stops the stage.
+global_route -congestion_iterations 30 -verbose \
+  -congestion_report_file $results/groute_congestion.rpt
+estimate_parasitics -global_routing
+puts "global route: before repair"
+report_worst_slack -max
+report_worst_slack -min
+
+# repair on the routed estimate, each followed by legal placement and a
+# reroute of the nets it moved
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $results/groute_congestion_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $results/groute_congestion_timing.rpt
+check_placement -verbose
+global_connect
+check_supply_pins $block
+
+# ASAP7's technology LEF has no antenna rules and the kit no diode, so
+# repair_antennas has nothing to insert, and any violation found here
+# stops the stage.
+set antenna_violations [check_antennas -report_file $results/groute_antennas.rpt]
+if {$antenna_violations > 0} {
+  error "global route: $antenna_violations antenna violations"
+}
+
+estimate_parasitics -global_routing
+source $::env(FLOW_DIR)/report_timing.tcl
+report_clock_skew -setup
+report_clock_skew -hold
+write_db $results/8_groute.odb
+
+# congestion map over the cells
+set hidden {}
+foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
+  lappend hidden -display_option [list Layers/$layer false]
+}
+save_image -width 1600 {*}$hidden -display_option {{Heat Maps/Routing Congestion} true} \
+  $results/${design}_routed_congestion.png
