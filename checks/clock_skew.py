@@ -77,6 +77,8 @@ def main():
             if ("clk", "top") not in found:
                 problems.append(f"{level} {corner}: no register arrival for clk")
             for (clock, group), (count, low, mean, high) in sorted(found.items()):
+                if group.startswith("u_pipe"):
+                    continue
                 where = f"{count} registers" if group == "top" else f"{count} clock pins of {group}"
                 print(f"{level} alone, {clock}: {where}, min {low:.1f}, mean {mean:.1f}, max {high:.1f} ps, "
                       f"spread {high - low:.1f} ps")

@@ -57,13 +57,13 @@ if {$level eq "ipr_top"} {
 }
 
 # worst paths between registers, with their launch and capture arrival
+set launch_pins [all_registers -clock_pins]
+set capture_pins [all_registers -data_pins]
 foreach delay {max min} {
   set check [dict get {max setup min hold} $delay]
   set rank 0
-  foreach path [find_timing_paths -path_delay $delay -group_path_count 3 -endpoint_path_count 1 -sort_by_slack] {
-    if {[get_property $path startpoint_clock] eq "" || [get_property $path endpoint_clock_pin] eq ""} {
-      continue
-    }
+  foreach path [find_timing_paths -path_delay $delay -from $launch_pins -to $capture_pins \
+      -group_path_count 3 -endpoint_path_count 1 -sort_by_slack] {
     set launch [pin_arrival [register_clock_pin [get_property $path startpoint]]]
     set capture [pin_arrival [get_property $path endpoint_clock_pin]]
     if {$launch eq "" || $capture eq ""} {

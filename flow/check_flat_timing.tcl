@@ -112,25 +112,24 @@ if {$clocks eq "propagated" && $mode eq "func_on"} {
 proc crossing_paths {delay} {
   global pipes path_count clocks
   set found {}
-  foreach pipe $pipes {
-    foreach path [find_timing_paths -path_delay $delay -through [get_pins $pipe/*] \
-        -group_path_count $path_count -endpoint_path_count 1 -sort_by_slack] {
-      set start [get_full_name [get_property $path startpoint]]
-      set end [get_full_name [get_property $path endpoint]]
-      set launch_clock [get_property $path startpoint_clock]
-      set capture_clock [get_property $path endpoint_clock]
-      # Ideal clocks still carry the tree's delay at the pins, so no skew
-      # is read from them.
-      set launch ""
-      set capture ""
-      if {$clocks eq "propagated"} {
-        set launch [pin_arrival [register_clock_pin [get_property $path startpoint]]]
-        set capture [pin_arrival [get_property $path endpoint_clock_pin]]
-      }
-      lappend found [list [get_property $path slack] $start $end \
-        [expr {$launch_clock eq "" ? "input" : [get_name $launch_clock]}] \
-        [expr {$capture_clock eq "" ? "output" : [get_name $capture_clock]}] $launch $capture]
+  set ports [get_pins [lmap pipe $pipes {string cat $pipe /*}]]
+  foreach path [find_timing_paths -path_delay $delay -through $ports \
+      -group_path_count $path_count -endpoint_path_count 1 -sort_by_slack] {
+    set start [get_full_name [get_property $path startpoint]]
+    set end [get_full_name [get_property $path endpoint]]
+    set launch_clock [get_property $path startpoint_clock]
+    set capture_clock [get_property $path endpoint_clock]
+    # Ideal clocks still carry the tree's delay at the pins, so no skew
+    # is read from them.
+    set launch ""
+    set capture ""
+    if {$clocks eq "propagated"} {
+      set launch [pin_arrival [register_clock_pin [get_property $path startpoint]]]
+      set capture [pin_arrival [get_property $path endpoint_clock_pin]]
     }
+    lappend found [list [get_property $path slack] $start $end \
+      [expr {$launch_clock eq "" ? "input" : [get_name $launch_clock]}] \
+      [expr {$capture_clock eq "" ? "output" : [get_name $capture_clock]}] $launch $capture]
   }
   set unique {}
   foreach entry [lsort -real -index 0 $found] {
