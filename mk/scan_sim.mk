@@ -9,11 +9,12 @@ SCAN_CELLS = $(SCAN_DIR)/cells.v
 SCAN_LEVEL_DIR ?= $(SCAN_DIR)
 
 # The netlists give no timescale, and a flat gate netlist trips many lint
-# rules that say nothing about the shift. The C++ is compiled unoptimized
-# because the compile, not the shift, takes the time.
+# rules that say nothing about the shift. The model is built for a short
+# build, not a fast shift: with its dataflow optimization the top took 26
+# minutes to convert against 5 without, and the C++ is left unoptimized.
 SCAN_VERILATOR = verilator --binary --timing -j $(SCAN_SIM_THREADS) --threads 1 --top-module scan_tb \
   --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-PINMISSING \
-  -MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_SLOW=-O0
+  -fno-dfg -MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_SLOW=-O0
 
 .PHONY: scan-sim-ipr_pipe scan-sim-ipr_top test-scan-sim
 
