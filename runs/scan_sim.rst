@@ -33,12 +33,13 @@ Target                      Run
 Runs
 ----
 
-No ``final.v`` existed yet at either level, so the runs ``scan-dev-1`` to ``scan-dev-3`` used
+No ``final.v`` existed yet at either level, so the runs ``scan-dev-1`` to ``scan-dev-4`` used
 netlists written by ``make scan-sim-netlist`` from earlier databases, with the scripts of commit
 ef097e1. The partition's netlist comes from the globally routed database of run ``pipe-be-1``
-(``build/be/ipr_pipe/8_groute.odb``, with its clock tree and 7,825 hold buffers). The top's comes
-from its scan-stitched database before the clock tree (``build/top_be/ipr_top/6_scan.odb``), and it
-took the partition's netlist above for its pipes.
+(``build/be/ipr_pipe/8_groute.odb``, with its clock tree and 7,825 hold buffers). The top's come
+from its scan-stitched database before the clock tree (``build/top_be/ipr_top/6_scan.odb``, run
+``scan-dev-2``) and from its globally routed one (``8_groute.odb``, run ``scan-dev-4``). Both took
+the partition's netlist above for the six pipes.
 
 ============= ======= ======== =========== ============= ==================== =================
 Run           Level   Chains   Length      Inverts       Result               Build and shift
@@ -50,6 +51,8 @@ scan-dev-2    top     14       686         no            pass, 0 mismatches
 scan-dev-2    top     15       97          yes           pass, 0 mismatches
 scan-dev-3    pipe    1        5,131       found 5,130,  fail as it must,     130 s and 3 s
                                listed      not inverted  7,811 mismatches
+scan-dev-4    top     0 to 15  as in       as in         pass, 0 mismatches   397 s and 11 s
+                               scan-dev-2  scan-dev-2
 ============= ======= ======== =========== ============= ==================== =================
 
 Each run shifts for 15,542 cycles at the partition and 15,570 at the top. In every passing chain the
@@ -78,25 +81,32 @@ top        1,588 s (conversion 1,538 s)    415 s (conversion 291 s)
 Icarus was tried first on the partition with the same models. Its shift had not finished after five
 minutes and was stopped, so Verilator stays.
 
-The top's netlist does not compile as written
----------------------------------------------
+The top's netlists do not compile as written
+--------------------------------------------
 
 Verilator rejected the top's netlist from ``6_scan.odb`` with 36 errors, all of this kind::
 
   %Error: build/scansim/netlists/ipr_top_6_scan.v:30663:20: Unsupported in C: Instance has the same name as variable: 'scan_clamp_release_0'
   %Error: build/scansim/netlists/ipr_top_6_scan.v:30676:8: Found definition of 'scan_clamp_release_4' as a CELL but expected a variable
 
-The top's scan stitching gives each clamp's inverter the same name as the net it drives
-(``scan_clamp_release_0`` to ``_11``), which Verilog does not allow in one module. For
-``scan-dev-2`` we renamed the twelve inverter instances in a copy of the netlist under
-``build/scansim/netlists``. ``scan-sim-ipr_top`` on the top's ``final.v`` will fail in the same
-way until the stitching names the instances apart from their nets.
+The netlist from ``8_groute.odb`` stopped at the error limit with more of the same::
+
+  %Error: build/scansim/netlists/ipr_top_8_groute_renamed.v:28670:8: Found definition of 'clk_trunk_delay_2' as a CELL but expected a variable
+
+The top's scan stitching gives each clamp's inverter the name of the net it drives
+(``scan_clamp_release_0`` to ``_11``), and its clock tree stage does the same with the trunk's delay
+buffers (``clk_trunk_delay_*``, 20 of them). Verilog does not allow an instance and a net of one name
+in one module. For ``scan-dev-2`` and ``scan-dev-4`` we renamed those 12 and 32 instances in copies
+of the netlists under ``build/scansim/netlists``. ``scan-sim-ipr_top`` on the top's ``final.v`` will
+fail in the same way until both stages name their instances apart from their nets. The partition's
+netlist compiled as written.
 
 Not covered
 -----------
 
-The runs rest on the partition at global route and the top before its clock tree, not on the routed
-``final.v`` of either level. They need to be run again once those exist. The simulation has zero delay,
-so shift timing and hold are left to the static timing of the ``scan_shift`` mode. Verilator is
-two-state, so an undriven scan net reads as 0 and not as unknown. Such a net still fails the
-comparison, because no pattern passes it. Capture cycles are not simulated.
+The runs rest on the partition at global route and on the top before its clock tree and at global
+route, not on the routed ``final.v`` of either level, and need to be run again once those exist.
+The simulation has zero delay, so shift timing and hold are left to the static timing of the
+``scan_shift`` mode. Verilator is two-state, so an undriven scan net reads as 0 and not as unknown.
+Such a net still fails the comparison, because no pattern passes it. Capture cycles are not
+simulated.
