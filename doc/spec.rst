@@ -329,13 +329,15 @@ SRAMs                                  1,404 + 2 x 361 = 2,127 um2 (256x128 is 1
 core at 54% utilization                12,354 / 0.54 = 22,878 um2
 partition outline                      165.888 x 139.32 um (core 164.808 x 138.24 um, 22,783 um2)
 die width                              3 x 165.888 + 4 x 5 (channels) = 517.664 um
-die height at 3:2                      345.11 um
-spine height                           345.11 - 2 x 139.32 - 2 x 5 = 56.47 um
-die area                               178,650 um2
+die height at 3:2                      345.11 um, trimmed to 345.205 um (below)
+spine height                           345.205 - 2 x 139.32 - 2 x 5 = 56.565 um
+die area                               178,700 um2
 ====================================== ====================================================
 
 The spine-facing edge is a multiple of the site and of the M5 and M7 pitches (48 x 3.456 um), and the
-core height is 512 rows. Plain channels between partitions and at the die edge are 5 um, under the
+core height is 512 rows. The spine is trimmed by less than a row so that the upper partitions' halo
+starts in the middle of a row, because a rail on a row edge that touches the halo loses its strap vias
+and is left unconnected. Plain channels between partitions and at the die edge are 5 um, under the
 12 um limit, and the spine gives about 2,060 horizontal tracks on M4 and M6 against a worst cut of
 about 500 wires (the TU bus, the edge collection chain, the broadcast bus and the merge chain). The
 top's settings read the partition outline from its abstract and derive the die from it.

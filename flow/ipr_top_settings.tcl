@@ -18,7 +18,7 @@ set synth_first_vt L
 # The pipe outline comes from its abstract. Three 165.888 um pipes and
 # four 5 um channels make the die 517.664 um wide, and 3:2 makes it
 # 345.1 um tall. Two 139.32 um rows and two 5 um edge channels leave
-# 56.47 um for the spine, about 2,060 tracks on M4 and M6 against a worst
+# 56.57 um for the spine, about 2,060 tracks on M4 and M6 against a worst
 # cut of about 500 wires.
 set lef_file [open $pipe_abstract/ipr_pipe.lef]
 set lef_text [read $lef_file]
@@ -27,10 +27,17 @@ if {![regexp {SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)} $lef_text -> pipe_width pipe_he
   error "ipr_top settings: no SIZE in $pipe_abstract/ipr_pipe.lef"
 }
 set channel 5.0
-set die_width [expr {3 * $pipe_width + 4 * $channel}]
-set spine_height [expr {round((2.0 * $die_width / 3.0 - 2 * $pipe_height - 2 * $channel) * 100) / 100.0}]
-set die_height [expr {2 * $pipe_height + $spine_height + 2 * $channel}]
 set core_margin 0.54
+set die_width [expr {3 * $pipe_width + 4 * $channel}]
+set spine_height [expr {2.0 * $die_width / 3.0 - 2 * $pipe_height - 2 * $channel}]
+
+# The spine is trimmed so that the upper pipes' halo starts in the middle of
+# a row. A rail on a row edge that touches the halo loses its strap vias
+# (PDN-0195) and is left unconnected.
+set row_height 0.27
+set halo_offset [expr {fmod($pipe_height + $spine_height - $core_margin, $row_height)}]
+set spine_height [expr {round(($spine_height + $row_height / 2 - $halo_offset) * 1000) / 1000.0}]
+set die_height [expr {2 * $pipe_height + $spine_height + 2 * $channel}]
 # Rows stop a channel's width from each pipe, so the channels stay plain
 # and the spine's grid never reaches into them.
 set macro_halo $channel
