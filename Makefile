@@ -267,3 +267,29 @@ ipr_pipe-final_report: $(PIPE_DIR)/final_report.txt
 
 # further flow and check targets, one file per area
 -include $(sort $(wildcard mk/*.mk))
+
+# Full sign-off from a clean checkout: both levels to GDS, the hand-off
+# views, `signoff run` on each level, and the project's own scripts.
+# Every step runs even when an earlier one fails; the summary lists each.
+SIGNOFF_JOBS ?= 8
+SIGNOFF_OUT = $(BUILD)/signoff
+SIGNOFF_STEPS = ipr_pipe-final ipr_pipe-final_report ipr_pipe-abstract ipr_top-final ipr_top-final_report
+SIGNOFF_SCRIPTS = own-checks scan-sim-ipr_pipe scan-sim-ipr_top power-sim
+.PHONY: signoff
+signoff:
+	@mkdir -p $(SIGNOFF_OUT)
+	@rm -f $(SIGNOFF_OUT)/summary.txt
+	@for step in $(SIGNOFF_STEPS); do \
+	  if $(MAKE) $$step; then echo "pass $$step" >> $(SIGNOFF_OUT)/summary.txt; \
+	  else echo "FAIL $$step" >> $(SIGNOFF_OUT)/summary.txt; fi; \
+	done
+	@for level in ipr_pipe ipr_top; do \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$$level > $(SIGNOFF_OUT)/$$level.txt 2>&1; \
+	  echo "$$(tail -1 $(SIGNOFF_OUT)/$$level.txt) signoff $$level" >> $(SIGNOFF_OUT)/summary.txt; \
+	done
+	@for step in $(SIGNOFF_SCRIPTS); do \
+	  if $(MAKE) $$step; then echo "pass $$step" >> $(SIGNOFF_OUT)/summary.txt; \
+	  else echo "FAIL $$step" >> $(SIGNOFF_OUT)/summary.txt; fi; \
+	done
+	@cat $(SIGNOFF_OUT)/summary.txt
+	@! grep -qv "^pass\|^SIGNOFF PASS" $(SIGNOFF_OUT)/summary.txt
