@@ -4,6 +4,8 @@
 if {[info commands set_thread_count] eq ""} {
   proc set_thread_count {count} {}
 }
+# sta can stop on a fault as it exits, so every line is written at once.
+fconfigure stdout -buffering line
 source $::env(FLOW_DIR)/asap7.tcl
 set level $::env(CLOCK_LEVEL)
 set corner $::env(CLOCK_CORNER)

@@ -4,6 +4,8 @@
 if {[info commands set_thread_count] eq ""} {
   proc set_thread_count {count} {}
 }
+# sta can stop on a fault as it exits, so every line is written at once.
+fconfigure stdout -buffering line
 source $::env(FLOW_DIR)/asap7.tcl
 set mode $::env(SIGNOFF_MODE)
 set corner $::env(FLAT_CORNER)
@@ -65,6 +67,19 @@ set ::clock_tree_built [expr {$clocks eq "propagated"}]
 set SIGNOFF_MODE $mode
 source $::env(FLAT_SDC)
 source $::env(FLOW_DIR)/check_clock_arrival.tcl
+
+# clock gates in scan shift
+# OpenSTA passes no clock edge through an ICG whose SE is held at 1, which
+# leaves every gated register untimed in scan shift. SE is held at 0
+# instead with ENA free, so the clock passes as in silicon, and ENA's
+# gating check is dropped because SE masks ENA during shift.
+if {$mode eq "scan_shift"} {
+  suppress_msg 1521
+  set gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+  set_case_analysis 0 [get_pins -of_objects $gates -filter "lib_pin_name == SE"]
+  set_false_path -to [get_pins -of_objects $gates -filter "lib_pin_name == ENA"]
+  puts "flat note: scan shift times [llength $gates] clock gates with SE held at 0 and ENA free"
+}
 progress "constraints read"
 
 # A driver without parasitics is timed with no wire. With extracted
@@ -112,24 +127,25 @@ if {$clocks eq "propagated" && $mode eq "func_on"} {
 proc crossing_paths {delay} {
   global pipes path_count clocks
   set found {}
-  set ports [get_pins [lmap pipe $pipes {string cat $pipe /*}]]
-  foreach path [find_timing_paths -path_delay $delay -through $ports \
-      -group_path_count $path_count -endpoint_path_count 1 -sort_by_slack] {
-    set start [get_full_name [get_property $path startpoint]]
-    set end [get_full_name [get_property $path endpoint]]
-    set launch_clock [get_property $path startpoint_clock]
-    set capture_clock [get_property $path endpoint_clock]
-    # Ideal clocks still carry the tree's delay at the pins, so no skew
-    # is read from them.
-    set launch ""
-    set capture ""
-    if {$clocks eq "propagated"} {
-      set launch [pin_arrival [register_clock_pin [get_property $path startpoint]]]
-      set capture [pin_arrival [get_property $path endpoint_clock_pin]]
+  foreach pipe $pipes {
+    foreach path [find_timing_paths -path_delay $delay -through [get_pins $pipe/*] \
+        -group_path_count $path_count -endpoint_path_count 1 -sort_by_slack] {
+      set start [get_full_name [get_property $path startpoint]]
+      set end [get_full_name [get_property $path endpoint]]
+      set launch_clock [get_property $path startpoint_clock]
+      set capture_clock [get_property $path endpoint_clock]
+      # Ideal clocks still carry the tree's delay at the pins, so no skew
+      # is read from them.
+      set launch ""
+      set capture ""
+      if {$clocks eq "propagated"} {
+        set launch [pin_arrival [register_clock_pin [get_property $path startpoint]]]
+        set capture [pin_arrival [get_property $path endpoint_clock_pin]]
+      }
+      lappend found [list [get_property $path slack] $start $end \
+        [expr {$launch_clock eq "" ? "input" : [get_name $launch_clock]}] \
+        [expr {$capture_clock eq "" ? "output" : [get_name $capture_clock]}] $launch $capture]
     }
-    lappend found [list [get_property $path slack] $start $end \
-      [expr {$launch_clock eq "" ? "input" : [get_name $launch_clock]}] \
-      [expr {$capture_clock eq "" ? "output" : [get_name $capture_clock]}] $launch $capture]
   }
   set unique {}
   foreach entry [lsort -real -index 0 $found] {

@@ -69,7 +69,7 @@ $(1)/$(3)_$(4).log: $(1)/stamps/$(3)_$(4)
 	-$(CHECK_ENV) SIGNOFF_MODE=$(3) FLAT_CORNER=$(4) FLAT_CLOCKS=$(CHECK_CLOCKS) FLAT_SDC=$(2) \
 	  FLAT_TOP_NETLIST=$(CHECK_FLAT_TOP_NETLIST) FLAT_PIPE_NETLIST=$(CHECK_FLAT_PIPE_NETLIST) \
 	  FLAT_TOP_SPEF=$(CHECK_FLAT_TOP_SPEF) FLAT_PIPE_SPEF=$(CHECK_FLAT_PIPE_SPEF) FLAT_PARASITICS="$(CHECK_PARASITICS)" \
-	  $(CHECK_STA) $(FLOW)/check_flat_timing.tcl > $$@ 2>&1 || rm -f $$<
+	  $(CHECK_STA) $(FLOW)/check_flat_timing.tcl > $$@ 2>&1; grep -q "^flat done" $$@ || rm -f $$<
 endef
 FLAT_MODES = func_on func_off scan_shift
 FLAT_CORNERS = slow fast
@@ -89,7 +89,7 @@ $(CHECKS_DIR)/clock/stamps/$(1)_$(2): $(CHECK_TIMING_INPUTS) FORCE
 $(CHECKS_DIR)/clock/$(1)_$(2).log: $(CHECKS_DIR)/clock/stamps/$(1)_$(2)
 	-$(CHECK_ENV) CLOCK_LEVEL=$(1) CLOCK_CORNER=$(2) CLOCK_CLOCKS=$(CHECK_CLOCKS) CLOCK_NETLIST=$(3) CLOCK_SPEF=$(4) CLOCK_SDC=$(5) \
 	  CLOCK_ABSTRACT_LIB=$(CHECK_PIPE_ABSTRACT) CLOCK_PARASITICS="$(CHECK_PARASITICS)" \
-	  $(CHECK_STA) $(FLOW)/check_clock_level.tcl > $$@ 2>&1 || rm -f $$<
+	  $(CHECK_STA) $(FLOW)/check_clock_level.tcl > $$@ 2>&1; grep -q "^level done" $$@ || rm -f $$<
 endef
 $(foreach corner,slow fast,\
   $(eval $(call clock_session,ipr_pipe,$(corner),$(CHECK_FLAT_PIPE_NETLIST),$(CHECK_FLAT_PIPE_SPEF),constraints/ipr_pipe.sdc))\
