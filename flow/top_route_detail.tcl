@@ -11,6 +11,11 @@ if {![grt::have_routes]} {
   error "detailed route: 8_groute.odb holds no global route"
 }
 
+# make can stop the router after an earlier iteration (ROUTE_END_ITERATION)
+if {[info exists ::env(ROUTE_END_ITERATION)] && $::env(ROUTE_END_ITERATION) ne ""} {
+  set route_end_iteration $::env(ROUTE_END_ITERATION)
+}
+
 set_routing_layers -signal [join $routing_layers -] -clock [join $clock_routing_layers -]
 detailed_route -output_drc $results/route_drc.rpt \
   -droute_end_iter $route_end_iteration \

@@ -32,10 +32,11 @@ $(TOP_DIR)/8_groute.odb: $(TOP_DIR)/stamps/groute
 .PHONY: ipr_top-groute
 ipr_top-groute: $(TOP_DIR)/8_groute.odb
 
+ROUTE_END_ITERATION ?=
 $(TOP_DIR)/stamps/droute: $(TOP_DIR)/8_groute.odb FORCE
-	@$(STAMP) $@ $< $(FLOW)/top_route_detail.tcl $(TOP_CLOSING_INPUTS) "=$(ROUTE_THREADS)"
+	@$(STAMP) $@ $< $(FLOW)/top_route_detail.tcl $(TOP_CLOSING_INPUTS) "=$(ROUTE_THREADS) $(ROUTE_END_ITERATION)"
 $(TOP_DIR)/9_route.odb: $(TOP_DIR)/stamps/droute
-	$(TOP_CLOSING_ENV) THREADS=$(ROUTE_THREADS) openroad -exit -no_init -threads $(ROUTE_THREADS) \
+	$(TOP_CLOSING_ENV) THREADS=$(ROUTE_THREADS) ROUTE_END_ITERATION=$(ROUTE_END_ITERATION) openroad -exit -no_init -threads $(ROUTE_THREADS) \
 	  -log $(TOP_DIR)/route_detail.log $(FLOW)/top_route_detail.tcl
 .PHONY: ipr_top-route
 ipr_top-route: $(TOP_DIR)/9_route.odb
