@@ -1056,12 +1056,20 @@ module ipr_tb;
   endtask
 
   // Edge beats and line-buffer writes at every offset from the work they meet. Each descriptor
-  // is held back 0 to 26 cycles in turn, so that broadcast beats arrive in every cycle of a
-  // consumer's horizon reads, and the part column's bottom-row beats reach its owner back to back
-  // in varied orders at the end of every CTU row.
+  // is held back by one cycle more than the one before, up to a period, so that the part
+  // column's bottom-row beats reach its owner back to back in varied orders (line128), and
+  // broadcast beats arrive in every cycle of a consumer's horizon reads (column).
   task automatic run_offsets();
-    itx_sweep_period = 27;
-    bring_up("column");
+    itx_sweep_period = 40;
+    itx_sweep_gap = 0;
+    bring_up("line128");
+    wait_picture_done("line128");
+    itx_enable = 0;
+    load_case("column");
+    configure();
+    itx_sweep_period = 37;
+    itx_sweep_gap = 0;
+    itx_enable = 1;
     wait_picture_done("column");
     finish_quietly();
   endtask
@@ -1169,7 +1177,7 @@ module ipr_tb;
       "backpressure": watchdog_cycles = 250000;
       "line":         watchdog_cycles = 200000;
       "dependency":   watchdog_cycles = 60000;
-      "offsets":      watchdog_cycles = 30000;
+      "offsets":      watchdog_cycles = 60000;
       default:        fatal($sformatf("unknown test %s", test_name));
     endcase
     $display("test %s, clk period %0.3f ns, ring_clk period 5.000 ns", test_name, clk_period_ns);
