@@ -63,18 +63,26 @@ set launch_pins [all_registers -clock_pins]
 set capture_pins [all_registers -data_pins]
 foreach delay {max min} {
   set check [dict get {max setup min hold} $delay]
-  set rank 0
+  set found {}
   foreach path [find_timing_paths -path_delay $delay -from $launch_pins -to $capture_pins \
       -group_path_count 3 -endpoint_path_count 1 -sort_by_slack] {
-    set launch [pin_arrival [register_clock_pin [get_property $path startpoint]]]
-    set capture [pin_arrival [get_property $path endpoint_clock_pin]]
+    lappend found [list [get_property $path slack] [get_property $path startpoint] \
+      [get_property $path endpoint_clock_pin] [get_full_name [get_property $path startpoint]] \
+      [get_full_name [get_property $path endpoint]]]
+  }
+  # Clock arrivals are read only after the search, whose paths they would
+  # free.
+  set rank 0
+  foreach entry $found {
+    lassign $entry slack start_pin capture_pin start end
+    set launch [pin_arrival [register_clock_pin $start_pin]]
+    set capture [pin_arrival $capture_pin]
     if {$launch eq "" || $capture eq ""} {
       continue
     }
     incr rank
     puts [format "level path %s %s %s %d: slack %.1f ps, launch %.1f, capture %.1f, skew %.1f ps (%s to %s)" \
-      $level $corner $check $rank [get_property $path slack] $launch $capture [expr {$capture - $launch}] \
-      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+      $level $corner $check $rank $slack $launch $capture [expr {$capture - $launch}] $start $end]
   }
 }
 puts "level done: $level $corner"

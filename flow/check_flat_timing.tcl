@@ -123,30 +123,38 @@ if {$clocks eq "propagated" && $mode eq "func_on"} {
 }
 
 # Each search frees the paths of the one before, so every path is read at
-# once. A path between two pipes passes the ports of both.
+# once, and clock arrivals are read only after the search. A path between
+# two pipes passes the ports of both.
 proc crossing_paths {delay} {
   global pipes path_count clocks
   set found {}
   foreach pipe $pipes {
     foreach path [find_timing_paths -path_delay $delay -through [get_pins $pipe/*] \
         -group_path_count $path_count -endpoint_path_count 1 -sort_by_slack] {
-      set start [get_full_name [get_property $path startpoint]]
-      set end [get_full_name [get_property $path endpoint]]
       set launch_clock [get_property $path startpoint_clock]
       set capture_clock [get_property $path endpoint_clock]
-      # Ideal clocks still carry the tree's delay at the pins, so no skew
-      # is read from them.
-      set launch ""
-      set capture ""
-      if {$clocks eq "propagated"} {
-        set launch [pin_arrival [register_clock_pin [get_property $path startpoint]]]
-        set capture [pin_arrival [get_property $path endpoint_clock_pin]]
-      }
-      lappend found [list [get_property $path slack] $start $end \
+      lappend found [list [get_property $path slack] \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]] \
         [expr {$launch_clock eq "" ? "input" : [get_name $launch_clock]}] \
-        [expr {$capture_clock eq "" ? "output" : [get_name $capture_clock]}] $launch $capture]
+        [expr {$capture_clock eq "" ? "output" : [get_name $capture_clock]}] \
+        [get_property $path startpoint] [get_property $path endpoint_clock_pin]]
     }
   }
+
+  # Ideal clocks still carry the tree's delay at the pins, so no skew is
+  # read from them.
+  set timed {}
+  foreach entry $found {
+    lassign $entry slack start end launch_clock capture_clock start_pin capture_pin
+    set launch ""
+    set capture ""
+    if {$clocks eq "propagated"} {
+      set launch [pin_arrival [register_clock_pin $start_pin]]
+      set capture [pin_arrival $capture_pin]
+    }
+    lappend timed [list $slack $start $end $launch_clock $capture_clock $launch $capture]
+  }
+  set found $timed
   set unique {}
   foreach entry [lsort -real -index 0 $found] {
     set key [lindex $entry 2]
