@@ -16,7 +16,11 @@ set abstract $results/abstract
 set source $::env(ABSTRACT_SOURCE)
 read_db $results/$source.odb
 read_libs $timing_extra_libs $corner
-if {$source eq "final"} {
+
+# A placed partition has no clock tree, so its clk pin carries every flop's
+# load and its arcs no internal latency. The top can balance its tree only
+# against a view taken after the partition's tree.
+if {$source ne "5_place"} {
   set ::clock_tree_built 1
 }
 source $::env(SDC_FILE)
