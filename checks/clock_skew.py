@@ -135,8 +135,9 @@ def main():
         print(f"flat: partition flops against the top's, mean to mean: {offset:+.1f} ps at worst ({worst_group}), "
               f"judged against the {args.budget:g} ps of skew between the levels")
         figures.append(f"{corner} {offset:+.1f} ps")
-        if abs(offset) > args.budget:
-            problems.append(f"flat {corner}: {worst_group} flops {offset:+.1f} ps from the top's")
+        for group in sorted(offsets):
+            if abs(offsets[group]) > args.budget:
+                problems.append(f"flat {corner}: {group} flops {offsets[group]:+.1f} ps from the top's")
 
         # worst paths across the ports, judged by hold met in flat timing
         for check in ("setup", "hold"):

@@ -1,5 +1,4 @@
-# Own checks of the targets that sign-off does not measure: flat timing,
-# clock skew, SLVT share, partition utilization and top channels.
+# Own checks of the targets that sign-off does not measure
 
 CHECKS_DIR ?= $(BUILD)/checks
 CHECK_THREADS ?= 2
@@ -58,8 +57,10 @@ $(CHECK_ESTIMATE_FILES) &: $(CHECKS_DIR)/stamps/estimate
 	$(ipr_top_ENV) $(CHECK_ENV) ESTIMATE_ODB=$(CHECK_TOP_ODB) ESTIMATE_OUT=$(CHECKS_DIR)/estimate/ipr_top \
 	  $(CHECK_OPENROAD) -log $(CHECKS_DIR)/estimate/ipr_top.log $(FLOW)/check_estimate.tcl > /dev/null
 
-# Flat timing, one session a mode and corner. A session that fails leaves
-# its log, and the verdict reads every log.
+# Flat timing, one session a mode and corner. A session that stops before
+# its last line leaves its log for the verdict and runs again at the next
+# make. Its exit status is not read, because sta can fault as it exits. A
+# session killed from outside leaves no log, so it runs again too.
 # $(1) folder, $(2) SDC, $(3) mode, $(4) corner
 define flat_session
 $(1)/stamps/$(3)_$(4): $(CHECK_TIMING_INPUTS) FORCE
@@ -69,7 +70,7 @@ $(1)/$(3)_$(4).log: $(1)/stamps/$(3)_$(4)
 	-$(CHECK_ENV) SIGNOFF_MODE=$(3) FLAT_CORNER=$(4) FLAT_CLOCKS=$(CHECK_CLOCKS) FLAT_SDC=$(2) \
 	  FLAT_TOP_NETLIST=$(CHECK_FLAT_TOP_NETLIST) FLAT_PIPE_NETLIST=$(CHECK_FLAT_PIPE_NETLIST) \
 	  FLAT_TOP_SPEF=$(CHECK_FLAT_TOP_SPEF) FLAT_PIPE_SPEF=$(CHECK_FLAT_PIPE_SPEF) FLAT_PARASITICS="$(CHECK_PARASITICS)" \
-	  $(CHECK_STA) $(FLOW)/check_flat_timing.tcl > $$@ 2>&1; grep -q "^flat done" $$@ || rm -f $$<
+	  $(CHECK_STA) $(FLOW)/check_flat_timing.tcl > $$@.part 2>&1; mv $$@.part $$@; grep -q "^flat done" $$@ || rm -f $$<
 endef
 FLAT_MODES = func_on func_off scan_shift
 FLAT_CORNERS = slow fast
@@ -89,7 +90,7 @@ $(CHECKS_DIR)/clock/stamps/$(1)_$(2): $(CHECK_TIMING_INPUTS) FORCE
 $(CHECKS_DIR)/clock/$(1)_$(2).log: $(CHECKS_DIR)/clock/stamps/$(1)_$(2)
 	-$(CHECK_ENV) CLOCK_LEVEL=$(1) CLOCK_CORNER=$(2) CLOCK_CLOCKS=$(CHECK_CLOCKS) CLOCK_NETLIST=$(3) CLOCK_SPEF=$(4) CLOCK_SDC=$(5) \
 	  CLOCK_ABSTRACT_LIB=$(CHECK_PIPE_ABSTRACT) CLOCK_PARASITICS="$(CHECK_PARASITICS)" \
-	  $(CHECK_STA) $(FLOW)/check_clock_level.tcl > $$@ 2>&1; grep -q "^level done" $$@ || rm -f $$<
+	  $(CHECK_STA) $(FLOW)/check_clock_level.tcl > $$@.part 2>&1; mv $$@.part $$@; grep -q "^level done" $$@ || rm -f $$<
 endef
 $(foreach corner,slow fast,\
   $(eval $(call clock_session,ipr_pipe,$(corner),$(CHECK_FLAT_PIPE_NETLIST),$(CHECK_FLAT_PIPE_SPEF),constraints/ipr_pipe.sdc))\
