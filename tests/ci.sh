@@ -30,10 +30,10 @@ step() {
 step model_selftest python3 -m unittest discover model/tests
 step model_linebuffer python3 model/run.py linebuffer
 
-# sign-off function groups, both levels side by side
-signoff run signoff/ipr_pipe.toml --only lock,design,bench,mutants --out $OUT/signoff_pipe >$OUT/signoff_pipe.log 2>&1 &
+# sign-off function groups, both levels side by side, and the top's planted faults
+signoff run signoff/ipr_pipe.toml --only lock,design,bench,mutants,coverage --out $OUT/signoff_pipe >$OUT/signoff_pipe.log 2>&1 &
 pipe_job=$!
-signoff run signoff/ipr_top.toml --only lock,design,bench,mutants --out $OUT/signoff_top >$OUT/signoff_top.log 2>&1 &
+signoff run signoff/ipr_top.toml --only lock,design,bench,mutants,coverage,faults --out $OUT/signoff_top >$OUT/signoff_top.log 2>&1 &
 top_job=$!
 
 # flow of the partition to global placement, with its own checks
