@@ -1,0 +1,162 @@
+Own checks: flat timing, clock skew, SLVT, utilization and channels
+===================================================================
+
+Five of the targets are measured by our own scripts, because ``signoff`` judges each level alone. They
+run with ``make own-checks``, which prints one line a check and fails if any check fails or gives no
+verdict. The scripts are ``flow/check_*.tcl`` (OpenROAD and OpenSTA) and ``checks/*.py``, and the
+targets are in ``mk/checks.mk``.
+
+================ ============================================================= ==========================
+Check            What is measured                                              Judged against
+================ ============================================================= ==========================
+flat_timing      ``ipr_top`` with every ``u_pipeN`` linked to the partition's  no negative slack: setup
+                 own netlist (not the abstract), the top's parasitics and each at SS, hold at SS and FF,
+                 copy's by ``read_spef -path``, in ``func_on``, ``func_off``   every mode
+                 and ``scan_shift``, with the top's SDC (5% OCV, 30 ps setup
+                 and 10 ps hold uncertainty). One ``sta`` session a mode and
+                 corner. It lists the ten worst paths through any partition's
+                 ports
+clock_skew       register clock arrival (min, mean, max) of ``clk`` and        partition flops within
+                 ``ring_clk`` at each level alone and flat, the top's arrival  50 ps of the top's (the
+                 at the six partition clock pins, the abstract's clock tree    share of the partition
+                 path, and the launch and capture arrival of the worst paths   port budget kept for skew
+                                                                               between the levels), and
+                                                                               hold met on the paths
+                                                                               across the ports in flat
+                                                                               timing
+slvt             SLVT cells over all standard cells, from each level's         at most 25% at each level
+                 database, taps and fill left out, and over the unit with six  and over the unit
+                 partitions
+utilization      cells, taps and macros over the partition's core, fill left   54%, read as 53 to 55%
+                 out, on the placed and the routed database                    on the routed database
+channels         gaps between the partition macros and from a macro to the     at most 12 um for every
+                 die edge on the top's floorplan. A gap that holds top cells   plain channel
+                 is reported but is no plain channel, and neither is the spine
+================ ============================================================= ==========================
+
+The inputs default to ``build/ipr_pipe/final.{odb,v,spef}`` and ``build/ipr_top/final.{odb,v,spef}``,
+with the abstract's Liberty from ``build/ipr_pipe/abstract``. Before extraction, ``CHECK_ESTIMATE=1``
+writes each level's netlist and placement parasitics from its database (``estimate_parasitics
+-placement``, the platform's RC with the tree stage's M5 clock wire), and ``CHECK_CLOCKS=ideal`` times
+unbuilt clocks as ideal. Every report line and the summary say which was used, and figures from
+estimates are estimates. Note that with ideal clocks the clock skew check cannot measure anything and
+fails.
+
+In scan shift ``test_mode`` holds every ICG's SE at 1, and OpenSTA then passes no clock edge through
+the gate. Timed alone in shift, only 1,283 of the partition's 10,265 flops had a clock arrival, and
+the first flat run found no path across a partition's ports in shift. The flat timing session therefore holds SE at 0 with ENA free in shift
+mode, which clocks every register as the silicon does, and drops ENA's gating check, which SE masks.
+
+Run checks-trees-1: partition and top, both with a clock tree
+-------------------------------------------------------------
+
+``make CHECK_ESTIMATE=1 CHECKS_DIR=build/checks/trees CHECK_PIPE_ODB=... CHECK_TOP_ODB=... own-checks``
+with the scripts of commit 74dd037 for the flat sessions in the functional modes, afeba1f for scan
+shift, and bd40d69 for the level sessions, which read the abstract of ``pipe-place-3`` that the top's
+tree was built against. The partition is the globally routed database of
+``pipe-be-1`` (commit f18ccf2), and the top is the clock-tree database of the top's back end at commit
+02e3230. Both were copied to ``build/checks/snap`` first. All timing rests on placement parasitics and is an estimate. The flat design has
+443,973 cells, and 1,159 drivers got no estimated wire.
+
+Flat timing (ps):
+
+=========== ====== ====== ========= ========== ============ =============================
+Mode        Corner Check  Worst     TNS        Failing      Worst path across the ports
+=========== ====== ====== ========= ========== ============ =============================
+func_on     SS     setup  -810.8    -186,929   1,226        -555.2
+func_on     SS     hold   -259.8    -91,438    519          -213.5
+func_on     FF     hold   -181.1    -65,538    532          -150.6
+func_off    SS     setup  -739.0    -141,252   807          -412.2
+func_off    SS     hold   -259.0    -49,165    273          +145.2
+func_off    FF     hold   -181.1    -33,998    273          +74.6
+scan_shift  SS     setup  SHIFT_SS_SETUP
+scan_shift  SS     hold   SHIFT_SS_HOLD
+scan_shift  FF     hold   SHIFT_FF_HOLD
+=========== ====== ====== ========= ========== ============ =============================
+
+Register clock arrival of ``clk``, mean of early and late (ps):
+
+================================== ==================== ====================
+Where                              SS min / mean / max  FF min / mean / max
+================================== ==================== ====================
+partition alone                    313 / 381 / 501      187 / 225 / 261
+top alone, its flops               921 / 978 / 1,023    565 / 610 / 665
+top alone, the six partition pins  896 / 919 / 939      683 / 707 / 731
+flat, top flops                    921 / 978 / 1,023    565 / 610 / 665
+flat, partition flops              667 / 752 / 898      424 / 480 / 548
+flat, partitions against the top   -243 (u_pipe0)       -148 (u_pipe1)
+================================== ==================== ====================
+
+``ring_clk`` reaches its 97 flops at 202 to 226 ps (SS) and 128 to 140 ps (FF) at the top, in flat
+timing as alone.
+
+Each partition's flops are clocked 200 to 243 ps before the top's at SS and 98 to 148 ps at FF,
+against the 50 ps the port budget keeps, and the ten worst hold paths across the ports all run from a
+partition's output register into the spine. The worst at FF, with the tree expanded::
+
+    u_pipe_clock_gate4.u_icg/GCLK (ICGx5_ASAP7_75t_R)                      216.50
+    u_pipe4/u_core.u_egress/edge_out_data[10]$_DFFE_PP_/CLK                436.58
+    broadcast_data[10]$_DFFE_PP_/D                                         488.06
+    _5749_/GCLK (ICGx1_ASAP7_75t_L)                                        593.02
+    broadcast_data[10]$_DFFE_PP_/CLK                                       649.17
+    slack (VIOLATED)                                                      -150.60
+
+The cause is the abstract that the top's tree was balanced to. It was written from the placed
+partition without a tree, so its clock pin carries 1,168 fF of unbuffered clock net and a clock tree
+path of 0 to 1,704 ps at SS. Timed alone against it, the top sees its partition pins at 919 ps. In flat
+timing the pin drives the partition's own tree instead, and the partition's flops are clocked at
+752 ps on average, well before the top's 978 ps even with the partition's 381 ps of insertion. The fix belongs to the
+flow: write the abstract from the partition's clock-tree or routed database before the top's tree is
+built, and balance to that. The two databases here also come from different partition runs, so the
+figure shows the size of the effect rather than the final skew.
+
+The worst setup paths in ``func_on`` are not between the levels. They end at ``scan_out[6]`` and
+``scan_out[7]``, which carry 500 ps of output delay in the functional modes, from the clamp-release
+register ``u_clamp3.release_clamp`` (-810.8 ps) and from partition flops through the clamps
+(-555.2 ps). The worst path between registers across the ports is a TU bus bit into ``u_pipe5``
+(-412.2 ps), launched 241 ps after its capture flop is clocked.
+
+The other checks on the same databases: SLVT 17.3% in the partition (12,364 of 71,296 cells, 2,994
+taps left out), 10.4% in the top (1,689 of 16,179, 1,996 taps) and 17.1% over the unit (75,873 of
+443,955). Partition utilization is 48.0% on the globally routed database (core 25,222 um2, no fill),
+a miss against 54%. The widest plain channel is 5.02 um.
+
+Run checks-placed-2: the placed databases
+-----------------------------------------
+
+Run ``checks-placed-2`` runs the checks that need no timing on the databases in ``build/`` at commit
+4f2a29a: the partition placed and globally routed around the 165.888 x 139.32 um outline of commit
+86f6ac2 (``build/ipr_pipe/5_place.odb`` and ``8_groute.odb``), and the top placed around that outline.
+
+=========================== ======================================= ==========================
+Check                       Figure                                  Verdict
+=========================== ======================================= ==========================
+SLVT, partition             12,689 of 61,872 cells, 20.5%           pass (25%)
+                            (2,673 taps left out)
+SLVT, top                   1,372 of 11,699 cells, 11.7%            pass
+                            (2,072 taps left out)
+SLVT, unit                  77,506 of 382,931 cells, 20.2%          pass
+utilization, placed         49.0% (8,966 um2 of cells, 78 um2 of    not judged
+                            taps, 2,127 um2 of SRAM, core 22,783)
+utilization, global route   51.6% (66,092 cells, 9,545 um2)         miss against 54%
+widest plain channel        5.02 um, spine 56.58 um high            pass (12 um)
+=========================== ======================================= ==========================
+
+No fill was in any of these databases, so the fill exclusion removed nothing here. The target is
+judged on the final database, which does not exist yet.
+
+Bad inputs
+----------
+
+Every check was seen to reject its bad input from ``tests/cases/checks``:
+
+TESTS_RUN
+
+Not run
+-------
+
+No final database exists at either level yet, so no check has run on extracted parasitics or on the
+partition's routed utilization. Flat timing on extracted parasitics has a known gap, because each
+level is extracted alone and the coupling between the top's M7 wires and the partition below is in
+neither SPEF. The functional-mode flat sessions of ``checks-trees-1`` ran before the scan-shift fix,
+which does not touch those modes.
