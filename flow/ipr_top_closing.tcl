@@ -26,6 +26,9 @@ set setup_margin 0
 # pin is one ideal-clock net of about 1.2 pF cannot be mended at the top,
 # and repair would spend hours on them.
 set setup_repair_iterations 400
+# The spine has few cells against the pipes' inputs, which may each need a
+# hold buffer, so hold repair may add buffers up to this share of them.
+set hold_buffer_percent 40
 
 # routing
 # Signals stay below M8, which carries only supplies. The clock roots come

@@ -252,17 +252,22 @@ puts [format "cts: registers' mean clk latency %.1f ps, latest pipe pin %.1f ps 
   $register_latency $latest $shortfall]
 
 # trunk delay for the registers
+# One stage is measured first, and stages are added until the registers'
+# mean reaches the latest pipe, since a stage adds less in a long chain.
 set delay_nets {}
-if {$shortfall > $pipe_clock_tolerance} {
-  set delay_master [$db findMaster [lindex $cts_buffers 0]]
-  set branch_input [$first_branch findITerm A]
-  lassign [$first_branch getLocation] x y
-  set stages 1
-  set added 0
-  set stage_delay 0.0
-  while {$added < $stages} {
-    set buffer [odb::dbInst_create $block $delay_master "clk_trunk_delay_$added"]
-    set stage_net [odb::dbNet_create $block "clk_trunk_delay_$added"]
+set delay_master [$db findMaster [lindex $cts_buffers 0]]
+set branch_input [$first_branch findITerm A]
+lassign [$first_branch getLocation] x y
+set stage_delay 0.0
+while {$shortfall > $pipe_clock_tolerance} {
+  if {[llength $delay_nets] > 64} {
+    error "cts: 64 trunk stages leave the registers [format %.1f $shortfall] ps early"
+  }
+  set stages [expr {$stage_delay > 0 ? max(1, int(ceil($shortfall / $stage_delay))) : 1}]
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set index [llength $delay_nets]
+    set buffer [odb::dbInst_create $block $delay_master "clk_trunk_delay_$index"]
+    set stage_net [odb::dbNet_create $block "clk_trunk_delay_$index"]
     set upstream [$branch_input getNet]
     $branch_input disconnect
     [$buffer findITerm A] connect $upstream
@@ -272,17 +277,15 @@ if {$shortfall > $pipe_clock_tolerance} {
     $buffer setPlacementStatus PLACED
     $stage_net setSigType CLOCK
     lappend delay_nets $stage_net
-    incr added
-    if {$added == 1} {
-      estimate_parasitics -placement
-      set stage_delay [expr {[mean_clock_arrival clk slow] - $register_latency}]
-      set stages [expr {max(1, int(ceil($shortfall / max($stage_delay, 1.0))))}]
-      puts [format "cts: one trunk stage adds %.1f ps, %d stages in all" $stage_delay $stages]
-    }
   }
   global_connect
   estimate_parasitics -placement
-  set register_latency [mean_clock_arrival clk slow]
+  set latency_now [mean_clock_arrival clk slow]
+  set stage_delay [expr {($latency_now - $register_latency) / $stages}]
+  set register_latency $latency_now
+  set shortfall [expr {$latest + $pipe_latency - $register_latency}]
+  puts [format "cts: %d trunk stages in all, %.1f ps each, registers now %.1f ps early" \
+    [llength $delay_nets] $stage_delay $shortfall]
 }
 set pipe_target [expr {$register_latency - $pipe_latency}]
 puts [format "cts: registers' mean clk latency %.1f ps, pipe clk pin target %.1f ps" $register_latency $pipe_target]
@@ -333,7 +336,7 @@ write_db $results/7_cts_tree.odb
 
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations $setup_repair_iterations
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent $hold_buffer_percent
 
 detailed_placement
 optimize_mirroring
