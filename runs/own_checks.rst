@@ -69,8 +69,8 @@ func_on     FF     hold   -181.1    -65,538    532          -150.6
 func_off    SS     setup  -739.0    -141,252   807          -412.2
 func_off    SS     hold   -259.0    -49,165    273          +145.2
 func_off    FF     hold   -181.1    -33,998    273          +74.6
-scan_shift  SS     setup  SHIFT_SS_SETUP
-scan_shift  SS     hold   SHIFT_SS_HOLD
+scan_shift  SS     setup  -5,327.1  -9,698     2            +4,166.3
+scan_shift  SS     hold   -213.5    -44,186    384          -213.5
 scan_shift  FF     hold   SHIFT_FF_HOLD
 =========== ====== ====== ========= ========== ============ =============================
 
@@ -116,6 +116,12 @@ register ``u_clamp3.release_clamp`` (-810.8 ps) and from partition flops through
 (-555.2 ps). The worst path between registers across the ports is a TU bus bit into ``u_pipe5``
 (-412.2 ps), launched 241 ps after its capture flop is clocked.
 
+In scan shift all 1,650 clock gates pass the clock, and the same partition-to-spine hold paths
+fail (-213.5 ps at SS), because the D inputs of the scan flops stay timed with SE held at 1. The
+worst shift setup path, -5,327 ps, runs from ``scan_in[15]``, which is timed on ``clk`` with 5,000 ps of
+input delay, into a ``ring_clk`` flop of ``u_ring_node``, where the 1,000 ps bound between the two
+clocks applies. That is a matter of the top's constraints, not of the two levels.
+
 The other checks on the same databases: SLVT 17.3% in the partition (12,364 of 71,296 cells, 2,994
 taps left out), 10.4% in the top (1,689 of 16,179, 1,996 taps) and 17.1% over the unit (75,873 of
 443,955). Partition utilization is 48.0% on the globally routed database (core 25,222 um2, no fill),
@@ -150,7 +156,23 @@ Bad inputs
 
 Every check was seen to reject its bad input from ``tests/cases/checks``:
 
-TESTS_RUN
+======================== ============================================= ===========================================
+Target                   Databases                                     Check's answer
+======================== ============================================= ===========================================
+test-check-flat-timing   ``checks-trees-1``, ``func_on`` at FF         ``FAIL flat_timing: hold worst -471.1 ps``,
+                                                                       worst across the ports -440.6 ps
+test-check-clock-skew    ``checks-trees-1``, ``func_on`` at FF         ``flat fast: u_pipe0 flops +212.6 ps from
+                                                                       the top's``, beside the other five pipes'
+                                                                       misses of the unbalanced tree
+test-check-slvt          ``checks-placed-2``                           ``FAIL slvt: 74.5% at worst (ipr_pipe)``
+test-check-utilization   ``checks-placed-2``, placed partition         ``utilization miss: 64.0% is above 54%``,
+                                                                       with ``500 fill cells`` left out
+test-check-channels      ``checks-placed-2``                           ``u_pipe0 to the north edge: 14.99 um,
+                                                                       wider than 12 um``
+======================== ============================================= ===========================================
+
+The flat timing and skew tests take one ``sta`` session each (about ten minutes on 444,000 cells),
+the other three a few seconds.
 
 Not run
 -------
