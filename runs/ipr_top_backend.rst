@@ -1,0 +1,250 @@
+Top back end: scan, clock trees, routing and views
+==================================================
+
+Two runs took the top past placement in their own build folder (``BUILD=build/top_be``), with the
+stages of ``mk/top_backend.mk`` (``ipr_top-scan``, ``ipr_top-cts``, ``ipr_top-groute``,
+``ipr_top-route``, then ``ipr_top-final`` and ``ipr_top-final_report``). Run ``top-be-1`` started from the
+placed top of run ``top-place-4``, on the partition abstract of 172.8 x 147.96 um. Run ``top-be-2``
+started again from synthesis at commit afeba1f on the partition's next abstract (165.888 x 139.32 um),
+which appeared while ``top-be-1`` was routing. Timing is at SS and FF with 5% OCV, 30 ps setup and 10 ps
+hold uncertainty, on placement or global-route parasitics.
+
+Run ``top-be-1``:
+
+=============================== ============== ============== ===============================================
+Stage                           Setup WNS      Hold WNS       Other
+=============================== ============== ============== ===============================================
+placement (top-place-4)         -18.3 ps       -11.1 ps FF    1,838 um2 of cells and taps
+scan stitch                     -938.6 ps      -11.1 ps FF    16 chains, scan ports not yet buffered
+clock tree, before repair       -1,065.1 ps    -178.5 ps
+clock tree, after repair        -850.0 ps      -66.3 ps FF    2,282 hold buffers, 2,257 um2
+global route, before repair     -850.4 ps      -78.2 ps
+global route, after repair      -837.1 ps      -79.5 ps FF    overflow 0 (M2 29%, M4 31%), no antenna
+                                                              violation, 2,312 um2
+detailed route, first pass      ..             ..             5,560 violations after 33 minutes
+=============================== ============== ============== ===============================================
+
+Setup WNS is over all groups. Between registers it was -71.4 ps after the tree and -107.1 ps after
+global route, both on the gating checks of the pipes' clock gates. The worst setup path is the ring
+chain's ``scan_in[15]``, and the worst hold paths are ``itx_valid`` and ``itx_data`` into their
+registers at FF.
+
+Run ``top-be-2``:
+
+=============================== ============== ============== ===============================================
+Stage                           Setup WNS      Hold WNS       Other
+=============================== ============== ============== ===============================================
+placement                       -22.1 ps       -11.3 ps FF    1,820 um2 of cells and taps, pipes 138,671 um2
+scan stitch                     -898.9 ps      -11.3 ps FF    16 chains
+clock tree, before repair       -1,163.9 ps    -150.8 ps      27 trunk stages
+clock tree, after repair        -946.8 ps      -123.0 ps SS   3,074 hold buffers, 2,149 um2
+global route, before repair     -1,096.7 ps    -146.7 ps
+global route, after repair      -1,101.6 ps    -147.3 ps SS   overflow 0 (M2 29%, M4 27%), 784 hold
+                                                              buffers, 2,218 um2
+=============================== ============== ============== ===============================================
+
+The first try of its clock tree stage stopped in hold repair (``RSZ-0060 Max buffer count reached``
+after 2,847 buffers). Its 22 trunk stages, sized from one measured stage, had left the registers 94 ps
+before the latest pipe, so that pipe's inputs all needed hold buffers. The stage now adds stages until
+the mean meets the latest pipe (27 stages, 22.2 ps each), and hold repair may add buffers up to 40% of
+the cells.
+
+Scan
+----
+
+The top has 16 chains. Chains 0 to 11 pass through the pipes, two a pipe: ``scan_in[2p+k]`` reaches
+``u_pipe<p>`` chain ``k`` as the RTL ties it, and each pipe ``scan_out`` now goes through a clamp of its
+own (an ``OA21x2`` on the pipe's clamp release or ``test_mode``) and a ``BUFx4`` to its port, which was
+tied low. The spine's own 2,157 flops form chains 12 to 14 on ``clk`` (686, 687 and 687 flops, split by
+x in the order of their ``scan_in`` pins) and chain 15 on ``ring_clk`` (97 flops). Every spine flop is a
+rising-edge ``SDFHx1``, so no chain needs a lockup latch, and no chain ends on a synchronizer's first
+stage. The chain list (``scan_chains.txt``) names a pipe's ``scan_in`` and ``scan_out`` pins where the
+pipe's own chain stands.
+
+Clock trees
+-----------
+
+``clk`` and ``ring_clk`` get ``BUFx12`` trees with the clock wire RC of M5. The pipes' clock gates
+(``u_pipe_clock_gate0`` to ``5``) and the pipes' clock pins are held off the tree. After it each gate,
+upsized to ``ICGx5`` with a ``BUFx24`` after it at the pin, joins the tree where the pin's arrival equals
+the registers' mean latency less the pipe's own latency, which the stage reads from the abstract's
+clock tree paths.
+
+This abstract was written from the placed partition with an ideal clock. Its clock pin carries every
+flop's clock input (1,168 fF at SS), its minimum clock tree path is zero and its maximum 1,704 ps, so the
+pipe's own latency is taken as zero. No cell drives 1.17 pF quickly. Joined at the trunk, the earliest
+point in the spine, the pins were clocked at up to 1,062 ps while the registers' mean was 511 ps. The
+stage then put 20 ``BUFx12`` stages (28 ps each) on the trunk after the gates' tap, which brought the
+registers to 961 ps, and moved each gate to the trunk or tree net that met the target.
+
+After repair the pipes' clock pins arrive at 944 to 989 ps at SS against the registers' mean of 990 ps.
+The registers spread from 924 to 1,033 ps (5% to 95%: 957 to 1,008 ps). ``ring_clk`` has its own tree,
+with its 97 registers at 335 to 360 ps.
+
+The late registers cost three things that a tree-built abstract would not. Paths from ``rst_n`` and the
+``scan_in`` ports are bounded by ``set_max_delay -ignore_clock_latency``, but their input delays count
+from a register at the mean arrival, so the bound now includes about 1 ns of latency. The gating checks
+on the pipes' clock gates see the enable registers at the mean and the gates at the trunk. And the
+hold repair placed 2,282 buffers.
+
+Routing
+-------
+
+Global route kept M1 to M6 blocked over the whole outline of every pipe. The abstract blocks them only
+over the pipe's core and leaves its 0.54 um margin open, where a top wire could run beside the pipe's
+own edge wiring. M7 is vertical on this kit, so top wires cross the upper pipes only north to south,
+and the north pins reach the spine mostly through the channel between ``u_pipe1`` and ``u_pipe2``.
+There was no overflow, and no antenna violation (ASAP7's technology LEF has no antenna rules, so
+``check_antennas`` can find none and ``repair_antennas`` has nothing to insert).
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              767568        224596           29.26%             0 /  0 /  0
+   M3             1281000        134904           10.53%             0 /  0 /  0
+   M4             1180155        359934           30.50%             0 /  0 /  0
+   M5             1155246        111413            9.64%             0 /  0 /  0
+   M6              778796        106980           13.74%             0 /  0 /  0
+   M7              812398          1623            0.20%             0 /  0 /  0
+
+The congestion map of ``top-be-2`` is ``ipr_top_groute_congestion.png``. No routed layout exists for a
+picture. Detailed routing (8 threads) finished its first
+pass in 33 minutes with 5,560 violations, most of them end-of-line keep-outs and rechecks on M2 at the
+pins of the spine's cells:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 5560.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   Short                0    276      9     63     10    230     30    195      4    114      2     36
+   eolKeepOut           0   1161      0    131      0    301      0    102      0     18      0    105
+
+The process was then ended by a SIGTERM from outside the flow in its first repair iteration, before it
+wrote a database. Two later starts with the router stopped after its first pass
+(``ROUTE_END_ITERATION=0``) were ended the same way at 20% and 50% of that pass, while the partition's
+own detailed route held 21 to 24 GB of the machine's 47 GB. No routed database of the top exists.
+
+Views and timing
+----------------
+
+With no routed database, fill, the final views, extraction, the GDS and the routed timing report were not
+run. In their place the timing report of the final stage was run on the globally routed database, one
+session per mode and corner, with global-route parasitics instead of the extracted ones. Worst slack
+(ps) over the groups, with the total of the failing endpoints:
+
+============ ====== ============= ============= ====================== ======================
+Mode         Corner Setup, clk    Setup, all    Setup total            Hold, all (total)
+============ ====== ============= ============= ====================== ======================
+func_on      SS     -107.1        -851.8        -11,025 (178 ends)     -54.6 (-374, 18 ends)
+func_on      FF     +232.8        -387.8        -1,327 (7 ends)        -68.0 (-2,651, 142)
+func_off     SS     -107.1        -852.7        -10,079 (176 ends)     -57.2 (-438, 30 ends)
+func_off     FF     +318.2        -386.6        -769 (3 ends)          -69.0 (-2,800, 142)
+scan_shift   SS     +8,892.9      -5,346.6      -9,594 (2 ends)        -58.6 (-403, 13 ends)
+scan_shift   FF     +9,318.2      -4,894.9      -9,061 (2 ends)        -61.3 (-555, 13 ends)
+============ ====== ============= ============= ====================== ======================
+
+.. code-block:: text
+
+   func_on slow: final func_on slow clock latency clk: 2060 registers, min 924.1, 5% 957.4, mean 986.8, 95% 1008.1, max 1032.7 ps
+   func_on slow: final func_on slow clock pin u_pipe0/clk: 910.3 ps
+   func_on slow: final func_on slow clock pin u_pipe3/clk: 1007.7 ps
+   func_on fast: final func_on fast clock latency clk: 2060 registers, min 562.4, 5% 583.7, mean 609.3, 95% 628.7, max 665.5 ps
+   func_on fast: final func_on fast clock pin u_pipe2/clk: 779.3 ps
+   func_on slow: final cells 16763, 2312 um2 of cells, 153405 um2 of pipes, core 192364 um2
+
+The pipes were balanced at SS only. At FF their pins come 95 to 180 ps after the registers' mean,
+because a ``BUFx24`` into 1.17 pF scales differently from the tree's buffer chain, and the hold buffers
+on the pipes' inputs pay for it. The hold misses left are on the input ports (``itx_valid``,
+``itx_data``), whose registers are clocked up to 110 ps after the mean at FF, while the 650 ps budget
+leaves no setup room for the delay that hold repair would add (RSZ-0064). In scan shift ``test_mode`` holds the pipes' clock gates open,
+which OpenSTA passes no edge through, so the pipes are not timed in that mode by this report.
+
+The same report on ``top-be-2`` ran for ``func_on`` only:
+
+============ ====== ============= ============= ====================== ======================
+Mode         Corner Setup, clk    Setup, all    Setup total            Hold, all (total)
+============ ====== ============= ============= ====================== ======================
+func_on      SS     -266.3        -1,112.5      -4,307 (20 ends)       -140.1 (-22,967, 261)
+func_on      FF     +214.7        -583.0        -1,838 (10 ends)       -96.3 (-17,934, 269)
+============ ====== ============= ============= ====================== ======================
+
+There the registers sit at 1,183 to 1,230 ps at SS (mean 1,210 ps) and the pipes' pins at 1,083 to
+1,235 ps. At FF the pins come 85 to 177 ps after the mean of 771 ps.
+
+Sign-off
+--------
+
+The whole sign-off run needs the final database and GDS, which do not exist, so it was not run. The
+early run (``signoff run`` on a run-time copy of the configuration that points at ``build/top_be``,
+with ``--early build/top_be/ipr_top/8_groute.odb --out build/top_be/signoff_1``) judged the
+constraints and taps of ``top-be-2``'s globally routed database:
+
+.. code-block:: text
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  placement    2 of 2 items passed, 13 s
+   PASS  exceptions   3 of 3 items passed, 63 s
+   FAIL  constrained  25 of 26 items passed, 64 s
+           fail inputs: 6 inputs are cut in every mode (give an asynchronous one a set_max_delay): scan_in[10], scan_in[11], scan_in[6], scan_in[7], scan_in[8] and 1 more
+           note: timed by set_max_delay alone, with no port budget: scan_in[15], scan_out[15]
+   PASS  sdc          33 of 33 items passed, 64 s
+   SIGNOFF FAIL ipr_top_signoff (not signed off): 4 passed; failed: constrained; not run: design, bench, ...
+
+The six cut inputs are the lower pipes' ``scan_in`` ports, which now reach the pipes through repair
+buffers. The abstract gives the pipe's ``scan_in`` pins no arcs and no capacitance, because the placed
+partition it was written from had no chains yet, so nothing behind them is timed. The upper pipes'
+``scan_in`` ports drive the pins directly and count as driving nothing. The note on ``scan_in[15]`` and
+``scan_out[15]`` is the ring chain's port timing described below.
+
+New partition abstract
+----------------------
+
+The partition's new abstract (165.888 x 139.32 um, again written from the placed partition
+with the same 1,168 fF clock pin) appeared during the run, and the top was started again from synthesis
+in the same folder with it. Its power grid stage stopped:
+
+.. code-block:: text
+
+   [WARNING PSM-0039] Unconnected instance TAP_TAPCELL_ROW_722_2054/VDD at location (75.438um, 195.750um).
+   [ERROR PSM-0069] Check connectivity failed on VDD.
+
+The spine's top row (y 195.48 to 195.75 um) ends 0.018 um below the halo of the upper pipes' grid
+(the pipes stand at y 200.768 with a 5 um halo), and the 22 taps and end caps of that row are left off
+``VDD``. The derived spine height (56.47 um) puts the row edge there, where the old outline's
+(53.18 um) did not. Commit 593fb52 trims the spine so that the halo starts mid-row. Meanwhile
+``top-be-1`` went on with the old abstract (its databases are in ``build/top_be/old``, the failed
+attempt in ``build/top_be/ipr_top_new_pdnfail``), and ``top-be-2`` then started again from synthesis
+with the new abstract and that fix. It reached global route without overflow. Its detailed route was
+not started, as a first pass alone had taken 33 minutes and three attempts had been ended from
+outside.
+
+What failed or was not checked
+------------------------------
+
+* Detailed route did not finish (see above), so there is no final database, netlist, DEF, SPEF or GDS
+  of the top, no DRC count, no routed timing, no scan shift flush of the top's netlist and no whole
+  sign-off run. The GDS rule streams the pipes as an empty ``ipr_pipe`` cell until the partition's
+  GDS exists, and was not exercised.
+* The abstract is the placed partition with an ideal clock. Balancing the pipes to it needs the
+  trunk delay, which makes ``rst_n`` miss its 1 ns bound (by 303 ps in ``top-be-1`` and 479 ps in
+  ``top-be-2`` at global route) and the pipes' clock gates miss their gating checks (by 107 and
+  266 ps). An abstract written from the routed partition with propagated
+  clocks gives a small clock pin and its latency in the clock tree paths, which the stage reads, and
+  the trunk delay is then not inserted.
+* The ring chain enters at ``scan_in[15]`` and leaves at ``scan_out[15]``, but the constraints time
+  every scan port against ``clk``, so its first flop sits behind the ``clk`` to ``ring_clk`` bound
+  (-852 ps in the functional modes and -5,347 ps in scan shift in ``top-be-1``, -1,102 ps in
+  ``top-be-2``). Those two ports need ``ring_clk``.
+* The ``scan_out`` ports miss their 500 ps functional budget by up to 371 ps (``top-be-1``) and
+  447 ps (``top-be-2``) at SS. They are on the
+  north edge, and no row lies between the spine and that edge for a repeater.
+* In ``top-be-1``, ``itx_data[122]`` into ``u_power.residuals_left_q`` misses by 152 ps at global
+  route. That snapshot predates commit 0dfb5c4, which rebuilds the path, and ``top-be-2`` has no such
+  miss.
+* Hold on the ``itx`` inputs (-68 ps at FF in ``top-be-1``, -147 ps at SS over 261 endpoints in
+  ``top-be-2``) and the port registers' spread around the mean, which sign-off's ``clocks`` check
+  holds to 50 ps, are not met.
+* The floorplan check counts a chain only where ``scan_in`` drives a scan input directly, so after
+  repair buffered the scan ports it reports ``0 scan chains start at scan_in, expected 4`` on this
+  database, although all 2,157 flops are chained.
+* ASAP7's technology LEF has no antenna rules, so the antenna checks pass without judging anything.
