@@ -71,7 +71,7 @@ func_off    SS     hold   -259.0    -49,165    273          +145.2
 func_off    FF     hold   -181.1    -33,998    273          +74.6
 scan_shift  SS     setup  -5,327.1  -9,698     2            +4,166.3
 scan_shift  SS     hold   -213.5    -44,186    384          -213.5
-scan_shift  FF     hold   SHIFT_FF_HOLD
+scan_shift  FF     hold   -150.6    -34,922    400          not listed
 =========== ====== ====== ========= ========== ============ =============================
 
 Register clock arrival of ``clk``, mean of early and late (ps):
@@ -121,6 +121,15 @@ fail (-213.5 ps at SS), because the D inputs of the scan flops stay timed with S
 worst shift setup path, -5,327 ps, runs from ``scan_in[15]``, which is timed on ``clk`` with 5,000 ps of
 input delay, into a ``ring_clk`` flop of ``u_ring_node``, where the 1,000 ps bound between the two
 clocks applies. That is a matter of the top's constraints, not of the two levels.
+
+The scan-shift session at FF was stopped from outside twice during its search of the paths across
+the ports, after it had printed its hold summary, so its row has no path list and the verdict counts
+that mode and corner as not judged. The verdict of the whole run::
+
+    FAIL flat_timing: setup worst -5327.1 ps TNS -9697.6 ps (scan_shift slow), hold worst -259.8 ps
+    TNS -91437.6 ps (func_on slow); ... scan_shift fast cannot be judged (the session did not finish)
+    FAIL clock_skew: flat slow: u_pipe0 flops -242.8 ps from the top's; ...; flat fast: hold across
+    the ports -150.6 ps
 
 The other checks on the same databases: SLVT 17.3% in the partition (12,364 of 71,296 cells, 2,994
 taps left out), 10.4% in the top (1,689 of 16,179, 1,996 taps) and 17.1% over the unit (75,873 of
@@ -178,7 +187,9 @@ Not run
 -------
 
 No final database exists at either level yet, so no check has run on extracted parasitics or on the
-partition's routed utilization. Flat timing on extracted parasitics has a known gap, because each
+partition's routed utilization, and ``make own-checks`` with its default inputs fails every check as
+unable to run. The flow now writes the partition abstract from a stage after the clock tree, and the
+checks have not been run against a top balanced to such an abstract. Flat timing on extracted parasitics has a known gap, because each
 level is extracted alone and the coupling between the top's M7 wires and the partition below is in
 neither SPEF. The functional-mode flat sessions of ``checks-trees-1`` ran before the scan-shift fix,
 which does not touch those modes.
