@@ -80,17 +80,37 @@ set ring_outside [at_mean_arrival ring_clk]
 set transform_inputs [get_ports {itx_valid itx_data*}]
 set filter_inputs [get_ports lf_ready]
 set ring_inputs [get_ports ring_in*]
-set static_inputs [get_ports {scan_en test_mode scan_in*}]
+# Chain 15 runs through the ring_clk flops, so its scan ports are timed
+# against ring_clk.
+set ring_scan_in [get_ports {scan_in[15]}]
+set ring_scan_out [get_ports {scan_out[15]}]
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 15} {incr chain} {
+  lappend core_scan_in "scan_in\[$chain\]"
+  lappend core_scan_out "scan_out\[$chain\]"
+}
+set core_scan_in [get_ports $core_scan_in]
+set core_scan_out [get_ports $core_scan_out]
+set static_inputs [get_ports {scan_en test_mode}]
 if {$mode eq "scan_shift"} {
   # half the shift period outside at every port
-  set_input_delay {*}$core_outside -max 5000 [get_ports {itx_valid itx_data* lf_ready scan_en test_mode scan_in* rst_n}]
-  set_input_delay {*}$core_outside -min 0 [get_ports {itx_valid itx_data* lf_ready scan_en test_mode scan_in* rst_n}]
-  set_output_delay {*}$core_outside -max 5000 [get_ports {itx_ready lf_valid lf_data* scan_out*}]
-  set_output_delay {*}$core_outside -min 0 [get_ports {itx_ready lf_valid lf_data* scan_out*}]
+  set_input_delay {*}$core_outside -max 5000 [get_ports {itx_valid itx_data* lf_ready scan_en test_mode rst_n}]
+  set_input_delay {*}$core_outside -min 0 [get_ports {itx_valid itx_data* lf_ready scan_en test_mode rst_n}]
+  set_input_delay {*}$core_outside -max 5000 $core_scan_in
+  set_input_delay {*}$core_outside -min 0 $core_scan_in
+  set_output_delay {*}$core_outside -max 5000 [get_ports {itx_ready lf_valid lf_data*}]
+  set_output_delay {*}$core_outside -min 0 [get_ports {itx_ready lf_valid lf_data*}]
+  set_output_delay {*}$core_outside -max 5000 $core_scan_out
+  set_output_delay {*}$core_outside -min 0 $core_scan_out
   set_input_delay {*}$ring_outside -max 5000 [get_ports {ring_in* ring_rst_n}]
   set_input_delay {*}$ring_outside -min 0 [get_ports {ring_in* ring_rst_n}]
+  set_input_delay {*}$ring_outside -max 5000 $ring_scan_in
+  set_input_delay {*}$ring_outside -min 0 $ring_scan_in
   set_output_delay {*}$ring_outside -max 5000 [get_ports ring_out*]
   set_output_delay {*}$ring_outside -min 0 [get_ports ring_out*]
+  set_output_delay {*}$ring_outside -max 5000 $ring_scan_out
+  set_output_delay {*}$ring_outside -min 0 $ring_scan_out
 } else {
   # inverse transform
   set_input_delay {*}$core_outside -max 650 $transform_inputs
@@ -113,8 +133,14 @@ if {$mode eq "scan_shift"} {
   # scan ports carry no functional data, so they get half the period
   set_input_delay {*}$core_outside -max 500 $static_inputs
   set_input_delay {*}$core_outside -min 0 $static_inputs
-  set_output_delay {*}$core_outside -max 500 [get_ports scan_out*]
-  set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
+  set_input_delay {*}$core_outside -max 500 $core_scan_in
+  set_input_delay {*}$core_outside -min 0 $core_scan_in
+  set_output_delay {*}$core_outside -max 500 $core_scan_out
+  set_output_delay {*}$core_outside -min 0 $core_scan_out
+  set_input_delay {*}$ring_outside -max 500 $ring_scan_in
+  set_input_delay {*}$ring_outside -min 0 $ring_scan_in
+  set_output_delay {*}$ring_outside -max 500 $ring_scan_out
+  set_output_delay {*}$ring_outside -min 0 $ring_scan_out
 
   # Both resets are asynchronous at the pins and pass two-flop
   # synchronizers, so they are bounded rather than timed to a clock. Each
