@@ -216,10 +216,11 @@ $(PIPE_DIR)/8_groute.odb: $(PIPE_DIR)/stamps/groute
 .PHONY: ipr_pipe-groute
 ipr_pipe-groute: $(PIPE_DIR)/8_groute.odb
 
+ROUTE_END_ITERATION ?=
 $(PIPE_DIR)/stamps/droute: $(PIPE_DIR)/8_groute.odb FORCE
-	@$(STAMP) $@ $< $(FLOW)/route_detail.tcl $(PIPE_CLOSING_INPUTS) "=$(ROUTE_THREADS)"
+	@$(STAMP) $@ $< $(FLOW)/route_detail.tcl $(PIPE_CLOSING_INPUTS) "=$(ROUTE_THREADS) $(ROUTE_END_ITERATION)"
 $(PIPE_DIR)/9_route.odb: $(PIPE_DIR)/stamps/droute
-	$(PIPE_CLOSING_ENV) THREADS=$(ROUTE_THREADS) openroad -exit -no_init -threads $(ROUTE_THREADS) \
+	$(PIPE_CLOSING_ENV) THREADS=$(ROUTE_THREADS) ROUTE_END_ITERATION=$(ROUTE_END_ITERATION) openroad -exit -no_init -threads $(ROUTE_THREADS) \
 	  -log $(PIPE_DIR)/route_detail.log $(FLOW)/route_detail.tcl
 .PHONY: ipr_pipe-route
 ipr_pipe-route: $(PIPE_DIR)/9_route.odb
