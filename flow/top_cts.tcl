@@ -267,7 +267,7 @@ while {$shortfall > $pipe_clock_tolerance} {
   for {set stage 0} {$stage < $stages} {incr stage} {
     set index [llength $delay_nets]
     set buffer [odb::dbInst_create $block $delay_master "clk_trunk_delay_$index"]
-    set stage_net [odb::dbNet_create $block "clk_trunk_delay_$index"]
+    set stage_net [odb::dbNet_create $block "clk_trunk_net_$index"]
     set upstream [$branch_input getNet]
     $branch_input disconnect
     [$buffer findITerm A] connect $upstream

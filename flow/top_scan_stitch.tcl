@@ -205,7 +205,7 @@ foreach pipe $pipes {
     }
     set release [odb::dbNet_create $block "scan_clamp_release_$chain"]
     set clamped [odb::dbNet_create $block "scan_clamp_out_$chain"]
-    set inverter [new_cell $scan_clamp_inverter "scan_clamp_release_$chain" $x $y]
+    set inverter [new_cell $scan_clamp_inverter "scan_clamp_inverter_$chain" $x $y]
     [$inverter findITerm A] connect [[$clamp_flop findITerm QN] getNet]
     [$inverter findITerm Y] connect $release
     set gate [new_cell $scan_clamp_gate "scan_clamp_$chain" $x $y]
