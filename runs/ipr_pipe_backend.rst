@@ -1,6 +1,67 @@
 Partition back end: scan, clock tree and routing
 ================================================
 
+Run ``pipe-be-2``
+-----------------
+
+The partition on its new outline (165.888 x 139.32 um, commit 86f6ac2) with the clock-tree and
+routing changes of commit f670ab5, built with ``make ipr_pipe-groute ipr_pipe-route`` in ``build/``
+at commit f670ab5. Timing is at SS and FF with 5% OCV, 30 ps setup and 10 ps hold uncertainty, on
+placement or global-route parasitics.
+
+================================ ================ ============ ====================================
+Stage                            Setup WNS        Hold         Other
+================================ ================ ============ ====================================
+detailed placement               +14.4 ps         -14.1 ps     49.0% utilization (cells, taps and
+                                                               SRAMs over the core)
+scan stitch                      +0.7 ps          -13.3 ps     two chains of 5,131 flops
+clock tree, before repair        -78.9 ps         -69.8 ps     chains reordered over 619 and 652
+                                                               clock leaves
+clock tree, after repair         +1.2 ps          -3.3 ps      2,301 hold buffers, 51% utilization
+global route, before repair      -42.1 ps         -5.6 ps
+global route, after repair       -1.7 ps          +6.0 ps      overflow 0 (M2 51% with half held
+                                                               back, M3 42%), 66,092 cells, 52%
+detailed route, 8 threads       not reached      not reached  22,066 violations after the first
+                                                               pass (58 min), 3,703 after the
+                                                               second, 2,555 at 80% of the third
+================================ ================ ============ ====================================
+
+Three causes of ``pipe-be-1``'s slow detailed route were removed before this run.
+
+* Each SRAM's clock gate sat among the logic and drove the macro's clock pin through a long wire, so
+  the SRAMs were clocked 70 to 130 ps after their flops and every SRAM input needed about 150 ps of
+  hold. The gate is now an ``ICGx3`` placed beside the clock pin before the tree is built. At SS the
+  flops are clocked 360 to 500 ps after the root (most between 400 and 460 ps) and the three SRAMs
+  at 436 ps.
+* Chains were stitched by placement only, so neighbouring flops often hung on different clock leaves.
+  After the tree each chain now visits one leaf's flops together (``flow/scan_order.tcl``), keeping
+  its flops and its ends. With ``-balance_levels`` on the tree, the hold buffers fell from 7,825 to
+  2,301.
+* Global route now keeps half of M2 free for pin access (adjustment 0.5 on M2, 0.3 on M3, 0.15 above).
+
+The detailed route fell from 22,066 violations after its first pass to 3,703 after its second, and
+this time it was falling steadily, unlike ``pipe-be-1``. Most of the first pass's markers were
+end-of-line keep-outs and rechecks on M2:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 22066.
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+   CutSpcTbl            0      0      0      0      0    303      0    198      0      9      0
+   EOL                  0      0   1082      0    210      0    126      0     17      0      1
+   Metal Spacing      104      0    506      0   1482      0    573      0    100      0      3
+   Recheck              7      0   3798      0   2325      0    556      0     69      0      4
+   Short                0      1   1376     37    495     13    441     14     82      2     13
+   eolKeepOut           0      0   6609      0    705      0    732      0     70      0      3
+   [INFO DRT-0267] cpu time = 05:29:04, elapsed time = 00:58:23, memory = 19654.37 (MB), peak = 21264.11 (MB)
+
+Each pass took about an hour on a machine shared with the top's runs and CI, at 20 to 24 GB. The
+figures in the table are the state of the run when this record was committed. No routed database,
+fill, GDS, extraction or routed timing of this run exists yet.
+
+Run ``pipe-be-1``
+-----------------
+
 Run ``pipe-be-1``: the stages past placement (``make BUILD=build/be ipr_pipe-scan ipr_pipe-cts
 ipr_pipe-groute ipr_pipe-route``), added at commits e57b747 to f18ccf2, on a partition rebuilt from
 commit 385dc9f's RTL in its own build folder. Timing is at SS and FF with 5% OCV, 30 ps setup and

@@ -49,6 +49,35 @@ before the latest pipe, so that pipe's inputs all needed hold buffers. The stage
 the mean meets the latest pipe (27 stages, 22.2 ps each), and hold repair may add buffers up to 40% of
 the cells.
 
+Run ``top-be-3`` is the top in ``build/`` at commit feed14f, from synthesis with the frozen RTL, on an
+abstract written from the globally routed partition of ``pipe-be-2`` (``PIPE_ABSTRACT_SOURCE=8_groute``),
+so that the abstract carries the partition's own tree. Its clock pin then has a clock tree path of
+377.5 ps at SS instead of a 1.17 pF load. The tree stage joined the six pipe clock gates where the
+pins arrive at 436 to 471 ps, and 16 trunk stages took the spine's registers to a mean of 828 ps at
+first and 853 ps after repair, so that each pipe's flops meet the spine's registers within
+40 ps at SS. Hold repair placed 1,621 buffers after the tree and 126 after global route, with no
+overflow:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              768905        208811           27.16%             0 /  0 /  0
+   M3             1283929        120618            9.39%             0 /  0 /  0
+   M4             1185635        325428           27.45%             0 /  0 /  0
+   M5             1156519        106910            9.24%             0 /  0 /  0
+   M6              777544        125709           16.17%             0 /  0 /  0
+   M7              803315          1097            0.14%             0 /  0 /  0
+
+   setup slow clk: worst -63.5 ps, total -126.8 ps over 2 endpoints
+   hold fast clk: worst 4.0 ps, total 0.0 ps over 0 endpoints
+   hold fast inputs: worst -52.2 ps, total -8697.7 ps over 261 endpoints
+
+The remaining setup misses in the flow's own report are the scan ports and ``rst_n`` under their
+``set_max_delay`` bounds, whose input delays count from the registers' late mean, and
+``scan_in[15]``, which was timed against ``clk`` until commit 8f09fcd. The hold misses are the ``itx``
+inputs at FF. Its detailed route (4 threads) was stopped once by the same memory guard at 70% of its
+first pass and started again; its state at the end of this record's commit is in the table of runs.
+
 Scan
 ----
 
@@ -119,10 +148,11 @@ pins of the spine's cells:
    Short                0    276      9     63     10    230     30    195      4    114      2     36
    eolKeepOut           0   1161      0    131      0    301      0    102      0     18      0    105
 
-The process was then ended by a SIGTERM from outside the flow in its first repair iteration, before it
-wrote a database. Two later starts with the router stopped after its first pass
-(``ROUTE_END_ITERATION=0``) were ended the same way at 20% and 50% of that pass, while the partition's
-own detailed route held 21 to 24 GB of the machine's 47 GB. No routed database of the top exists.
+The process was then ended in its first repair iteration, before it wrote a database, by a memory
+guard that kept the partition's detailed route alive while the machine's memory ran short. Two later
+starts with the router stopped after its first pass (``ROUTE_END_ITERATION=0``) were ended the same way
+at 20% and 50% of that pass, while the partition's own detailed route held 21 to 24 GB of the
+machine's 47 GB. No routed database of the top exists.
 
 Views and timing
 ----------------

@@ -9,45 +9,64 @@ with one 256x128 and two 128x64 SRAMs) are hardened once and placed six times on
 the edge crossbar, the skid buffers, the output merge, the register-ring node, the power controller
 and the clamps.
 
-![Placed top: six partitions either side of the spine](runs/ipr_top_placed.png)
+![Partition after global route on its 165.888 x 139.32 um outline](runs/ipr_pipe_groute.png)
 
 The specification is `doc/spec.rst`, the port and register description `doc/interface.rst`, and the
 design review table `doc/design_review.rst`.
 
 ## Status
 
-The unit is **not signed off**. Both levels are placed at full size at 1.0 GHz, and the RTL, the
-testbench, the reference model and the constraints are in place. The partition has been taken on
-through scan stitching, its clock tree and global route (setup -4.9 ps on three input paths, hold
-+6.0 ps at FF), but its detailed route did not converge (run `pipe-be-1`). The top's back end,
-routing, GDS, DRC, LVS, flat timing, sign-off IR and every full `signoff run` are open.
+The unit is **not signed off**. The RTL is frozen at commit 0dfb5c4 (see below). Both levels run
+at full size through scan stitching, clock trees and global route with no overflow on the outline
+sized from the frozen RTL. Detailed routing of both levels was started and had not converged when
+this status was written, so no routed database, GDS, SPEF, LVS, DRC count, flat timing on extracted
+parasitics or full `signoff run` exists yet. The runs and their state are in `runs/README.rst`.
 
-Closed: the specification, interface and review table; the reference model with its cases; the full
-RTL; the testbench with its eleven runs; mutants at both levels; constraints for every mode; the flow
-through placement at both levels with global route, congestion maps and an IR estimate; the
-four-state reset and power-off simulations; the UPF of both rails. Open: everything after global
-route, the partition's utilization (43.9% against 54%), and the items listed in the run records.
+Closed: the specification, interface and review table; the reference model with its cases; the RTL
+(frozen); the testbench with its twelve runs, mutants and coverage in CI; constraints for every mode;
+the flow through global route at both levels with scan stitching and clock trees; the four-state
+reset and power-off simulations; the UPF of both rails; the scan shift run of every chain; the own
+checks with their failing inputs. Open: detailed route and everything after it, the full sign-off
+runs, the items in `signoff/pending`, and those listed in the run records.
+
+### RTL freeze
+
+The RTL is frozen at commit 0dfb5c4, the last change that the runs called for (the power
+controller now decodes the input beat after the skid buffer's register, so `itx_data` reaches only
+flops at the pin). From here an RTL change needs a reason from a report, a review or a failing test.
+Coverage at freeze (run `bench-verif-1`, commit 6884530): 100% of lines at both levels, 99.88% of
+branches at the top and 99.84% in the partition, and CI checks coverage from now on.
+
+The outline from the frozen RTL's scan netlist at the 54% utilization target is a partition of
+165.888 x 139.32 um and a die of **517.664 x 345.205 um (die_area_um2 = 178,700)**, with a 56.565 um
+spine and 5 um channels (doc/spec.rst, "Floorplan").
+
+### Targets
 
 | Target | Required | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Throughput, all-intra 8x8 4:2:0 | at least 3.0 samples a cycle | 3.484 | bench `test=workload`, `bench-ci-2`, ea40044 |
-| Reconstruct-to-predict loop | plan: 8 cycles to the predictor | 6 cycles from A's last output beat to B's first | bench `test=loop`, `bench-ci-2`, ea40044 |
-| Setup at SS, placed partition | WNS of -50 ps or better at placement | -6.3 ps (one endpoint) | `pipe-place-3`, 385dc9f |
-| Setup at SS, placed top | WNS of -50 ps or better at placement | +158.1 ps between registers, -18.3 ps on one input path | `top-place-4`, ea40044 |
-| Hold at SS and FF | no violation after the tree | not run (no clock tree yet) | open |
-| Partition utilization | 54% at the end | 43.9% after placement (miss, in `signoff/pending`) | `pipe-place-3`, 385dc9f |
-| Die | 3:2, two rows of three | 538.4 x 359.1 um (193,339 um2) | floorplan of `top-place-4`, ea40044 |
-| Plain top channels | at most 12 um | 5 um | floorplan check, `top-place-4`, ea40044 |
-| SLVT share | at most 25% of cells | 20.6% (partition), 13.8% (top) | floorplan checks, `pipe-place-3` and `top-place-4` |
-| Global-route overflow | none | 0 at both levels | `pipe-place-3`, `top-place-4` |
-| Static IR of the top grid, estimate at 1.25 times the planned power | at most 2.1% | VDD 1.33%, VDD_PIPE 1.90%, VSS 1.92% | `top-ir-4`, ea40044 |
-| Static IR of the partition grid | at most 0.3% | not run | open |
-| Mutants | 26 of 30, and 14 of 20 in control logic | top 27 and 17, partition 26 and 18 | `bench-ci-2`, ea40044 |
-| Four-state reset and power-off simulations | no unknown output | both pass (`make power-sim`) | ea40044 |
+| Throughput, all-intra 8x8 4:2:0 | at least 3.0 samples a cycle | 3.484 | bench `test=workload`, `bench-verif-1`, 6884530 |
+| Reconstruct-to-predict loop | plan: 8 cycles to the predictor | 6 cycles from A's last output beat to B's first | bench `test=loop`, `bench-verif-1`, 6884530 |
+| Setup at SS, partition | no violation | +14.4 ps placed; -1.7 ps after global route and repair (estimate) | `pipe-be-2`, f670ab5 |
+| Hold at SS and FF, partition | no violation | +6.0 ps after global route and repair (estimate) | `pipe-be-2`, f670ab5 |
+| Setup and hold, top | no violation | between registers -63.5 ps (two endpoints); hold -52.2 ps on inputs at FF after global route (estimate) | `top-be-3`, feed14f |
+| Flat timing, both levels | no violation | not run on routed databases; estimates in `runs/own_checks.rst` | open |
+| Partition utilization | 54% | 49.0% placed, 51.6% after global route (miss, in `signoff/pending`) | `pipe-be-2`, `checks-placed-2` |
+| Die | 3:2, two rows of three | 517.664 x 345.205 um (178,700 um2) | floorplan of `top-be-3` |
+| Plain top channels | at most 12 um | 5.02 um | `checks-placed-2` |
+| SLVT share | at most 25% of cells | partition 20.5%, top 11.7%, unit 20.2% (placed) | `checks-placed-2` |
+| Global-route overflow | none | 0 at both levels | `pipe-be-2`, `top-be-3` |
+| Static IR of the top grid, estimate at 1.25 times the planned power | at most 2.1% | VDD 1.33%, VDD_PIPE 1.90%, VSS 1.92% on the previous outline | `top-ir-4`, ea40044 |
+| Static IR of the partition grid | at most 0.3% | not run (needs the routed partition) | open |
+| Mutants | 26 of 30, and 14 of 20 in control logic | top 27 and 18, partition 26 and 19 | `bench-verif-1`, 6884530 |
+| Coverage | 90% of lines and branches | lines 100% at both levels, branches 99.88% (top) and 99.84% (partition) | `bench-verif-1`, 6884530 |
+| Scan shift flush | every chain | 2 partition chains of 5,131 flops, 16 top chains, on globally routed netlists | `scan-dev-1` to `scan-dev-4` |
+| Four-state reset and power-off simulations | no unknown output | both pass (`make power-sim`) | 0dfb5c4 |
 | Sign-off | SIGNOFF PASS at both levels | not run past `--only` and `--early` | open |
 
-Run records, with the tool's own lines, are in `runs/`; `runs/README.rst` has the table of runs.
-Misses that a sign-off run would show are listed in `signoff/pending`.
+Figures after global route rest on estimated parasitics, and the SRAM timing rests on typical-only
+models derated by 10%, so every timing figure here is an estimate. Run records, with the tool's own
+lines, are in `runs/`; `runs/README.rst` has the table of runs. Misses stand in `signoff/pending`.
 
 ## Tools
 
@@ -61,11 +80,11 @@ OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`, used where it lies.
     make ci
 
 runs the reference model's self-tests and line-buffer check, `signoff run --only
-lock,design,bench,mutants` at both levels, the partition flow to global placement (which stops on an
-unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected
-supply), the partition abstract and the top's synthesis, `signoff run --early` at both levels, and
-the floorplan check with its failing case. It ends with a line `N passed, N failed`. CI runs it
-through `.ci/run`.
+lock,design,bench,mutants,coverage` at both levels (with `faults` at the top), the partition flow to
+global placement (which stops on an unconstrained endpoint, a constraint that matches nothing, an
+illegal macro or an unconnected supply), the partition abstract and the top's synthesis,
+`signoff run --early` at both levels, and the floorplan check with its failing case. It ends with a
+line `N passed, N failed`. CI runs it through `.ci/run`.
 
 ## Building
 
@@ -73,12 +92,19 @@ through `.ci/run`.
 | --- | --- |
 | `make model` | test cases in `tests/cases/`, the throughput estimate, the line-buffer address check |
 | `make ipr_pipe-place` | partition synthesis, floorplan, grid, global and detailed placement under `build/ipr_pipe` |
-| `make ipr_pipe-abstract` | the partition's LEF and Liberty (SS, TT, FF, one session each) |
+| `make ipr_pipe-scan ipr_pipe-cts ipr_pipe-groute ipr_pipe-route` | scan stitching, clock tree with repair, global route with repair, detailed route |
+| `make ipr_pipe-final ipr_pipe-final_report` | fill, final database, netlist, DEF, SPEF, GDS, routed timing per mode and corner |
+| `make ipr_pipe-abstract` | the partition's LEF and Liberty (SS, TT, FF, one session each) from the routed partition (`PIPE_ABSTRACT_SOURCE=5_place` or `8_groute` for an earlier stage) |
 | `make ipr_top-place` | the top to detailed placement with the partition abstract |
+| `make ipr_top-scan ipr_top-cts ipr_top-groute ipr_top-route ipr_top-final ipr_top-final_report` | the top's back end, as for the partition |
 | `make ipr_top-global_route ipr_top-ir` | global route with its congestion map, and the bump-fed IR estimate |
+| `make own-checks` | flat timing, skew, SLVT share, utilization and channel widths (`runs/own_checks.rst`) |
+| `make scan-sim-ipr_pipe scan-sim-ipr_top` | scan shift flush of every chain through a level's netlist |
 | `make check-floorplan` | the floorplan and scan check of both placed levels |
 | `make power-sim` | the four-state reset run and the power-off and restore run (Icarus) |
+| `make signoff` | both levels to GDS, `signoff run` on each, and every own script, with a summary |
 | `make pictures` | the layout pictures in `runs/` |
 
-`THREADS` sets the thread count of every OpenROAD run (4 by default). A stage reruns only when the
-content of its inputs changes. `build/` may be a link to a folder elsewhere.
+`THREADS` sets the thread count of every OpenROAD run (4 by default), `ROUTE_THREADS` that of
+detailed routing (8), and `ROUTE_END_ITERATION` can stop the router early. A stage reruns only when
+the content of its inputs changes. `build/` may be a link to a folder elsewhere.
