@@ -23,7 +23,7 @@ global route, after repair       -1.7 ps          +6.0 ps      overflow 0 (M2 51
                                                                back, M3 42%), 66,092 cells, 52%
 detailed route, 8 threads       not reached      not reached  22,066 violations after the first
                                                                pass (58 min), 3,703 after the
-                                                               second, 2,555 at 80% of the third
+                                                               second, 2,620 after the third
 ================================ ================ ============ ====================================
 
 Three causes of ``pipe-be-1``'s slow detailed route were removed before this run.
@@ -55,9 +55,55 @@ end-of-line keep-outs and rechecks on M2:
    eolKeepOut           0      0   6609      0    705      0    732      0     70      0      3
    [INFO DRT-0267] cpu time = 05:29:04, elapsed time = 00:58:23, memory = 19654.37 (MB), peak = 21264.11 (MB)
 
-Each pass took about an hour on a machine shared with the top's runs and CI, at 20 to 24 GB. The
-figures in the table are the state of the run when this record was committed. No routed database,
-fill, GDS, extraction or routed timing of this run exists yet.
+The third pass brought the count only to 2,620, mostly end-of-line keep-outs on M2 and spacing on M3:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 2620.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+   CutSpcTbl            0      0      0      0     55      0     38      0      5      0
+   EOL                  0    182      0     25      0     41      0      3      0      2
+   Metal Spacing       29     49      0    448      0     63      0     11      0      2
+   Recheck              5    180      0    115      0      9      0      0      0      0
+   Short                0     92      1     90      0     35      1      8      0      0
+   eolKeepOut           0    855      0     91      0    155      0     24      0      6
+   [INFO DRT-0267] cpu time = 07:10:13, elapsed time = 01:00:05, memory = 20129.16 (MB), peak = 23742.58 (MB)
+
+Each pass took about an hour at 8 threads on a machine shared with the top's runs and CI, at 20 to
+24 GB, which is several times what a block of this size takes on this kit. The run could not end within
+the time left, so no routed database, fill, GDS, extraction or routed timing of it exists. The figures
+in the table are its state when this record was committed.
+
+Two causes are suspected and not yet shown. The partition's M5 and M6 straps are at half the
+platform's pitch (5.4 um, for the 0.3% IR share), so the M2-to-M5 via stacks that join them to the rails
+stand twice as dense and take M3 and M4 tracks between the cells. And the partition routes on M2 to M6
+only, one layer fewer than the platform's default. The next run should read the router's marker
+report for where the violations lie (SRAM pin channel, via stacks or spread evenly), and judge a grid at
+the platform's pitch against the partition's IR share before routing again.
+
+Partition grid, a first IR estimate
+-----------------------------------
+
+Run ``pipe-ir-est-1`` (commit f670ab5's placed partition, ``analyze_power_grid -source_type FULL``,
+every M6 shape a source as sign-off feeds a block) gives the drop of the partition grid with
+vectorless power: 0.125 input activity, the clock toggling at every flop, placement parasitics, TT
+Liberty, and the SRAMs at 1.25 times their 3.0 and 1.5 mW. ``report_power`` then gives 103 mW for one
+partition, about three times the plan's 1.1 to 1.8 W/mm2, because every flop is clocked as if no
+gate were closed. The figures are estimates and only the comparison between grids holds.
+
+==================== ============== ============== ====================================
+M5 and M6 pitch      VDD_PIPE worst VSS worst      Where
+==================== ============== ============== ====================================
+5.4 um (the flow's)  2.35%          2.48%          ``u_core.u_filter`` cells, 80 to
+                                                   140 um across, 20 to 80 um up
+10.8 um (platform)   6.79%          6.28%          same region
+==================== ============== ============== ====================================
+
+Both are far over the partition's 0.3% share, and the worst cells sit in the filter datapath rather
+than at the SRAMs, so the drop is in the rails and the via stacks down to them. Halving the strap
+pitch to help the router would triple the drop. The partition's real figure needs the workload's
+activity (sign-off's power and ir checks on the routed partition), and the grid has to be decided
+together with the detailed route's congestion.
 
 Run ``pipe-be-1``
 -----------------

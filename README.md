@@ -57,7 +57,7 @@ spine and 5 um channels (doc/spec.rst, "Floorplan").
 | SLVT share | at most 25% of cells | partition 20.5%, top 11.7%, unit 20.2% (placed) | `checks-placed-2` |
 | Global-route overflow | none | 0 at both levels | `pipe-be-2`, `top-be-3` |
 | Static IR of the top grid, estimate at 1.25 times the planned power | at most 2.1% | VDD 1.33%, VDD_PIPE 1.90%, VSS 1.92% on the previous outline | `top-ir-4`, ea40044 |
-| Static IR of the partition grid | at most 0.3% | not run (needs the routed partition) | open |
+| Static IR of the partition grid | at most 0.3% | 2.35% worst on VDD_PIPE, vectorless estimate with every flop clocked (miss, in `signoff/pending`) | `pipe-ir-est-1`, f670ab5 |
 | Mutants | 26 of 30, and 14 of 20 in control logic | top 27 and 18, partition 26 and 19 | `bench-verif-1`, 6884530 |
 | Coverage | 90% of lines and branches | lines 100% at both levels, branches 99.88% (top) and 99.84% (partition) | `bench-verif-1`, 6884530 |
 | Scan shift flush | every chain | 2 partition chains of 5,131 flops, 16 top chains, on globally routed netlists | `scan-dev-1` to `scan-dev-4` |
