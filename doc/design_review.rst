@@ -84,12 +84,12 @@ First review
      - serious
      - Split of 0.3% (partition) and 2.1% (top), bumps as pad footprints, dense M8 and M9 mesh,
        widths from an early estimate.
-     - IR estimate on the placed top, then ``signoff`` ir at both levels
+     - IR estimates on the placed top and the placed partition, then ``signoff`` ir at both levels
    * - R11
      - The outline was sized before scan and repair growth, so utilization lands at 61 to 67%.
      - serious
      - The outline is redone from the scan netlist's cell area.
-     - the floorplan check on the placed partition
+     - the floorplan check on the placed partition, and ``make check-utilization`` on the routed one
    * - R12
      - A 33 um spine cannot carry six separate TU, edge and output buses.
      - serious
@@ -105,7 +105,7 @@ First review
      - minor
      - 700 ps outside the partition, 50 ps of it for skew, and the top's tree balanced to the
        abstract's latency.
-     - flat timing across both levels at SS and FF
+     - ``make check-flat-timing check-clock-skew``: flat timing across both levels at SS and FF
 
 Second review
 -------------
