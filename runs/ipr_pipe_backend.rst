@@ -23,7 +23,8 @@ global route, after repair       -1.7 ps          +6.0 ps      overflow 0 (M2 51
                                                                back, M3 42%), 66,092 cells, 52%
 detailed route, 8 threads       not reached      not reached  22,066 violations after the first
                                                                pass (58 min), 3,703 after the
-                                                               second, 2,620 after the third
+                                                               second, 2,620 after the third;
+                                                               killed in the fourth (memory)
 ================================ ================ ============ ====================================
 
 Three causes of ``pipe-be-1``'s slow detailed route were removed before this run.
@@ -70,9 +71,12 @@ The third pass brought the count only to 2,620, mostly end-of-line keep-outs on 
    [INFO DRT-0267] cpu time = 07:10:13, elapsed time = 01:00:05, memory = 20129.16 (MB), peak = 23742.58 (MB)
 
 Each pass took about an hour at 8 threads on a machine shared with the top's runs and CI, at 20 to
-24 GB, which is several times what a block of this size takes on this kit. The run could not end within
-the time left, so no routed database, fill, GDS, extraction or routed timing of it exists. The figures
-in the table are its state when this record was committed.
+24 GB, which is several times what a block of this size takes on this kit. The kernel's out-of-memory
+killer ended the run 8 minutes into its fourth pass, while the IR estimate below, the top's detailed
+route and a CI run shared the machine's 47 GB. No routed database, fill, GDS, extraction or routed
+timing of it exists. A run stopped after its first pass (``ROUTE_END_ITERATION=0``, 11 threads, in its
+own folder) was started from the same database to keep the router's marker report and a database
+with its violations for the next run.
 
 Two causes are suspected and not yet shown. The partition's M5 and M6 straps are at half the
 platform's pitch (5.4 um, for the 0.3% IR share), so the M2-to-M5 via stacks that join them to the rails

@@ -18,9 +18,12 @@ design review table `doc/design_review.rst`.
 
 The unit is **not signed off**. The RTL is frozen at commit 0dfb5c4 (see below). Both levels run
 at full size through scan stitching, clock trees and global route with no overflow on the outline
-sized from the frozen RTL. Detailed routing of both levels was started and had not converged when
-this status was written, so no routed database, GDS, SPEF, LVS, DRC count, flat timing on extracted
-parasitics or full `signoff run` exists yet. The runs and their state are in `runs/README.rst`.
+sized from the frozen RTL. Detailed routing of both levels was started and did not finish. The
+partition's fell from 22,066 to 2,620 violations in three passes of about an hour each and was then
+ended by the machine running out of memory, and the top's was stopped in its first pass. So no
+routed database, GDS, SPEF, LVS, DRC count, flat timing on extracted parasitics or full
+`signoff run` exists yet. A vectorless estimate puts the partition grid's drop far over its 0.3%
+share. The runs and their state are in `runs/README.rst`.
 
 Closed: the specification, interface and review table; the reference model with its cases; the RTL
 (frozen); the testbench with its twelve runs, mutants and coverage in CI; constraints for every mode;
