@@ -75,8 +75,23 @@ Each pass took about an hour at 8 threads on a machine shared with the top's run
 killer ended the run 8 minutes into its fourth pass, while the IR estimate below, the top's detailed
 route and a CI run shared the machine's 47 GB. No routed database, fill, GDS, extraction or routed
 timing of it exists. A run stopped after its first pass (``ROUTE_END_ITERATION=0``, 11 threads, in its
-own folder) was started from the same database to keep the router's marker report and a database
-with its violations for the next run.
+own folder, run ``pipe-be-2-drc0``) was then made from the same database to keep the router's marker
+report and a database with its violations for the next run. Its first pass gave the same 22,066
+violations in 32 minutes at 11 threads on a quieter machine. The markers are spread over the whole
+logic area, 600 to 970 in every 20 um square, a little denser along the spine-facing pin edge, and
+the SRAM corner holds only its share of the area (2,224 within 50 um of it):
+
+.. code-block:: text
+
+   markers 22066
+   within 50 um of the SRAM corner (x<50, y>50): 2224
+     x 100-120 y  80-100: 967
+     x 100-120 y   0- 20: 889
+     x  80-100 y   0- 20: 825
+     x  60- 80 y   0- 20: 756
+
+So the router is short of room everywhere rather than at one spot, which points at the layers and the
+grid more than at the floorplan.
 
 Two causes are suspected and not yet shown. The partition's M5 and M6 straps are at half the
 platform's pitch (5.4 um, for the 0.3% IR share), so the M2-to-M5 via stacks that join them to the rails
