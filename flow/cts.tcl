@@ -71,6 +71,7 @@ foreach entry $sram_clocks {
   $gate setPlacementStatus PLACED
   puts "cts: [$gate getName] is [$master getName] beside [[$pin getInst] getName]/clk"
 }
+set_placement_padding -global -left $placement_padding -right $placement_padding
 detailed_placement
 
 # The tree builder stops when it looks for the master of its dummy load

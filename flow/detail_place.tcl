@@ -11,6 +11,7 @@ read_libs $timing_extra_libs
 read_constraints $::env(SDC_FILE)
 source $platform_dir/setRC.tcl
 
+set_placement_padding -global -left $placement_padding -right $placement_padding
 detailed_placement
 optimize_mirroring
 check_placement -verbose

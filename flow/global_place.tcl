@@ -20,9 +20,11 @@ check_macros_legal $block $macro_grid
 check_supply_pins $block
 
 # cells first, pins to them, then cells again
-global_placement -skip_io -density $placement_density
+global_placement -skip_io -density $placement_density \
+  -pad_left $placement_padding -pad_right $placement_padding
 source $::env(FLOW_DIR)/pins_$design.tcl
-global_placement -timing_driven -routability_driven -density $placement_density
+global_placement -timing_driven -routability_driven -density $placement_density \
+  -pad_left $placement_padding -pad_right $placement_padding
 
 # slew, capacitance and fanout
 estimate_parasitics -placement

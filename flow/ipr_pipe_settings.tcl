@@ -38,5 +38,9 @@ set supply_pin_layer M6
 
 # placement
 set placement_density 0.62
+# One free site each side of every cell. Without it the router's first pass
+# left 22,066 markers spread evenly over the logic, most of them M2
+# end-of-line keep-outs between the pin stubs of abutting cells.
+set placement_padding 1
 set routing_layers {M2 M6}
 set timing_extra_libs {}

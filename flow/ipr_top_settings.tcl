@@ -62,5 +62,6 @@ set ir_supply 0.63
 
 # placement
 set placement_density 0.55
+set placement_padding 0
 set routing_layers {M2 M7}
 set timing_extra_libs [list $pipe_abstract/ipr_pipe_CORNER.lib]

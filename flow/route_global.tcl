@@ -27,6 +27,8 @@ puts "global route: before repair"
 report_worst_slack -max
 report_worst_slack -min
 
+set_placement_padding -global -left $placement_padding -right $placement_padding
+
 # repair on the routed estimate, each followed by legal placement and a
 # reroute of the nets it moved
 repair_design

@@ -163,6 +163,7 @@ close $report
 
 # The new buffers take their supplies and a legal site.
 global_connect
+set_placement_padding -global -left $placement_padding -right $placement_padding
 detailed_placement
 check_placement -verbose
 check_supply_pins $block
