@@ -17,9 +17,11 @@ set setup_margin 0
 
 # routing
 set clock_routing_layers {M4 M6}
-# M2 carries the pin access of every cell and the M2 rails, so global
-# route leaves half of it to the detailed router.
-set route_layer_adjustments {M2 0.5 M3 0.3 M4 0.15 M5 0.15 M6 0.15}
+# M2 and M3 carry the pin access of every cell and the M2 rails. With
+# half of M2 held back, global route still left M5 at 11% and M6 at 5%
+# while the detailed router's markers sat on M2 and M3, so more of both
+# is held back and the long nets go up.
+set route_layer_adjustments {M2 0.65 M3 0.5 M4 0.3 M5 0.15 M6 0.15}
 set route_end_iteration 64
 
 # Fill after routing, without decaps, which can break spacing to wires.
