@@ -1,6 +1,90 @@
 Partition back end: scan, clock tree and routing
 ================================================
 
+Run ``pipe-be-3``
+-----------------
+
+The partition rebuilt from synthesis in ``build/`` on a new machine, at commits 21ba94e (one free
+site each side of every cell) and bf1eb29 (more of M2 and M3 held back in global route), with
+``make ipr_pipe-route ROUTE_THREADS=10 ROUTE_END_ITERATION=1`` and then ``ipr_pipe-final``,
+``ipr_pipe-final_report`` and ``ipr_pipe-abstract PIPE_ABSTRACT_SOURCE=final``. The router was
+stopped after its second pass so that a routed database, GDS and sign-off run would exist in this
+pass, so the layout still has the router's violations. Timing is at SS and FF with 5% OCV, 30 ps
+setup and 10 ps hold uncertainty; the rows up to global route use estimated parasitics, the last
+row the extracted ones.
+
+================================ ================ ============ ====================================
+Stage                            Setup WNS        Hold         Other
+================================ ================ ============ ====================================
+detailed placement               -1.4 ps          -13.8 ps     49% utilization, cells padded by
+                                                               one site each side
+scan stitch                      -9.1 ps          -13.3 ps     two chains of 5,131 flops
+clock tree, after repair         -2.7 ps          +3.6 ps      1,978 hold buffers, 52%
+global route, after repair       -12.3 ps         +6.0 ps      overflow 0 (M2 65%, M3 54% of what
+                                                               is left to it), 50 hold buffers
+detailed route, two passes       ..               ..           16,762 violations after the first
+                                                               pass (38 min), 1,717 after the
+                                                               second (59 min); no antenna
+                                                               violation, no open net
+final, extracted, func_on        +1.6 ps between  +19.1 ps SS, 65,996 cells, 51.6% utilization
+                                 registers,       +2.0 ps FF
+                                 -19.3 ps on
+                                 inputs (SS)
+================================ ================ ============ ====================================
+
+The padding alone did little. With the old layer adjustments the first pass still left 20,697
+violations (6,354 of them M2 end-of-line keep-outs), against 22,066 without padding. The keep-outs lie
+between the M2 stubs that reach two pins of one cell, which a free site beside the cell does not
+separate. Global route had used M5 and M6 for only 11% and 5% of their tracks while M2 and M3 carried
+the load, so the next run held back 65% of M2, 50% of M3 and 30% of M4. Global route then moved
+29% of the M2 demand and 16% of the M3 demand upwards with no overflow, and cost 10 ps of setup on
+estimated parasitics:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              221528        143648           64.84%             0 /  0 /  0
+   M3              480333        260974           54.33%             0 /  0 /  0
+   M4              496710        223792           45.05%             0 /  0 /  0
+   M5              622932        122044           19.59%             0 /  0 /  0
+   M6              426590         58198           13.64%             0 /  0 /  0
+
+The first pass then left 16,762 violations and the second 1,717, half of ``pipe-be-2``'s 3,703 after
+its second pass:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 1717.
+   Viol/Layer          M1     M2     M3     V3     M4     V4     M5     V5     M6
+   CutSpcTbl            0      0      0     65      0     24      0      2      0
+   EOL                  0     87     11      0     21      0      0      0      0
+   Metal Spacing        8     36    199      0     29      0     14      0      2
+   Recheck              2    240    173      0     17      0      0      0      0
+   Short                0     46     28      1     11      0      1      0      0
+   eolKeepOut           0    567     58      0     72      0      3      0      0
+   [INFO DRT-0267] cpu time = 08:55:07, elapsed time = 00:58:32, memory = 22062.25 (MB), peak = 24606.27 (MB)
+
+Of the 1,717 markers, 278 touch a supply net. They are spread over the whole logic area, densest along
+the spine-facing pin edge (106 in the square x 60 to 80 um, y 0 to 20 um). Each pass still takes 40 to
+60 minutes at 10 threads and 22 to 25 GB, so a clean route needs several more passes in a run of its
+own. The routed timing of the final database, one session per mode and corner with the extracted
+parasitics:
+
+.. code-block:: text
+
+   func_on slow: final func_on slow clk setup: worst 1.6 ps
+   func_on slow: final func_on slow clk hold: worst 19.1 ps
+   func_on slow: final func_on slow inputs setup: worst -19.3 ps
+   func_on fast: final func_on fast clk hold: worst 2.0 ps
+   func_on slow: final func_on slow clock latency flops: 10262 pins, min 295.1, 5% 318.8, mean 340.3, 95% 360.0, max 372.5 ps
+   func_on slow: final utilization 51.6% (cells 65996, 9628 um2, macros 2127 um2, core 22783 um2)
+   scan_shift slow: final scan_shift slow clk hold: worst 24.8 ps
+   scan_shift fast: final scan_shift fast clk hold: worst 4.0 ps
+
+These figures rest on a layout with shorts and spacing faults left in it, and the SRAM timing on
+typical-only models derated by 10%, so they are estimates. The picture of the routed partition is
+``ipr_pipe_routed.png``.
+
 Run ``pipe-be-2``
 -----------------
 
@@ -93,12 +177,12 @@ the SRAM corner holds only its share of the area (2,224 within 50 um of it):
 So the router is short of room everywhere rather than at one spot, which points at the layers and the
 grid more than at the floorplan.
 
-Two causes are suspected and not yet shown. The partition's M5 and M6 straps are at half the
-platform's pitch (5.4 um, for the 0.3% IR share), so the M2-to-M5 via stacks that join them to the rails
-stand twice as dense and take M3 and M4 tracks between the cells. And the partition routes on M2 to M6
-only, one layer fewer than the platform's default. The next run should read the router's marker
-report for where the violations lie (SRAM pin channel, via stacks or spread evenly), and judge a grid at
-the platform's pitch against the partition's IR share before routing again.
+Two causes were suspected at the time. The first, that the partition's M5 and M6 straps stood at
+half the platform's pitch, was a misreading: the platform's own grid for a block without macros
+(``grid_strategy-M1-M2-M5-M6.tcl``) also puts both at 5.4 um, and its grid for blocks with macros at
+2.16 and 4.32 um, so the via stacks are no denser than a stock block's. The second is that the
+partition routes on M2 to M6 only, one layer fewer than the platform's default. Run ``pipe-be-3``
+below takes up the even spread of M2 keep-outs instead.
 
 Partition grid, a first IR estimate
 -----------------------------------
@@ -115,12 +199,12 @@ M5 and M6 pitch      VDD_PIPE worst VSS worst      Where
 ==================== ============== ============== ====================================
 5.4 um (the flow's)  2.35%          2.48%          ``u_core.u_filter`` cells, 80 to
                                                    140 um across, 20 to 80 um up
-10.8 um (platform)   6.79%          6.28%          same region
+10.8 um              6.79%          6.28%          same region
 ==================== ============== ============== ====================================
 
 Both are far over the partition's 0.3% share, and the worst cells sit in the filter datapath rather
-than at the SRAMs, so the drop is in the rails and the via stacks down to them. Halving the strap
-pitch to help the router would triple the drop. The partition's real figure needs the workload's
+than at the SRAMs, so the drop is in the rails and the via stacks down to them. Doubling the strap
+pitch would triple the drop. The partition's real figure needs the workload's
 activity (sign-off's power and ir checks on the routed partition), and the grid has to be decided
 together with the detailed route's congestion.
 

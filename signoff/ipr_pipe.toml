@@ -1,5 +1,6 @@
 include = "signoff/ipr_pipe.limits.toml"
 design = "designs/ipr_pipe.json"
+patience = 4
 
 [files]
 synth = "build/ipr_pipe/synth.v"
