@@ -465,13 +465,25 @@ module ipr_dispatch (
 
   assign matrix_empty = ~|in_use & ~p1_valid & ~p2_valid & ~p3_valid;
 
+`ifndef SYNTHESIS
   // A mask on the bus must never name a free entry. Its TU would then wait
-  // for whatever TU reuses the entry next, which can depend on it.
+  // for whatever TU reuses the entry next, which can depend on it. The check
+  // holds off until rst_n has been low at an edge, because a random start can
+  // show rst_n high before the reset has acted.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n && (|tu_valid) && tu_data[127]) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen && (|tu_valid) && tu_data[127]) begin
       assert ((tu_data[82:67] & ~in_use) == 16'd0)
         else $error("ipr_dispatch: wait mask %h names a free entry, in use %h", tu_data[82:67], in_use);
     end
   end
+`endif
 
 endmodule

@@ -47,5 +47,15 @@ model = ["rtl/models/fakeram7_128x64.sv"]
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
-stage = "synthesis"
-reason = "scan flops are swapped in and chains stitched after synthesis"
+stage = "layout"
+reason = "scan flops are swapped in after synthesis and their chains are stitched after placement, so the synthesised netlist has no chains"
+
+[[allow]]
+what = "constant_output"
+names = ["rec_data[109]", "rec_data[110]", "rec_data[111]", "rec_data[112]", "rec_data[113]", "rec_data[114]", "rec_data[115]", "rec_data[116]", "rec_data[117]", "rec_data[118]", "rec_data[119]", "rec_data[120]", "rec_data[121]", "rec_data[122]", "rec_data[123]", "rec_data[124]", "rec_data[125]", "rec_data[126]", "rec_data[127]"]
+reason = "bits 127:109 of a reconstructed beat are zero in the beat format"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_pic_height"]
+reason = "the line buffer is addressed by CTU column and row and never reads the picture height, so synthesis removes the register behind this port"

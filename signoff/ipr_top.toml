@@ -52,8 +52,8 @@ reason = "outside reset pins, each through a two-stage synchronizer"
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
-stage = "synthesis"
-reason = "scan flops are swapped in and chains stitched after synthesis"
+stage = "layout"
+reason = "scan flops are swapped in after synthesis and their chains are stitched after placement, so the synthesised netlist has no chains"
 
 [[fault]]
 patch = "tests/faults/dispatch_mask_not_cleared.patch"
