@@ -1,0 +1,84 @@
+Sign-off runs
+=============
+
+These are whole ``signoff run`` passes on the final databases, with ``--record``, each into its own
+folder under ``build/signoff``. A run judges one level alone. The layouts still hold the router's
+unfinished violations, so the layout checks were expected to fail. The runs were made to find the
+rest of the work.
+
+Run ``signoff-pipe-1``
+----------------------
+
+``signoff run signoff/ipr_pipe.toml -j 8 --record --out build/signoff/ipr_pipe`` on the partition of run
+``pipe-be-3`` (commit 92e3296), in 40 minutes. It wrote the first ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   PASS  lock, size, placement, design, grid, crossings, parasitics, corners, bench, macros,
+         coverage, exceptions, constrained, clocks, sdc, power, ir, mutants
+   FAIL  structure    4 of 6 items passed, 89 s
+   FAIL  equiv        4 of 6 items passed, 384 s
+   FAIL  lvs          6 of 7 items passed, 657 s
+   FAIL  electrical   12 of 13 items passed, 687 s
+   FAIL  slack        35 of 36 items passed, 694 s
+   FAIL  gatesim      0 of 24 items passed, 1960 s
+   FAIL  drc          3 of 10 items passed, 1980 s
+   FAIL  rtl          4 of 6 items passed, 2160 s
+   FAIL  routing      4 of 25 items passed, 2362 s
+   SIGNOFF FAIL ipr_pipe (not signed off): 18 passed; failed: gatesim, equiv, rtl, structure, routing, drc, lvs, slack, electrical; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The main figures:
+
+====================================== ======================================================
+Item                                   Result
+====================================== ======================================================
+setup, func_on (SS, TT, FF)            -19.3 ps at SS on ``tu_data[102]`` (4 endpoints,
+                                       40.9 ps in all); +76.2 ps at TT; +127.5 ps at FF
+hold, func_on (SS, TT, FF)             +19.1 ps, +8.1 ps, +2.0 ps
+setup and hold, scan_shift             +8,981 ps setup at SS; hold +19.1, +8.1 and +2.0 ps
+power at the workload                  16.58 mW (SRAMs 7.88 mW, clock 3.32 mW, leakage 0.56 mW)
+static IR drop                         VDD_PIPE 0.272% (1.91 mV), VSS 0.267%, at most 0.3%,
+                                       worst at ``u_left.u_macro``
+routing                                1,230 violations, 79 shorts
+drc                                    36 rule faults (M4 bends and spacing, V4, V5 spacing)
+lvs                                    52 shorts
+utilization                            51.6% (65,996 cells, 22,783 um2 core)
+synthesised cells                      61,239 (58,075 logic cells) against 1.5 x 50,000
+mutants                                86.7% and 95.0% of the control mutants
+coverage                               100% of lines, 99.84% of branches
+====================================== ======================================================
+
+The partition grid meets its 0.3% share at the workload's power, so the stock 5.4 um strap pitch
+stands. The vectorless estimate of run ``pipe-ir-est-1`` (2.35%) had clocked every flop at every
+edge and came to 103 mW, six times the workload's 16.6 mW.
+
+Four failures had causes outside the layout, and three were fixed at commit 44c397a:
+
+* ``gatesim`` stopped every run from random start 1 in its first cycle, on the dispatcher's wait-mask
+  assertion. From a random start the synchronized reset can read high before the reset has acted. The
+  assertion now waits until ``rst_n`` has been low at an edge, as the line store's already did.
+* ``equiv`` compared the scan chains too, since ``[[inserted]]`` said that the synthesised netlist
+  holds them. It holds the scan flops but no chains, so the stage is now ``layout``.
+* ``structure`` found the zero bits 127:109 of ``rec_data`` and the unread ``cfg_pic_height``, which
+  the line buffer never needs. Both are listed under ``[[allow]]`` with their reasons. The port's
+  input register in ``ipr_pipe.sv`` feeds nothing, and synthesis removes it.
+* ``rtl`` found 3,164 of 10,187 registers and 98 of 287 macro inputs not proved equal to the RTL. 121
+  RTL registers and 126 netlist registers have no partner (``u_core.coefficients[40]``,
+  ``u_horizon.read_pointer[1]``; ``_6391_``, ``line_beat_data[115]``). The same netlist passed
+  ``equiv`` against the synthesised netlist in every register and macro input, and ``gatesim`` in all
+  24 runs, so the mismatch lies between the RTL and the synthesised netlist's register names. It is
+  not yet explained and stays in ``signoff/pending``.
+
+Run ``signoff-pipe-1b`` repeated the three fixed checks on the same database at commit 44c397a
+(``--only gatesim,equiv,structure --out build/signoff/pipe_fix``):
+
+.. code-block:: text
+
+   PASS  structure    7 of 7 items passed, 48 s
+   PASS  equiv        6 of 6 items passed, 88 s
+   PASS  gatesim      24 of 24 items passed, 972 s
+
+The other failures belong to the layout and its ports: the router's violations (``routing``,
+``drc``, ``lvs``), four ``tu_data`` inputs 19 ps short at SS (``slack``), and ``edge_in_valid`` and
+``tu_valid``, which reach logic without a port buffer (``electrical``). Each stands in
+``signoff/pending`` with its figure.
