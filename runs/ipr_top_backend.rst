@@ -1,6 +1,65 @@
 Top back end: scan, clock trees, routing and views
 ==================================================
 
+Run ``top-be-4``
+----------------
+
+The top rebuilt from synthesis in ``build/`` on a new machine, at commit 21ba94e, on the partition
+abstract written from the partition's clock-tree database of run ``pipe-be-3``
+(``PIPE_ABSTRACT_SOURCE=7_cts``), so that the top could be routed while the partition was. Its
+detailed route was stopped after the second pass (``ROUTE_END_ITERATION=1``, 4 threads), and the
+final views, the extraction and the routed timing then used the abstract written from the routed
+partition. Timing is at SS and FF with 5% OCV, 30 ps setup and 10 ps hold uncertainty.
+
+=============================== ============== ============== ===============================================
+Stage                           Setup WNS      Hold WNS       Other
+=============================== ============== ============== ===============================================
+scan stitch                     ..             ..             16 chains, no lockup latch
+clock tree, after repair        -37.6 ps clk   -19.8 ps FF    17 trunk stages (22.2 ps each), registers'
+                                                              mean 898 ps, 1,530 hold buffers
+global route, after repair      -71.1 ps clk   -46.0 ps FF    overflow 0 (M2 26%, M4 27%)
+detailed route, two passes      ..             ..             5,827 violations after the first pass
+                                                              (49 min), 790 after the second (63 min)
+final, extracted, func_on       -36.6 ps clk   -108.1 ps SS,  13,929 cells, 2,071 um2 of cells
+                                               -68.3 ps FF
+=============================== ============== ============== ===============================================
+
+The tree stage read an internal pipe latency of 372.7 ps from the abstract (clock tree paths 326 to
+419 ps), and joined the six pipe clock gates where the pins arrive near 499 ps. The abstract of the
+routed partition gives a shorter latency (its flops at 295 to 373 ps at SS), and after routing the pipe
+clock pins arrive at 403 ps (``u_pipe3``) and 531 to 570 ps (the others), against a register mean of
+914 ps at SS:
+
+.. code-block:: text
+
+   func_on slow: final func_on slow clock latency clk: 2061 registers, min 890.1, 5% 894.1, mean 914.2, 95% 937.8, max 944.5 ps
+   func_on slow: final func_on slow clock pin u_pipe0/clk: 536.5 ps
+   func_on slow: final func_on slow clock pin u_pipe3/clk: 403.3 ps
+   func_on slow: final func_on slow clk hold: worst -108.1 ps
+   func_on fast: final func_on fast clk hold: worst -68.3 ps
+   func_on slow: final func_on slow inputs setup: worst -163.2 ps
+   func_on slow: final func_on slow outputs setup: worst -182.5 ps
+
+So the pipes' flops are clocked well before the spine's registers, and the hold misses between
+registers are on paths into the pipes. ``u_pipe3``'s gate was tapped ahead of a trunk wire and moved
+60 ps earlier through repair and routing. The next top run must take the abstract of the routed
+partition and check each pipe pin's arrival after repair.
+
+The finish stage wrote the final database, DEF, netlist and SPEF, and then stopped while placing the
+bump feed points for sign-off:
+
+.. code-block:: text
+
+   Error: top_finish.tcl, 125 finish: the bump of VDD at 408.832 172.6025 covers none of its M9 straps
+
+Each six-strap set of M9 (19.2 um) holds one ``VDD`` strap, so ``VDD`` straps stand 16.8 um apart,
+and a 16 um bump pad can fall between two of them. On this die the spine bump at 408.8 um misses its
+straps by 0.03 um. The M9 pattern has to follow the bump columns. Until it does, the ``[power]``
+sources in ``signoff/ipr_top.toml`` are those of the earlier die and do not match this layout. The GDS
+was then streamed from the written DEF by its own make target (``make -o build/ipr_top/final.def
+-o build/ipr_pipe/final.def -o build/ipr_pipe/final.gds build/ipr_top/final.gds``), with the
+partition's layout merged.
+
 Two runs took the top past placement in their own build folder (``BUILD=build/top_be``), with the
 stages of ``mk/top_backend.mk`` (``ipr_top-scan``, ``ipr_top-cts``, ``ipr_top-groute``,
 ``ipr_top-route``, then ``ipr_top-final`` and ``ipr_top-final_report``). Run ``top-be-1`` started from the
