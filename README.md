@@ -9,34 +9,40 @@ with one 256x128 and two 128x64 SRAMs) are hardened once and placed six times on
 the edge crossbar, the skid buffers, the output merge, the register-ring node, the power controller
 and the clamps.
 
-![Partition after global route on its 165.888 x 139.32 um outline](runs/ipr_pipe_groute.png)
+![Routed partition on its 165.888 x 139.32 um outline (run pipe-be-3)](runs/ipr_pipe_routed.png)
 
 The specification is `doc/spec.rst`, the port and register description `doc/interface.rst`, and the
 design review table `doc/design_review.rst`.
 
 ## Status
 
-The unit is **not signed off**. The RTL is frozen at commit 0dfb5c4 (see below). Both levels run
-at full size through scan stitching, clock trees and global route with no overflow on the outline
-sized from the frozen RTL. Detailed routing of both levels was started and did not finish. The
-partition's fell from 22,066 to 2,620 violations in three passes of about an hour each and was then
-ended by the machine running out of memory, and the top's was stopped in its first pass. So no
-routed database, GDS, SPEF, LVS, DRC count, flat timing on extracted parasitics or full
-`signoff run` exists yet. A vectorless estimate puts the partition grid's drop far over its 0.3%
-share. The runs and their state are in `runs/README.rst`.
+The unit is **not signed off**. Both levels have been taken at full size from synthesis to a routed
+database, extracted parasitics and a GDS (the top's with the partition's layout merged), and
+`signoff run` has been run in full on each (runs `pipe-be-3`, `top-be-4`, `signoff-pipe-1` and
+`signoff-top-1`, records in `runs/`). This is a first pass: the detailed router was stopped after
+its second pass at both levels, so both layouts still hold router violations (1,230 in the partition,
+790 in the top), and with them shorts, DRC faults and LVS shorts. The partition passes 21 of its 27
+applicable sign-off checks, IR among them (0.272% at the workload's 16.6 mW against the 0.3% share).
+The main open work is a detailed route of the partition that runs to the end (each pass takes 40 to 60
+minutes at 22 to 25 GB), the top's pipe clock balance and bump-to-strap alignment, and the items in
+`signoff/pending`.
 
 Closed: the specification, interface and review table; the reference model with its cases; the RTL
 (frozen); the testbench with its twelve runs, mutants and coverage in CI; constraints for every mode;
-the flow through global route at both levels with scan stitching and clock trees; the four-state
-reset and power-off simulations; the UPF of both rails; the scan shift run of every chain; the own
-checks with their failing inputs. Open: detailed route and everything after it, the full sign-off
-runs, the items in `signoff/pending`, and those listed in the run records.
+the flow from synthesis to GDS at both levels, with scan stitching, clock trees, global and detailed
+route, fill, extraction and the hand-off views; the four-state reset and power-off simulations; the
+UPF of both rails; the own checks with their failing inputs. Open: a clean detailed route at both
+levels, the top's clock balance against the routed partition, the top's M9 pattern against the bump
+map, the items in `signoff/pending`, and those listed in the run records.
 
 ### RTL freeze
 
 The RTL is frozen at commit 0dfb5c4, the last change that the runs called for (the power
 controller now decodes the input beat after the skid buffer's register, so `itx_data` reaches only
-flops at the pin). From here an RTL change needs a reason from a report, a review or a failing test.
+flops at the pin). From here an RTL change needs a reason from a report, a review or a failing test. One change
+has been made since: commit 44c397a makes the dispatcher's wait-mask assertion wait for the reset, as
+the partition's line-store assertion already did, because sign-off's netlist runs from a random start
+stopped on it in the first cycle. The assertion is left out of synthesis, so no netlist changes.
 Coverage at freeze (run `bench-verif-1`, commit 6884530): 100% of lines at both levels, 99.88% of
 branches at the top and 99.84% in the partition, and CI checks coverage from now on.
 
