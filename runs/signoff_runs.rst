@@ -64,10 +64,19 @@ Four failures had causes outside the layout, and three were fixed at commit 44c3
   input register in ``ipr_pipe.sv`` feeds nothing, and synthesis removes it.
 * ``rtl`` found 3,164 of 10,187 registers and 98 of 287 macro inputs not proved equal to the RTL. 121
   RTL registers and 126 netlist registers have no partner (``u_core.coefficients[40]``,
-  ``u_horizon.read_pointer[1]``; ``_6391_``, ``line_beat_data[115]``). The same netlist passed
-  ``equiv`` against the synthesised netlist in every register and macro input, and ``gatesim`` in all
-  24 runs, so the mismatch lies between the RTL and the synthesised netlist's register names. It is
-  not yet explained and stays in ``signoff/pending``.
+  ``u_horizon.read_pointer[1]``; ``_6391_``, ``line_beat_data[115]``). The cause is register matching,
+  not a functional difference. Yosys's memory passes rebuild the register arrays that ``read_slang``
+  gives as memories: they copy each FIFO's read pointer into the read port as a new unnamed flop
+  (``_6391_`` has the same D net as ``u_horizon.read_pointer[0]``, and both stay in the netlist),
+  drop the constant lanes of ``u_core.u_filter.product`` and merge its words into two 120-bit
+  registers, and widen ``above_tag`` and ``left_tag``, so that names shift to other bits. Every
+  register that was not proved reads one of these. Mapping the arrays to flops right after ``proc``
+  (``memory_collect``, ``memory_map``, and reads past the last word left unknown as in the RTL)
+  keeps every flop on its RTL name. A diagnostic run of the check on a partition synthesised that way,
+  from a run-time copy of the configuration, gave ``PASS rtl 7 of 7 items passed`` (10,306 of 10,343
+  registers proved, 287 of 287 macro inputs, no difference in 64 random runs of 20,000 cycles) with
+  61,724 cells against 61,239. The change needs the partition rebuilt from synthesis, so it is not yet
+  in ``flow/synth.tcl``, and the item stays in ``signoff/pending``.
 
 Run ``signoff-pipe-1b`` repeated the three fixed checks on the same database at commit 44c397a
 (``--only gatesim,equiv,structure --out build/signoff/pipe_fix``):
