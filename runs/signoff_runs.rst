@@ -91,3 +91,62 @@ The other failures belong to the layout and its ports: the router's violations (
 ``drc``, ``lvs``), four ``tu_data`` inputs 19 ps short at SS (``slack``), and ``edge_in_valid`` and
 ``tu_valid``, which reach logic without a port buffer (``electrical``). Each stands in
 ``signoff/pending`` with its figure.
+
+Run ``signoff-top-1``
+---------------------
+
+``signoff run signoff/ipr_top.toml -j 8 --record --out build/signoff/ipr_top`` on the top of run
+``top-be-4`` at commit 44c397a, with the partition's abstract and GDS from run ``pipe-be-3``, in 25
+minutes. The run started before the top's GDS had been streamed (the finish stage had stopped at the
+bump feed points, see ``ipr_top_backend.rst``), so ``drc`` and ``lvs`` could not run, and one
+``routing`` tile was ended by the machine running out of memory while other runs shared it.
+
+.. code-block:: text
+
+   PASS  lock, size, structure, equiv, design, placement, bench, coverage, gatesim, parasitics,
+         corners, power, grid, exceptions, constrained, sdc, mutants, goals, faults
+   ERROR drc          0 of 1 items passed, 124 s
+   ERROR lvs          0 of 1 items passed, 124 s
+   FAIL  crossings    3 of 5 items passed, 589 s
+   FAIL  electrical   9 of 19 items passed, 753 s
+   FAIL  slack        24 of 45 items passed, 757 s
+   FAIL  rtl          5 of 6 items passed, 859 s
+   FAIL  routing      4 of 6 items passed, 879 s
+   FAIL  macros       6 of 7 items passed, 895 s
+   FAIL  clocks       21 of 24 items passed, 1009 s
+   ERROR ir           1 of 3 items passed, 1044 s
+   FAIL  levels       0 of 1 items passed, 0 s
+   SIGNOFF FAIL ipr_top (not signed off): 19 passed; failed: rtl, crossings, macros, routing, ir, drc, lvs, slack, clocks, electrical, levels; not applicable: frozen, antenna, rebuilt, record
+
+====================================== ======================================================
+Item                                   Result
+====================================== ======================================================
+setup, func_on                         -163.2 ps at SS (``scan_in[14]`` to a spine flop's SI),
+                                       -99.3 ps at TT, -55.8 ps at FF; ``scan_out[7]`` -182.5 ps
+                                       at SS against its functional budget
+hold, func_on                          -108.1 ps at SS, -80.5 ps at TT, -68.3 ps at FF, from
+                                       ``u_pipe3`` outputs into the spine (347 to 513 endpoints)
+hold, func_off                         -23.2 ps at SS on ``itx_data`` inputs (141 endpoints)
+clock slew                             70.1 ps at TT at one crossbar flop (at most 60)
+slew                                   298 pins over 320 ps at SS, worst 711 ps on a scan path
+port buffers                           six lower-pipe ``scan_in`` ports reach logic unbuffered
+static IR drop                         VDD 0.814% at most 2.1; VDD_PIPE and VSS not run, their
+                                       ``power.sources`` lie on no wire of this layout
+power at the workload                  106.5 mW, 99.5 mW of it in the six partitions
+crossings                              207 crossings in func_on with no ``[[crossing]]`` entry
+                                       (ring bridge handshake, reset synchronizers, and pipe
+                                       ``rec_data`` into the merge chain)
+rtl                                    1,197 of 2,120 registers not proved; 28 RTL registers
+                                       of the dispatch matrix have no partner
+macros                                 the partition's LEF differs from the one the top was
+                                       built with (implant obstructions), since the top took the
+                                       clock-tree abstract and the views are from the routed
+                                       partition
+levels                                 the partition's run says FAIL, and the RTL changed since
+mutants, faults                        pass; both planted faults caught by the workload run
+====================================== ======================================================
+
+The timing misses follow the clock imbalance that ``ipr_top_backend.rst`` describes: the pipes'
+flops are clocked well before the spine's registers since the top was balanced to the clock-tree
+abstract's latency. The IR sources and the GDS follow from the bump and M9 misalignment. The rtl
+misses are expected to have the same matching cause as the partition's.

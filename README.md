@@ -56,25 +56,26 @@ spine and 5 um channels (doc/spec.rst, "Floorplan").
 | --- | --- | --- | --- |
 | Throughput, all-intra 8x8 4:2:0 | at least 3.0 samples a cycle | 3.484 | bench `test=workload`, `bench-verif-1`, 6884530 |
 | Reconstruct-to-predict loop | plan: 8 cycles to the predictor | 6 cycles from A's last output beat to B's first | bench `test=loop`, `bench-verif-1`, 6884530 |
-| Setup at SS, partition | no violation | +14.4 ps placed; -1.7 ps after global route and repair (estimate) | `pipe-be-2`, f670ab5 |
-| Hold at SS and FF, partition | no violation | +6.0 ps after global route and repair (estimate) | `pipe-be-2`, f670ab5 |
-| Setup and hold, top | no violation | between registers -63.5 ps (two endpoints); hold -52.2 ps on inputs at FF after global route (estimate) | `top-be-3`, feed14f |
+| Setup at SS, partition | no violation | +1.6 ps between registers; -19.3 ps on four `tu_data` inputs (sign-off, extracted, routing unfinished) | `signoff-pipe-1`, 92e3296 |
+| Hold at SS and FF, partition | no violation | +19.1 ps at SS, +2.0 ps at FF (sign-off, extracted) | `signoff-pipe-1`, 92e3296 |
+| Setup and hold, top | no violation | setup -163 ps at SS (`scan_in[14]`), -36.6 ps between registers; hold -108 ps at SS and -68 ps at FF on pipe outputs into the spine (sign-off, extracted) | `signoff-top-1`, 44c397a |
 | Flat timing, both levels | no violation | not run on routed databases; estimates in `runs/own_checks.rst` | open |
-| Partition utilization | 54% | 49.0% placed, 51.6% after global route (miss, in `signoff/pending`) | `pipe-be-2`, `checks-placed-2` |
+| Partition utilization | 54% | 51.6% routed (miss, in `signoff/pending`) | `pipe-be-3`, `signoff-pipe-1` |
 | Die | 3:2, two rows of three | 517.664 x 345.205 um (178,700 um2) | floorplan of `top-be-3` |
 | Plain top channels | at most 12 um | 5.02 um | `checks-placed-2` |
 | SLVT share | at most 25% of cells | partition 20.5%, top 11.7%, unit 20.2% (placed) | `checks-placed-2` |
-| Global-route overflow | none | 0 at both levels | `pipe-be-2`, `top-be-3` |
+| Global-route overflow | none | 0 at both levels | `pipe-be-3`, `top-be-4` |
+| Detailed route | no violation | partition 1,230 and top 790 router violations after two passes (routing stopped) | `pipe-be-3`, `top-be-4` |
 | Static IR of the top grid, estimate at 1.25 times the planned power | at most 2.1% | VDD 1.33%, VDD_PIPE 1.90%, VSS 1.92% on the previous outline | `top-ir-4`, ea40044 |
-| Static IR of the partition grid | at most 0.3% | 2.35% worst on VDD_PIPE, vectorless estimate with every flop clocked (miss, in `signoff/pending`) | `pipe-ir-est-1`, f670ab5 |
+| Static IR of the partition grid | at most 0.3% | VDD_PIPE 0.272%, VSS 0.267% at the workload's 16.6 mW (sign-off) | `signoff-pipe-1`, 92e3296 |
 | Mutants | 26 of 30, and 14 of 20 in control logic | top 27 and 18, partition 26 and 19 | `bench-verif-1`, 6884530 |
 | Coverage | 90% of lines and branches | lines 100% at both levels, branches 99.88% (top) and 99.84% (partition) | `bench-verif-1`, 6884530 |
 | Scan shift flush | every chain | 2 partition chains of 5,131 flops, 16 top chains, on globally routed netlists | `scan-dev-1` to `scan-dev-4` |
 | Four-state reset and power-off simulations | no unknown output | both pass (`make power-sim`) | 0dfb5c4 |
-| Sign-off | SIGNOFF PASS at both levels | not run past `--only` and `--early` | open |
+| Sign-off | SIGNOFF PASS at both levels | partition FAIL (21 of 27 checks pass after the fixes of 44c397a); top FAIL (see `runs/signoff_runs.rst`) | `signoff-pipe-1`, `signoff-top-1` |
 
-Figures after global route rest on estimated parasitics, and the SRAM timing rests on typical-only
-models derated by 10%, so every timing figure here is an estimate. Run records, with the tool's own
+Routed figures rest on layouts that still hold router violations, and the SRAM timing rests on
+typical-only models derated by 10%, so every timing figure here is an estimate. Run records, with the tool's own
 lines, are in `runs/`; `runs/README.rst` has the table of runs. Misses stand in `signoff/pending`.
 
 ## Tools
