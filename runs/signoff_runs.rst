@@ -148,5 +148,6 @@ mutants, faults                        pass; both planted faults caught by the w
 
 The timing misses follow the clock imbalance that ``ipr_top_backend.rst`` describes: the pipes'
 flops are clocked well before the spine's registers since the top was balanced to the clock-tree
-abstract's latency. The IR sources and the GDS follow from the bump and M9 misalignment. The rtl
-misses are expected to have the same matching cause as the partition's.
+abstract's latency. The IR sources and the GDS follow from the bump and M9 misalignment. The top's rtl
+misses were not examined. The 28 unpartnered registers belong to the dispatch matrix's register
+arrays, the kind whose memory mapping renamed the partition's flops.
