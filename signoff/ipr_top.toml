@@ -49,6 +49,27 @@ scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 reason = "outside reset pins, each through a two-stage synchronizer"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_bridge.request_toggle_q", "u_ring_bridge.request_seen_q"]
+reason = "write request toggle into the core and its acknowledge toggle back to the ring node, each through a two-stage ipr_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_reset_n", "ring_reset_n"]
+reason = "each side's synchronized reset state crosses to the other side as a level through a two-stage ipr_sync, and is used there as status and to reload the last-seen toggle"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["power_state"]
+reason = "power state is Gray coded (ON, DRAIN, OFF, RESTORE), so one bit changes a step, and crosses to the ring node as a level through a two-stage ipr_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["core_write_data", "core_write_select"]
+to = ["power_on", "ctu_size", "pic_width", "pic_height"]
+reason = "held write select and data, loaded with the request toggle and held until the acknowledge returns, because the ring node issues no write while one is pending; the core registers load only on core_write, which comes from the synchronized request toggle"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
