@@ -29,6 +29,7 @@ top-be-3            ipr_top    feed14f   global route      -63.5      -126.8    
 pipe-be-3           ipr_pipe   bf1eb29   routed, GDS       +1.6       0          +2.0 FF    0         1,230 23,112 die
 top-be-4            ipr_top    21ba94e   routed, GDS       -36.6      ..         -108.1 SS  0         790   178,700 die
 signoff-pipe-1      ipr_pipe   92e3296   sign-off          -19.3      -40.9      +2.0 FF    ..        1,230 23,112 die
+signoff-top-1       ipr_top    44c397a   sign-off          -182.5     -636.2     -108.1 SS  ..        790   178,700 die
 bench-ci-1          both       02908fc   RTL simulation    ..         ..         ..         ..        ..    ..
 bench-ci-2          both       ea40044   RTL simulation    ..         ..         ..         ..        ..    ..
 bench-verif-1       both       6884530   RTL simulation    ..         ..         ..         ..        ..    ..

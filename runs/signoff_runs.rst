@@ -151,3 +151,18 @@ flops are clocked well before the spine's registers since the top was balanced t
 abstract's latency. The IR sources and the GDS follow from the bump and M9 misalignment. The top's rtl
 misses were not examined. The 28 unpartnered registers belong to the dispatch matrix's register
 arrays, the kind whose memory mapping renamed the partition's flops.
+
+The ring bridge's crossings were then listed at commit 0543a52 (the request and acknowledge toggles,
+each side's synchronized reset state and the Gray-coded power state as synchronizers, and the held
+write select and data as qualified by the request toggle). A run of that check alone (run
+``xing-1``, ``--only crossings --out build/xing_check/run_1``) left one item:
+
+.. code-block:: text
+
+   FAIL  crossings    8 of 9 items passed, 109 s
+           fail unlisted/func_on: 114 crossings with no [[crossing]] entry: u_pipe0.rec_data[127] (asynchronous) to merge_data[127] (clk), ... and 3 more.
+
+These are bits 127:109 of each partition's ``rec_data``, which the partition ties low. The abstract
+gives them no timing arc (the other 109 bits have ``related_pin : "clk"``), so the check takes them as
+unclocked inputs. func_off passes, because the clamps hold them at 0 there. A listing would hide the
+gap in the abstract, so the item stays open.
