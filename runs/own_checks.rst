@@ -47,6 +47,31 @@ the gate. Timed alone in shift, only 1,283 of the partition's 10,265 flops had a
 the first flat run found no path across a partition's ports in shift. The flat timing session therefore holds SE at 0 with ENA free in shift
 mode, which clocks every register as the silicon does, and drops ENA's gating check, which SE masks.
 
+Run ``checks-final-1``
+----------------------
+
+Flat timing on the routed databases of runs ``pipe-be-3`` and ``top-be-4`` (``make own-checks`` with
+``-o`` on the routed stages, extracted parasitics of both levels, six partition copies each read with
+``read_spef -path``), at commit 0cfdf75. One ``sta`` session a mode and corner took 12 to 25 minutes
+and about 7 GB.
+
+.. code-block:: text
+
+   flat func_on slow setup: worst -283.8 ps, total -1888.3 ps, 31 failing endpoints
+   flat func_on slow hold: worst -118.8 ps, total -32754.7 ps, 484 failing endpoints
+   flat func_on fast hold: worst -89.1 ps, total -29704.6 ps, 516 failing endpoints
+   flat func_off slow setup: worst -160.8 ps, total -468.5 ps, 8 failing endpoints
+   flat func_off slow hold: worst -114.0 ps, total -24154.6 ps, 265 failing endpoints
+   flat func_off fast hold: worst -89.1 ps, total -19173.8 ps, 269 failing endpoints
+   flat scan_shift fast hold: worst -73.9 ps, total -17372.4 ps, 514 failing endpoints
+
+The worst setup paths run from partition flops to ``scan_out`` under its functional budget
+(``u_pipe0`` to ``scan_out[1]``, -150.2 ps), and the worst hold paths from ``u_pipe3``'s edge outputs
+into the spine's broadcast register (-118.8 ps at SS). Both follow the clock imbalance of run
+``top-be-4``: ``u_pipe3``'s flops are clocked about 200 ps before the spine registers that capture
+them. The clock skew, SLVT, utilization and channel checks and the scan shift runs on the final
+netlists had not finished when this record was written.
+
 Run checks-trees-1: partition and top, both with a clock tree
 -------------------------------------------------------------
 
