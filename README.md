@@ -59,7 +59,7 @@ spine and 5 um channels (doc/spec.rst, "Floorplan").
 | Setup at SS, partition | no violation | +1.6 ps between registers; -19.3 ps on four `tu_data` inputs (sign-off, extracted, routing unfinished) | `signoff-pipe-1`, 92e3296 |
 | Hold at SS and FF, partition | no violation | +19.1 ps at SS, +2.0 ps at FF (sign-off, extracted) | `signoff-pipe-1`, 92e3296 |
 | Setup and hold, top | no violation | setup -163 ps at SS (`scan_in[14]`), -36.6 ps between registers; hold -108 ps at SS and -68 ps at FF on pipe outputs into the spine (sign-off, extracted) | `signoff-top-1`, 44c397a |
-| Flat timing, both levels | no violation | not run on routed databases; estimates in `runs/own_checks.rst` | open |
+| Flat timing, both levels | no violation | setup -283.8 ps at SS (partition flops to `scan_out`), hold -118.8 ps at SS and -89.1 ps at FF (`u_pipe3` into the spine), extracted | `checks-final-1`, 0cfdf75 |
 | Partition utilization | 54% | 51.6% routed (miss, in `signoff/pending`) | `pipe-be-3`, `signoff-pipe-1` |
 | Die | 3:2, two rows of three | 517.664 x 345.205 um (178,700 um2) | floorplan of `top-be-3` |
 | Plain top channels | at most 12 um | 5.02 um | `checks-placed-2` |
