@@ -117,4 +117,7 @@ line `N passed, N failed`. CI runs it through `.ci/run`.
 
 `THREADS` sets the thread count of every OpenROAD run (4 by default), `ROUTE_THREADS` that of
 detailed routing (8), and `ROUTE_END_ITERATION` can stop the router early. A stage reruns only when
-the content of its inputs changes. `build/` may be a link to a folder elsewhere.
+the content of its inputs changes. Both routing settings count as inputs of the detailed route, so a
+later make on a level routed with other values must repeat them (the runs of this pass used
+`ROUTE_THREADS=10 ROUTE_END_ITERATION=1` for the partition and `ROUTE_THREADS=4
+ROUTE_END_ITERATION=1` for the top) or it routes again. `build/` may be a link to a folder elsewhere.
