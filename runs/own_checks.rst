@@ -64,6 +64,15 @@ and about 7 GB.
    flat func_off slow hold: worst -114.0 ps, total -24154.6 ps, 265 failing endpoints
    flat func_off fast hold: worst -89.1 ps, total -19173.8 ps, 269 failing endpoints
    flat scan_shift fast hold: worst -73.9 ps, total -17372.4 ps, 514 failing endpoints
+   flat scan_shift slow hold: worst -118.8 ps, total -9155.6 ps, 278 failing endpoints
+
+The ``func_on`` FF session printed its hold line and was then ended by the kernel's out-of-memory
+killer (``Out of memory: Killed process 2615 (sta)``) while the top's sign-off run and a CI run shared
+the machine, so the check gives that session no verdict:
+
+.. code-block:: text
+
+   FAIL flat_timing: setup worst -283.8 ps TNS -1888.3 ps (func_on slow), hold worst -118.8 ps TNS -32754.7 ps (func_on slow); ... func_on fast cannot be judged (the session did not finish); ...
 
 The worst setup paths run from partition flops to ``scan_out`` under its functional budget
 (``u_pipe0`` to ``scan_out[1]``, -150.2 ps), and the worst hold paths from ``u_pipe3``'s edge outputs
