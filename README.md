@@ -21,7 +21,8 @@ database, extracted parasitics and a GDS (the top's with the partition's layout 
 `signoff run` has been run in full on each (runs `pipe-be-3`, `top-be-4`, `signoff-pipe-1` and
 `signoff-top-1`, records in `runs/`). This is a first pass: the detailed router was stopped after
 its second pass at both levels, so both layouts still hold router violations (1,230 in the partition,
-790 in the top), and with them shorts, DRC faults and LVS shorts. The partition passes 21 of its 27
+790 in the top), and with them shorts, DRC faults and LVS shorts. The top's DRC and LVS have not
+run, since its sign-off run started before its GDS was streamed. The partition passes 21 of its 27
 applicable sign-off checks, IR among them (0.272% at the workload's 16.6 mW against the 0.3% share).
 The main open work is a detailed route of the partition that runs to the end (each pass takes 40 to 60
 minutes at 22 to 25 GB), the top's pipe clock balance and bump-to-strap alignment, and the items in
