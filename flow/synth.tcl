@@ -43,6 +43,18 @@ hierarchy -check -top $design
 # Assertions are for simulation and have no cells to map to.
 chformal -remove
 
+# Register arrays become flops before the memory passes, so that every flop
+# keeps the word and bit of its RTL name. Those passes would copy read
+# pointers into read ports, drop constant bits and merge words, and rename
+# flops on the way, which leaves sign-off unable to pair registers.
+yosys proc
+memory_collect
+memory_map
+# A read past an array's last word is unknown, as in the RTL. Only the read
+# multiplexers' leaves are set, so that any other undriven net still stops
+# the final 'check -assert'.
+setundef -undriven -undef w:*\$rdmux*
+
 # OpenROAD reads no parameters on a black-box instance
 foreach module $synth_black_boxes {
   foreach parameter $synth_black_box_parameters {
