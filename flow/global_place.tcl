@@ -26,6 +26,12 @@ source $::env(FLOW_DIR)/pins_$design.tcl
 global_placement -timing_driven -routability_driven -density $placement_density \
   -pad_left $placement_padding -pad_right $placement_padding
 
+# A buffer beside each input pin, so that no port meets logic directly
+# (clock inputs are left to the tree).
+if {$buffer_input_ports} {
+  buffer_ports -inputs -buffer_cell $port_buffer_cell
+}
+
 # slew, capacitance and fanout
 estimate_parasitics -placement
 repair_design

@@ -105,6 +105,18 @@ foreach port $ports {
     set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
     $in connect $previous
   }
+  # Where placement put a port buffer on the pin, the chain starts behind it.
+  set port_loads [$previous getITerms]
+  if {[llength $port_loads] == 1} {
+    set port_buffer [[lindex $port_loads 0] getInst]
+    set port_output [$port_buffer findITerm Y]
+    if {[[$port_buffer getMaster] getName] eq $port_buffer_cell && $port_output ne "NULL"} {
+      if {[$port_output getNet] eq "NULL"} {
+        $port_output connect [odb::dbNet_create $block "scan_in_buffered_$chain"]
+      }
+      set previous [$port_output getNet]
+    }
+  }
   set position 0
   foreach inst $order {
     set si [$inst findITerm SI]
