@@ -22,7 +22,9 @@ proc corner_libs {corner} {
     set vt [dict get $vt_names $tag]
     lappend files $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
     foreach group {AO INVBUF OA SIMPLE} {
-      lappend files {*}[glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib.gz]
+      # One view a group: the kit's later SIMPLE_RVT_FF issue (250407) is left out.
+      set views [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib.gz]]
+      lappend files [lindex $views 0]
     }
   }
   # only a typical view exists for the SRAMs; it stands in at every corner
