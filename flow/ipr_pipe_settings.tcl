@@ -24,6 +24,9 @@ set core_margin 0.54
 set utilization_target 54
 set pin_edge bottom
 set pin_layers {M4 M5}
+# Pin positions of the placed partition of run pipe-be-3, on which the top
+# is laid out. flow/pins_export.tcl writes the map from a database.
+set pin_map $::env(FLOW_DIR)/ipr_pipe_pins.tcl
 set macro_halo 2.0
 # SRAM origins on the M4 track grid put their pin centres on tracks.
 set macro_grid 0.048
@@ -42,5 +45,8 @@ set placement_density 0.62
 # left 22,066 markers spread evenly over the logic, most of them M2
 # end-of-line keep-outs between the pin stubs of abutting cells.
 set placement_padding 1
+# Inputs that met a clock gate's enable and a flop at once had no buffer.
+set buffer_input_ports 1
+set port_buffer_cell BUFx2_ASAP7_75t_L
 set routing_layers {M2 M6}
 set timing_extra_libs {}
