@@ -73,6 +73,8 @@ PIPE_ABSTRACT = $(BUILD)/ipr_pipe/abstract
 ipr_top_SYNTH_INPUTS = $(PIPE_ABSTRACT)/ipr_pipe.lef
 ipr_top_FLOORPLAN_INPUTS = $(PIPE_ABSTRACT)/ipr_pipe.lef
 ipr_top_TIMING_INPUTS = $(PIPE_ABSTRACT)/ipr_pipe_SS.lib $(PIPE_ABSTRACT)/ipr_pipe_FF.lib
+ipr_pipe_FLOORPLAN_INPUTS = $(FLOW)/ipr_pipe_pins.tcl
+ipr_pipe_TIMING_INPUTS = $(FLOW)/ipr_pipe_pins.tcl
 
 $(eval $(call level,ipr_pipe))
 $(eval $(call level,ipr_top))
@@ -218,14 +220,23 @@ ipr_pipe-groute: $(PIPE_DIR)/8_groute.odb
 
 ROUTE_END_ITERATION ?=
 $(PIPE_DIR)/stamps/droute: $(PIPE_DIR)/8_groute.odb FORCE
-	@$(STAMP) $@ $< $(FLOW)/route_detail.tcl $(PIPE_CLOSING_INPUTS) "=$(ROUTE_THREADS) $(ROUTE_END_ITERATION)"
+	@$(STAMP) $@ $< $(FLOW)/route_detail.tcl $(PIPE_CLOSING_INPUTS) "=$(ROUTE_END_ITERATION)"
 $(PIPE_DIR)/9_route.odb: $(PIPE_DIR)/stamps/droute
 	$(PIPE_CLOSING_ENV) THREADS=$(ROUTE_THREADS) ROUTE_END_ITERATION=$(ROUTE_END_ITERATION) openroad -exit -no_init -threads $(ROUTE_THREADS) \
 	  -log $(PIPE_DIR)/route_detail.log $(FLOW)/route_detail.tcl
 .PHONY: ipr_pipe-route
 ipr_pipe-route: $(PIPE_DIR)/9_route.odb
 
-$(PIPE_DIR)/stamps/finish: $(PIPE_DIR)/9_route.odb FORCE
+# timing repair on the routed partition and an incremental route
+$(PIPE_DIR)/stamps/eco: $(PIPE_DIR)/9_route.odb FORCE
+	@$(STAMP) $@ $< $(FLOW)/eco.tcl $(PIPE_TIMING_INPUTS) "=$(ROUTE_END_ITERATION)"
+$(PIPE_DIR)/9_eco.odb: $(PIPE_DIR)/stamps/eco
+	$(PIPE_CLOSING_ENV) THREADS=$(ROUTE_THREADS) ROUTE_END_ITERATION=$(ROUTE_END_ITERATION) openroad -exit -no_init -threads $(ROUTE_THREADS) \
+	  -log $(PIPE_DIR)/eco.log $(FLOW)/eco.tcl
+.PHONY: ipr_pipe-eco
+ipr_pipe-eco: $(PIPE_DIR)/9_eco.odb
+
+$(PIPE_DIR)/stamps/finish: $(PIPE_DIR)/9_eco.odb FORCE
 	@$(STAMP) $@ $< $(FLOW)/finish.tcl $(PIPE_CLOSING_INPUTS)
 $(PIPE_DIR)/final.odb $(PIPE_DIR)/final.def $(PIPE_DIR)/final.v $(PIPE_DIR)/final.spef &: $(PIPE_DIR)/stamps/finish
 	$(PIPE_CLOSING_ENV) $(OPENROAD) -log $(PIPE_DIR)/finish.log $(FLOW)/finish.tcl

@@ -14,6 +14,10 @@ set sram_clock_gate ICGx3
 # Hold inside the block reads 4 to 6 ps worse in flat timing than alone.
 set hold_margin 6
 set setup_margin 0
+set repair_slew_margin 0
+set repair_cap_margin 0
+# Setup repair in the routed ECO stops after this many moves.
+set eco_setup_iterations 200
 
 # routing
 set clock_routing_layers {M4 M6}

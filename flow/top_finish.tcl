@@ -7,7 +7,7 @@ set results $::env(RESULTS)
 source $::env(SETTINGS)
 source $::env(CLOSING_SETTINGS)
 
-read_db $results/9_route.odb
+read_db $results/9_eco.odb
 set block [ord::get_db_block]
 
 filler_placement $fill_cells

@@ -34,14 +34,23 @@ ipr_top-groute: $(TOP_DIR)/8_groute.odb
 
 ROUTE_END_ITERATION ?=
 $(TOP_DIR)/stamps/droute: $(TOP_DIR)/8_groute.odb FORCE
-	@$(STAMP) $@ $< $(FLOW)/top_route_detail.tcl $(TOP_CLOSING_INPUTS) "=$(ROUTE_THREADS) $(ROUTE_END_ITERATION)"
+	@$(STAMP) $@ $< $(FLOW)/top_route_detail.tcl $(TOP_CLOSING_INPUTS) "=$(ROUTE_END_ITERATION)"
 $(TOP_DIR)/9_route.odb: $(TOP_DIR)/stamps/droute
 	$(TOP_CLOSING_ENV) THREADS=$(ROUTE_THREADS) ROUTE_END_ITERATION=$(ROUTE_END_ITERATION) openroad -exit -no_init -threads $(ROUTE_THREADS) \
 	  -log $(TOP_DIR)/route_detail.log $(FLOW)/top_route_detail.tcl
 .PHONY: ipr_top-route
 ipr_top-route: $(TOP_DIR)/9_route.odb
 
-$(TOP_DIR)/stamps/finish: $(TOP_DIR)/9_route.odb FORCE
+# timing repair on the routed top and an incremental route
+$(TOP_DIR)/stamps/eco: $(TOP_DIR)/9_route.odb FORCE
+	@$(STAMP) $@ $< $(FLOW)/eco.tcl $(TOP_TIMING_INPUTS) "=$(ROUTE_END_ITERATION)"
+$(TOP_DIR)/9_eco.odb: $(TOP_DIR)/stamps/eco
+	$(TOP_CLOSING_ENV) THREADS=$(ROUTE_THREADS) ROUTE_END_ITERATION=$(ROUTE_END_ITERATION) openroad -exit -no_init -threads $(ROUTE_THREADS) \
+	  -log $(TOP_DIR)/eco.log $(FLOW)/eco.tcl
+.PHONY: ipr_top-eco
+ipr_top-eco: $(TOP_DIR)/9_eco.odb
+
+$(TOP_DIR)/stamps/finish: $(TOP_DIR)/9_eco.odb FORCE
 	@$(STAMP) $@ $< $(FLOW)/top_finish.tcl $(TOP_CLOSING_INPUTS)
 $(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef &: $(TOP_DIR)/stamps/finish
 	$(TOP_CLOSING_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(TOP_DIR)/finish.log $(FLOW)/top_finish.tcl
@@ -83,3 +92,14 @@ ipr_top-final_report: $(TOP_DIR)/final_report.txt
 .PHONY: ipr_top-routed-picture
 ipr_top-routed-picture: $(TOP_DIR)/final.odb
 	convert $(TOP_DIR)/images/ipr_top_routed.png -resize 640x -colors 32 -strip PNG8:runs/ipr_top_routed.png
+
+# The bump feed points that the finish stage writes replace the [power]
+# table at the end of the top's sign-off configuration.
+.PHONY: ipr_top-power-sources
+ipr_top-power-sources: $(TOP_DIR)/final.odb
+	test -s $(TOP_DIR)/power_sources.toml
+	sed '/^\[power\]$$/q' signoff/ipr_top.toml > $(TOP_DIR)/ipr_top.toml.new
+	grep -q '^\[power\]$$' $(TOP_DIR)/ipr_top.toml.new
+	cat $(TOP_DIR)/power_sources.toml >> $(TOP_DIR)/ipr_top.toml.new
+	signoff validate $(TOP_DIR)/ipr_top.toml.new
+	mv $(TOP_DIR)/ipr_top.toml.new signoff/ipr_top.toml

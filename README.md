@@ -104,10 +104,12 @@ line `N passed, N failed`. CI runs it through `.ci/run`.
 | `make model` | test cases in `tests/cases/`, the throughput estimate, the line-buffer address check |
 | `make ipr_pipe-place` | partition synthesis, floorplan, grid, global and detailed placement under `build/ipr_pipe` |
 | `make ipr_pipe-scan ipr_pipe-cts ipr_pipe-groute ipr_pipe-route` | scan stitching, clock tree with repair, global route with repair, detailed route |
+| `make ipr_pipe-eco` | timing repair on the routed partition's extracted parasitics, with an incremental route |
 | `make ipr_pipe-final ipr_pipe-final_report` | fill, final database, netlist, DEF, SPEF, GDS, routed timing per mode and corner |
 | `make ipr_pipe-abstract` | the partition's LEF and Liberty (SS, TT, FF, one session each) from the routed partition (`PIPE_ABSTRACT_SOURCE=5_place` or `8_groute` for an earlier stage) |
 | `make ipr_top-place` | the top to detailed placement with the partition abstract |
-| `make ipr_top-scan ipr_top-cts ipr_top-groute ipr_top-route ipr_top-final ipr_top-final_report` | the top's back end, as for the partition |
+| `make ipr_top-scan ipr_top-cts ipr_top-groute ipr_top-route ipr_top-eco ipr_top-final ipr_top-final_report` | the top's back end, as for the partition |
+| `make ipr_top-power-sources` | copies the bump feed points of the finished top into the `[power]` table of `signoff/ipr_top.toml` |
 | `make ipr_top-global_route ipr_top-ir` | global route with its congestion map, and the bump-fed IR estimate |
 | `make own-checks` | flat timing, skew, SLVT share, utilization and channel widths (`runs/own_checks.rst`) |
 | `make scan-sim-ipr_pipe scan-sim-ipr_top` | scan shift flush of every chain through a level's netlist |
@@ -117,8 +119,8 @@ line `N passed, N failed`. CI runs it through `.ci/run`.
 | `make pictures` | the layout pictures in `runs/` |
 
 `THREADS` sets the thread count of every OpenROAD run (4 by default), `ROUTE_THREADS` that of
-detailed routing (8), and `ROUTE_END_ITERATION` can stop the router early. A stage reruns only when
-the content of its inputs changes. Both routing settings count as inputs of the detailed route, so a
-later make on a level routed with other values must repeat them (the runs of this pass used
-`ROUTE_THREADS=10 ROUTE_END_ITERATION=1` for the partition and `ROUTE_THREADS=4
-ROUTE_END_ITERATION=1` for the top) or it routes again. `build/` may be a link to a folder elsewhere.
+detailed routing and the routed ECO (8), and `ROUTE_END_ITERATION` can stop the router early. A stage
+reruns only when the content of its inputs changes. `ROUTE_END_ITERATION` counts as an input of the
+detailed route and the ECO, so a later make on a level routed with another value must repeat it or it
+routes again. The thread count does not count, since the router gives the same result at any count.
+`build/` may be a link to a folder elsewhere.
