@@ -9,6 +9,7 @@ set scan_strip_width 8.0
 # Stage names of the two-flop synchronizer (ipr_sync), matched on flop names.
 set sync_first_stage {*stage1*}
 set scan_out_buffer BUFx4_ASAP7_75t_L
+set scan_in_buffer BUFx4_ASAP7_75t_L
 set scan_clamp_inverter INVx1_ASAP7_75t_L
 set scan_clamp_gate OA21x2_ASAP7_75t_L
 
@@ -20,8 +21,16 @@ set pipe_clock_driver BUFx24_ASAP7_75t_L
 # The pipes' clock pins are balanced to the top's mean register latency
 # within this tolerance at the slow corner.
 set pipe_clock_tolerance 15
+# A pipe's clock feed has a tree buffer every this many um.
+set pipe_clock_feed_spacing 60.0
 set hold_margin 4
+# Routed nets read slower than the placement estimate, and the spine's
+# long nets left 298 pins over the slew limit with no margin.
+set repair_slew_margin 20
+set repair_cap_margin 20
 set setup_margin 0
+# Setup repair in the routed ECO stops after this many moves.
+set eco_setup_iterations 200
 # Setup repair stops after this many moves. Paths out of a pipe whose clock
 # pin is one ideal-clock net of about 1.2 pF cannot be mended at the top,
 # and repair would spend hours on them.

@@ -120,15 +120,14 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 estimate_parasitics -placement
 
-# pipe clock gates on the tree
+# pipe clock feeds
 # A pipe is clocked at its clk pin plus its own latency, which should meet
-# the registers' mean. Each gate first joins the trunk ahead of the tree's
-# first branch, the earliest point in the spine. Where a pipe's pin is
-# still later than its target there, the registers are delayed instead, by
-# a chain of tree buffers on the trunk after the gates' tap. Then each gate
-# moves to the trunk or tree net that brings its pin nearest the target,
-# among those within the tolerance the one whose driver lies nearest, and
-# its gate sits beside that driver.
+# the registers' mean. Each pipe's gate stays beside its pin and is fed
+# from the trunk ahead of the tree's first branch by a chain of tree
+# buffers through the spine, so that no long clock wire is left without a
+# buffer and the estimate holds after routing. The registers are delayed
+# on the trunk until their mean meets the latest pipe, and each earlier
+# pipe gets stages at the head of its feed.
 proc output_net {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -136,15 +135,6 @@ proc output_net {inst} {
     }
   }
   return NULL
-}
-
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return {}
 }
 
 proc buffer_sinks {net} {
@@ -157,68 +147,69 @@ proc buffer_sinks {net} {
   return $sinks
 }
 
-proc clock_tree_nets {root} {
-  set found [list $root]
-  set queue [list $root]
-  while {[llength $queue] > 0} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    foreach inst [buffer_sinks $net] {
-      if {[string match BUF* [[$inst getMaster] getName]]} {
-        set next [output_net $inst]
-        if {$next ne "NULL"} {
-          lappend found $next
-          lappend queue $next
-        }
-      }
-    }
-  }
-  return $found
-}
-
-proc net_arrival {net} {
-  set driver [net_driver $net]
-  if {$driver eq ""} {
-    return 0.0
-  }
-  foreach iterm [$driver getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [get_property [get_pins [$driver getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
-    }
-  }
-}
-
 proc pin_arrival {pipe} {
   return [get_property [get_pins [$pipe getName]/clk] arrival_max_rise]
 }
 
-proc place_beside {inst net} {
-  set driver [net_driver $net]
-  if {$driver ne ""} {
-    lassign [$driver getLocation] x y
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
+# Feed of one pipe: $extra stages at the tap, then one buffer every
+# $pipe_clock_feed_spacing um along the way to the gate, first across the
+# spine to the gate's row and then along it.
+proc build_feed {pipe gate tap extra} {
+  global block db dbu pipe_clock_feed_spacing cts_buffers feeds
+  set name [$pipe getName]
+  if {[dict exists $feeds $name]} {
+    lassign [dict get $feeds $name] old_insts old_nets
+    foreach inst $old_insts {
+      odb::dbInst_destroy $inst
+    }
+    foreach net $old_nets {
+      odb::dbNet_destroy $net
+    }
   }
-}
-
-proc join_gate {gate net} {
+  set master [$db findMaster [lindex $cts_buffers 0]]
+  lassign [[lindex [buffer_sinks $tap] 0] getLocation] x0 y0
+  lassign [$gate getLocation] x1 y1
+  set points {}
+  for {set stage 0} {$stage < $extra} {incr stage} {
+    lappend points [list $x0 $y0]
+  }
+  set length [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / $dbu}]
+  set count [expr {int(ceil($length / $pipe_clock_feed_spacing))}]
+  for {set stage 0} {$stage < $count} {incr stage} {
+    set along [expr {$stage * $length / $count * $dbu}]
+    set rise [expr {abs($y1 - $y0)}]
+    if {$along <= $rise} {
+      set x $x0
+      set y [expr {$y0 + ($y1 > $y0 ? 1 : -1) * $along}]
+    } else {
+      set x [expr {$x0 + ($x1 > $x0 ? 1 : -1) * ($along - $rise)}]
+      set y $y1
+    }
+    lappend points [list [expr {round($x)}] [expr {round($y)}]]
+  }
+  set insts {}
+  set nets {}
+  set upstream $tap
+  set index 0
+  foreach point $points {
+    set buffer [odb::dbInst_create $block $master "${name}_clock_feed_$index"]
+    set net [odb::dbNet_create $block "${name}_clock_feed_net_$index"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $upstream
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation {*}$point
+    $buffer setPlacementStatus PLACED
+    lappend insts $buffer
+    lappend nets $net
+    set upstream $net
+    incr index
+  }
   set clock_pin [$gate findITerm CLK]
   if {[$clock_pin getNet] ne "NULL"} {
     $clock_pin disconnect
   }
-  $clock_pin connect $net
-  place_beside $gate $net
-}
-
-proc distance {net gate_home} {
-  global dbu
-  set driver [net_driver $net]
-  if {$driver eq ""} {
-    return 0.0
-  }
-  lassign [$driver getLocation] x y
-  lassign $gate_home home_x home_y
-  return [expr {(abs($x - $home_x) + abs($y - $home_y)) / $dbu}]
+  $clock_pin connect $upstream
+  dict set feeds $name [list $insts $nets]
 }
 
 # trunk: single buffers from the port down to the first branch
@@ -235,20 +226,28 @@ while {1} {
   set trunk $next
 }
 set first_branch [lindex [buffer_sinks $trunk] 0]
-puts "cts: pipe clock gates tap [$trunk getName] ahead of [$first_branch getName]"
+puts "cts: pipe clock feeds tap [$trunk getName] ahead of [$first_branch getName]"
 
+set feeds [dict create]
+set extra_stages [dict create]
 foreach entry $pipe_clocks {
   lassign $entry pipe pin net gate
-  join_gate $gate $trunk
+  build_feed $pipe $gate $trunk 0
+  dict set extra_stages [$pipe getName] 0
 }
+global_connect
+detailed_placement
 estimate_parasitics -placement
 set register_latency [mean_clock_arrival clk slow]
 set latest 0.0
 foreach entry $pipe_clocks {
-  set latest [expr {max($latest, [pin_arrival [lindex $entry 0]])}]
+  set pipe [lindex $entry 0]
+  puts [format "cts: %s clk pin %.1f ps through a feed of %d buffers" [$pipe getName] [pin_arrival $pipe] \
+    [llength [lindex [dict get $feeds [$pipe getName]] 0]]]
+  set latest [expr {max($latest, [pin_arrival $pipe])}]
 }
 set shortfall [expr {$latest + $pipe_latency - $register_latency}]
-puts [format "cts: registers' mean clk latency %.1f ps, latest pipe pin %.1f ps from the trunk, so the registers are %.1f ps early" \
+puts [format "cts: registers' mean clk latency %.1f ps, latest pipe pin %.1f ps, so the registers are %.1f ps early" \
   $register_latency $latest $shortfall]
 
 # trunk delay for the registers
@@ -279,6 +278,7 @@ while {$shortfall > $pipe_clock_tolerance} {
     lappend delay_nets $stage_net
   }
   global_connect
+  detailed_placement
   estimate_parasitics -placement
   set latency_now [mean_clock_arrival clk slow]
   set stage_delay [expr {($latency_now - $register_latency) / $stages}]
@@ -290,35 +290,30 @@ while {$shortfall > $pipe_clock_tolerance} {
 set pipe_target [expr {$register_latency - $pipe_latency}]
 puts [format "cts: registers' mean clk latency %.1f ps, pipe clk pin target %.1f ps" $register_latency $pipe_target]
 
-set candidates {}
-foreach net [concat [list $trunk] $delay_nets [clock_tree_nets [[$first_branch findITerm Y] getNet]]] {
-  lappend candidates [list $net [net_arrival $net]]
+# stages at the head of each earlier pipe's feed
+if {$stage_delay <= 0} {
+  set stage_delay 20.0
 }
 foreach entry $pipe_clocks {
   lassign $entry pipe pin net gate
-  set home [[net_driver $net] getLocation]
-  set offset [expr {[pin_arrival $pipe] - [net_arrival $trunk]}]
-  for {set round 0} {$round < 3} {incr round} {
-    set best {}
-    foreach candidate $candidates {
-      lassign $candidate tree_net arrival
-      set error [expr {abs($arrival + $offset - $pipe_target)}]
-      set cost [expr {$error <= $pipe_clock_tolerance ? [distance $tree_net $home] : 1.0e6 + $error}]
-      if {$best eq "" || $cost < [lindex $best 0]} {
-        set best [list $cost $tree_net $arrival]
-      }
-    }
-    lassign $best cost tree_net arrival
-    join_gate $gate $tree_net
-    estimate_parasitics -placement
-    set arrival_now [pin_arrival $pipe]
-    set offset [expr {$arrival_now - $arrival}]
-    if {abs($arrival_now - $pipe_target) <= $pipe_clock_tolerance} {
+  set name [$pipe getName]
+  for {set round 0} {$round < 4} {incr round} {
+    set error [expr {$pipe_target - [pin_arrival $pipe]}]
+    if {abs($error) <= $pipe_clock_tolerance} {
       break
     }
+    set extra [expr {max(0, [dict get $extra_stages $name] + int(round($error / $stage_delay)))}]
+    if {$extra == [dict get $extra_stages $name]} {
+      break
+    }
+    dict set extra_stages $name $extra
+    build_feed $pipe $gate $trunk $extra
+    global_connect
+    detailed_placement
+    estimate_parasitics -placement
   }
-  puts [format "cts: %s clk at %.1f ps (target %.1f) from %s on %s" [$pipe getName] $arrival_now $pipe_target \
-    [$gate getName] [$tree_net getName]]
+  puts [format "cts: %s clk at %.1f ps (target %.1f) with %d stages ahead of its feed" $name [pin_arrival $pipe] \
+    $pipe_target [dict get $extra_stages $name]]
 }
 
 # new buffers legal before timing
@@ -334,7 +329,7 @@ report_worst_slack -min
 
 write_db $results/7_cts_tree.odb
 
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations $setup_repair_iterations
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent $hold_buffer_percent
 
