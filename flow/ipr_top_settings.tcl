@@ -63,5 +63,8 @@ set ir_supply 0.63
 # placement
 set placement_density 0.55
 set placement_padding 0
+# The top's ports get their buffers beside the pins in the scan stage.
+set buffer_input_ports 0
+set port_buffer_cell BUFx2_ASAP7_75t_L
 set routing_layers {M2 M7}
 set timing_extra_libs [list $pipe_abstract/ipr_pipe_CORNER.lib]

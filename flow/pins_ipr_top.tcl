@@ -17,6 +17,25 @@ foreach bterm [$block getBTerms] {
     default { lappend north $name }
   }
 }
+# A chain through a pipe has its pins right above that pipe's own scan
+# pins. Its wire then crosses one row of pipes, where no buffer can stand,
+# and runs in the spine for the rest.
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "ipr_pipe" || ![regexp {([0-9]+)$} [$inst getName] -> pipe_index]} {
+    continue
+  }
+  foreach kind {in out} {
+    for {set k 0} {$k < 2} {incr k} {
+      set box [[$inst findITerm "scan_$kind\[$k\]"] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      set name "scan_$kind\[[expr {2 * $pipe_index + $k}]\]"
+      set north [lsearch -all -inline -exact -not $north $name]
+      set_io_pin_constraint -region [format "top:%.3f-%.3f" [expr {$x - 6.0}] [expr {$x + 6.0}]] -pin_names [list $name]
+    }
+  }
+}
+
 set_io_pin_constraint -region left:$spine_bottom-$spine_top -pin_names $west
 set_io_pin_constraint -region right:$spine_bottom-$spine_top -pin_names $east
 set_io_pin_constraint -region top:* -pin_names $north

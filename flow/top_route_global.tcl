@@ -55,7 +55,7 @@ report_worst_slack -min
 
 # repair on the routed estimate, each followed by legal placement and a
 # reroute of the nets it moved
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $results/groute_congestion_design.rpt

@@ -139,6 +139,32 @@ proc new_cell {master_name name x y} {
   return $inst
 }
 
+# A scan input gets a buffer in the spine's top row below its pin, which
+# then drives the chain, unless the pin already meets a single buffer.
+set spine_top [expr {$channel + $pipe_height + $spine_height}]
+proc port_buffer {bterm} {
+  global block spine_top scan_in_buffer
+  set port_net [$bterm getNet]
+  if {$port_net eq "NULL"} {
+    set port_net [odb::dbNet_create $block [$bterm getName]]
+    $bterm connect $port_net
+  }
+  set loads [$port_net getITerms]
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    return [[[lindex $loads 0] getInst] findITerm Y] getNet]
+  }
+  regexp {\[([0-9]+)\]} [$bterm getName] -> chain
+  set net [odb::dbNet_create $block "scan_in_buffered_$chain"]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  set buffer [new_cell $scan_in_buffer "scan_in_buffer_$chain" [pin_x $bterm] [expr {$spine_top - 1.0}]]
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $net
+  return $net
+}
+
 set report [open $results/scan_chains.txt w]
 puts $report "# chain, position from scan_in, and flop or pipe pin as named in the netlist."
 puts $report "# A spine flop shifts QN, so the data inverts at each one. A pipe's scan_in and"
@@ -189,6 +215,7 @@ foreach pipe $pipes {
     if {[$in getNet] eq "NULL" || ![reaches [$in getNet] $pipe_in]} {
       error "scan stitch: scan_in\[$chain\] does not reach [$pipe getName]/scan_in\[$k\]"
     }
+    port_buffer $in
     set raw [$pipe_out getNet]
     if {$raw eq "NULL"} {
       set raw [odb::dbNet_create $block "[$pipe getName]_scan_out_$k"]
@@ -317,11 +344,7 @@ dict for {clock chains} $top_clock_chains {
     }
 
     # scan_in to the first flop, QN to the next SI
-    set previous [$in getNet]
-    if {$previous eq "NULL"} {
-      set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
-      $in connect $previous
-    }
+    set previous [port_buffer $in]
     set position 0
     foreach inst $order {
       set si [$inst findITerm SI]
