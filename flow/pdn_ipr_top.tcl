@@ -29,8 +29,10 @@ add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 12.8 -offset 
   -nets [list $power_net $ground_net $pipe_power_net $ground_net]
 
 # M9 over the whole die
-add_pdn_stripe -grid core -layer M9 -width 2.4 -spacing 0.8 -pitch 19.2 -offset 1.6 \
-  -nets [list $pipe_power_net $ground_net $pipe_power_net $ground_net $power_net $ground_net]
+# Every net repeats within 12.8 um, so each 16 um bump pad covers a strap
+# of its own net wherever the 50 um bump map puts it.
+add_pdn_stripe -grid core -layer M9 -width 2.4 -spacing 0.8 -pitch 12.8 -offset 1.6 \
+  -nets [list $pipe_power_net $ground_net $power_net $ground_net]
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
