@@ -50,6 +50,17 @@ if {[info exists ::env(SDC_TEST_FREE)]} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
+# unused record bits
+# A pipe ties rec_data[127:109] low, since the record beat leaves them zero,
+# and its timing view has no arc to those pins.
+set unused_record_bits {}
+for {set pipe 0} {$pipe < 6} {incr pipe} {
+  for {set bit 109} {$bit < 128} {incr bit} {
+    lappend unused_record_bits "u_pipe$pipe/rec_data\[$bit\]"
+  }
+}
+set_case_analysis 0 [get_pins $unused_record_bits]
+
 # clamp enables
 # In func_on the clamp-release registers stay free, so their switching is
 # timed into the flops behind the clamps. func_off holds every pipe clamped.
@@ -144,10 +155,11 @@ if {$mode eq "scan_shift"} {
 
   # Both resets are asynchronous at the pins and pass two-flop
   # synchronizers, so they are bounded rather than timed to a clock. Each
-  # gets an arrival at its own clock's edge, without which the bound
-  # leaves its synchronizer unconstrained.
-  set_input_delay {*}$core_outside 0 [get_ports rst_n]
-  set_input_delay {*}$ring_outside 0 [get_ports ring_rst_n]
+  # gets an arrival at its own clock's source edge, without which the bound
+  # leaves its synchronizer unconstrained. A reference pin would add the
+  # tree's latency, which the bound is meant to leave out.
+  set_input_delay -clock clk 0 [get_ports rst_n]
+  set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]
   set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
   # the synchronizers take the hold side
   set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
