@@ -356,7 +356,8 @@ joins the six partitions into one net.
 
 Bumps stand on a 50 um pitch, with one row on the spine's centerline. Those over the partitions
 alternate ``VDD_PIPE`` and ``VSS``, and those over the spine alternate ``VDD`` and ``VSS``. Each bump is
-modelled as a 16 um pad, that is, as source points on the M9 straps under it. The IR limit is 3% at
+modelled as a 16 um pad, that is, as source points on the M9 straps under it. M9 repeats ``VDD_PIPE``,
+``VSS``, ``VDD`` and ``VSS`` every 12.8 um, so every pad covers a strap of its own net wherever it falls. The IR limit is 3% at
 1.25 times the workload's power. Static drop is linear in current, so we split it between the levels
 as 0.3% for the partition grid, which is fed over all its M6 pins, and 2.1% for the top grid, and
 hold each at 1.25 times the workload's power. The top's strap widths come from the estimate on the
@@ -385,6 +386,16 @@ func_on    test_mode 0, scan_en 0, clamp release free           clk 1.0 ns, ring
 func_off   test_mode 0, scan_en 0, clamp release 0 (clamped)    clk 1.0 ns, ring_clk 5.0 ns
 scan_shift test_mode 1, scan_en 1                               both 10 ns
 ========== ==================================================== ==========================
+
+Each pipe is clocked through its own clock gate in the spine, beside the pipe's ``clk`` pin. A chain
+of tree buffers, one every 60 um through the spine, feeds the gate from the trunk ahead of the tree's
+first branch. The spine's registers are delayed on the trunk until their mean arrival equals a pipe
+pin's arrival plus the partition's internal latency from its abstract (311 ps at SS), and pipes with
+shorter feeds get buffers at the head of their feed. The pipes' flops then sit within the abstract's
+spread (266 to 356 ps) and the 15 ps feed tolerance of the spine's mean. The scan pins of a chain
+through a pipe stand on the north edge above that pipe's own scan pins, and those of the spine's
+``clk`` chains at the two ends of the third of the spine that each chain covers, so no scan wire runs
+along the die.
 
 The clamp release is a register per pipe beside the pipe's pin edge, so its switching is an ordinary
 timed path in ``func_on``. The six registers form a chain along the spine, one cycle apart, which also

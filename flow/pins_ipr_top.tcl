@@ -36,6 +36,21 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The spine's clk chains take its flops in thirds by x, in the order of
+# their scan_in pins, and run from the scan_in end to the far end. Each
+# chain's scan_in goes near the left of its third and its scan_out near
+# the right, clear of the pipe chains' pins.
+set die_width_um [expr {[[$block getDieArea] dx] / double($dbu)}]
+foreach chain {12 13 14} part {0 1 2} {
+  set left [expr {$part * $die_width_um / 3.0}]
+  set right [expr {($part + 1) * $die_width_um / 3.0}]
+  foreach {kind x0 x1} [list in [expr {$left + 60.0}] [expr {$left + 70.0}] out [expr {$right - 20.0}] [expr {$right - 10.0}]] {
+    set name "scan_$kind\[$chain\]"
+    set north [lsearch -all -inline -exact -not $north $name]
+    set_io_pin_constraint -region [format "top:%.3f-%.3f" $x0 $x1] -pin_names [list $name]
+  }
+}
+
 set_io_pin_constraint -region left:$spine_bottom-$spine_top -pin_names $west
 set_io_pin_constraint -region right:$spine_bottom-$spine_top -pin_names $east
 set_io_pin_constraint -region top:* -pin_names $north

@@ -355,12 +355,13 @@ dict for {clock chains} $top_clock_chains {
       set previous [[$inst findITerm QN] getNet]
     }
 
-    # The last QN reaches scan_out through a buffer, so the port's load
-    # stays off the functional net.
+    # The last QN reaches scan_out through a buffer in the spine's top row
+    # below the pin, so the port's load stays off the functional net and
+    # the run along the spine can take repeaters. Only the wire over the
+    # pipe row to the pin is left without one.
     set out_net [free_output_port $out]
     set last_flop [lindex $order end]
-    lassign [centre $last_flop] x y
-    set buffer [new_cell $scan_out_buffer "scan_out_buffer_$chain" $x $y]
+    set buffer [new_cell $scan_out_buffer "scan_out_buffer_$chain" [pin_x $out] [expr {$spine_top - 1.0}]]
     [$buffer findITerm A] connect $previous
     [$buffer findITerm Y] connect $out_net
     puts [format "scan chain %d: %s, %d flops from %s to %s" $chain $clock [llength $order] \
