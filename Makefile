@@ -219,6 +219,8 @@ $(PIPE_DIR)/8_groute.odb: $(PIPE_DIR)/stamps/groute
 ipr_pipe-groute: $(PIPE_DIR)/8_groute.odb
 
 ROUTE_END_ITERATION ?=
+# ECO_SKIP=1 passes the routed database on to the finish stage unrepaired.
+ECO_SKIP ?=
 $(PIPE_DIR)/stamps/droute: $(PIPE_DIR)/8_groute.odb FORCE
 	@$(STAMP) $@ $< $(FLOW)/route_detail.tcl $(PIPE_CLOSING_INPUTS) "=$(ROUTE_END_ITERATION)"
 $(PIPE_DIR)/9_route.odb: $(PIPE_DIR)/stamps/droute
@@ -229,9 +231,9 @@ ipr_pipe-route: $(PIPE_DIR)/9_route.odb
 
 # timing repair on the routed partition and an incremental route
 $(PIPE_DIR)/stamps/eco: $(PIPE_DIR)/9_route.odb FORCE
-	@$(STAMP) $@ $< $(FLOW)/eco.tcl $(PIPE_TIMING_INPUTS) "=$(ROUTE_END_ITERATION)"
+	@$(STAMP) $@ $< $(FLOW)/eco.tcl $(PIPE_TIMING_INPUTS) "=$(ROUTE_END_ITERATION)$(if $(ECO_SKIP), skip)"
 $(PIPE_DIR)/9_eco.odb: $(PIPE_DIR)/stamps/eco
-	$(PIPE_CLOSING_ENV) THREADS=$(ROUTE_THREADS) ROUTE_END_ITERATION=$(ROUTE_END_ITERATION) openroad -exit -no_init -threads $(ROUTE_THREADS) \
+	$(PIPE_CLOSING_ENV) THREADS=$(ROUTE_THREADS) ROUTE_END_ITERATION=$(ROUTE_END_ITERATION) ECO_SKIP=$(ECO_SKIP) openroad -exit -no_init -threads $(ROUTE_THREADS) \
 	  -log $(PIPE_DIR)/eco.log $(FLOW)/eco.tcl
 .PHONY: ipr_pipe-eco
 ipr_pipe-eco: $(PIPE_DIR)/9_eco.odb

@@ -11,6 +11,11 @@ set eco_output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "$r
 
 read_db $eco_input
 set block [ord::get_db_block]
+if {[info exists ::env(ECO_SKIP)] && $::env(ECO_SKIP) ne ""} {
+  puts "eco: skipped (ECO_SKIP), the routed database is passed on unrepaired"
+  write_db $eco_output
+  exit
+}
 read_libs $timing_extra_libs
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)

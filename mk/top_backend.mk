@@ -43,9 +43,9 @@ ipr_top-route: $(TOP_DIR)/9_route.odb
 
 # timing repair on the routed top and an incremental route
 $(TOP_DIR)/stamps/eco: $(TOP_DIR)/9_route.odb FORCE
-	@$(STAMP) $@ $< $(FLOW)/eco.tcl $(TOP_TIMING_INPUTS) "=$(ROUTE_END_ITERATION)"
+	@$(STAMP) $@ $< $(FLOW)/eco.tcl $(TOP_TIMING_INPUTS) "=$(ROUTE_END_ITERATION)$(if $(ECO_SKIP), skip)"
 $(TOP_DIR)/9_eco.odb: $(TOP_DIR)/stamps/eco
-	$(TOP_CLOSING_ENV) THREADS=$(ROUTE_THREADS) ROUTE_END_ITERATION=$(ROUTE_END_ITERATION) openroad -exit -no_init -threads $(ROUTE_THREADS) \
+	$(TOP_CLOSING_ENV) THREADS=$(ROUTE_THREADS) ROUTE_END_ITERATION=$(ROUTE_END_ITERATION) ECO_SKIP=$(ECO_SKIP) openroad -exit -no_init -threads $(ROUTE_THREADS) \
 	  -log $(TOP_DIR)/eco.log $(FLOW)/eco.tcl
 .PHONY: ipr_top-eco
 ipr_top-eco: $(TOP_DIR)/9_eco.odb

@@ -123,4 +123,6 @@ detailed routing and the routed ECO (8), and `ROUTE_END_ITERATION` can stop the 
 reruns only when the content of its inputs changes. `ROUTE_END_ITERATION` counts as an input of the
 detailed route and the ECO, so a later make on a level routed with another value must repeat it or it
 routes again. The thread count does not count, since the router gives the same result at any count.
+`ECO_SKIP=1` passes a routed database on to the finish stage without the ECO's repair and route, and
+counts as an input of the ECO stage.
 `build/` may be a link to a folder elsewhere.
