@@ -231,9 +231,10 @@ ipr_pipe-route: $(PIPE_DIR)/9_route.odb
 
 # timing repair on the routed partition and an incremental route
 $(PIPE_DIR)/stamps/eco: $(PIPE_DIR)/9_route.odb FORCE
-	@$(STAMP) $@ $< $(FLOW)/eco.tcl $(PIPE_TIMING_INPUTS) "=$(ROUTE_END_ITERATION)$(if $(ECO_SKIP), skip)"
+	@$(STAMP) $@ $< $(FLOW)/eco.tcl $(FLOW)/extract.tcl $(PIPE_TIMING_INPUTS) "=$(ROUTE_END_ITERATION)$(if $(ECO_SKIP), skip)"
 $(PIPE_DIR)/9_eco.odb: $(PIPE_DIR)/stamps/eco
-	$(PIPE_CLOSING_ENV) THREADS=$(ROUTE_THREADS) ROUTE_END_ITERATION=$(ROUTE_END_ITERATION) ECO_SKIP=$(ECO_SKIP) openroad -exit -no_init -threads $(ROUTE_THREADS) \
+	$(if $(ECO_SKIP),,EXTRACT_ODB=$(PIPE_DIR)/9_route.odb EXTRACT_SPEF=$(PIPE_DIR)/9_route.spef $(OPENROAD) -log $(PIPE_DIR)/extract.log $(FLOW)/extract.tcl)
+	$(PIPE_CLOSING_ENV) ECO_SPEF=$(PIPE_DIR)/9_route.spef THREADS=$(ROUTE_THREADS) ROUTE_END_ITERATION=$(ROUTE_END_ITERATION) ECO_SKIP=$(ECO_SKIP) openroad -exit -no_init -threads $(ROUTE_THREADS) \
 	  -log $(PIPE_DIR)/eco.log $(FLOW)/eco.tcl
 .PHONY: ipr_pipe-eco
 ipr_pipe-eco: $(PIPE_DIR)/9_eco.odb

@@ -29,11 +29,9 @@ source $platform_dir/setRC.tcl
 set_flow_dont_use
 set_routing_layers -signal [join $routing_layers -] -clock [join $clock_routing_layers -]
 
-# extracted parasitics at both corners
-define_process_corner -ext_model_index 0 typical
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-set spef $results/eco.spef
-write_spef $spef
+# parasitics extracted from the routed database in a session of its own,
+# since extraction drops the router's patches from the database
+set spef $::env(ECO_SPEF)
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
