@@ -62,6 +62,12 @@ proc net_signatures {block} {
 }
 set before [net_signatures $block]
 set cells_before [llength [$block getInsts]]
+set wired {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    lappend wired $net
+  }
+}
 
 # The resizer tells the global router of every swap, which needs its
 # incremental mode open, though no net is routed again.
@@ -72,6 +78,17 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations
 set after [net_signatures $block]
 if {[llength [$block getInsts]] != $cells_before || $after ne $before} {
   error "eco: the repair changed more than threshold voltages"
+}
+# The global router's incremental mode can take up the wires of a swapped
+# cell's nets, which would leave them open in the GDS.
+set unwired {}
+foreach net $wired {
+  if {[$net getWire] eq "NULL"} {
+    lappend unwired [$net getName]
+  }
+}
+if {[llength $unwired] > 0} {
+  error "eco: [llength $unwired] nets lost their wires in the repair, among them [lrange $unwired 0 4]"
 }
 global_connect
 check_supply_pins $block
