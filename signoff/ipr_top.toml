@@ -92,704 +92,668 @@ fails = "bench:run/test=workload"
 # by flow/top_finish.tcl into power_sources.toml beside the final database.
 [power]
 sources.VDD = [
-  ["M9", 14.940, 172.465],
-  ["M9", 14.940, 176.465],
-  ["M9", 14.940, 180.465],
-  ["M9", 14.940, 184.465],
-  ["M9", 111.670, 172.465],
-  ["M9", 111.670, 176.465],
-  ["M9", 111.670, 180.465],
-  ["M9", 111.670, 184.465],
-  ["M9", 226.070, 172.465],
-  ["M9", 226.070, 176.465],
-  ["M9", 226.070, 180.465],
-  ["M9", 226.070, 184.465],
-  ["M9", 322.140, 172.465],
-  ["M9", 322.140, 176.465],
-  ["M9", 322.140, 180.465],
-  ["M9", 322.140, 184.465],
-  ["M9", 418.140, 172.465],
-  ["M9", 418.140, 176.465],
-  ["M9", 418.140, 180.465],
-  ["M9", 418.140, 184.465],
-  ["M9", 514.140, 172.465],
-  ["M9", 514.140, 176.465],
-  ["M9", 514.140, 180.465],
-  ["M9", 514.140, 184.465],
+  ["M9", 8.540, 165.602],
+  ["M9", 8.540, 169.602],
+  ["M9", 8.540, 173.602],
+  ["M9", 8.540, 177.602],
+  ["M9", 110.940, 165.602],
+  ["M9", 110.940, 169.602],
+  ["M9", 110.940, 173.602],
+  ["M9", 110.940, 177.602],
+  ["M9", 213.340, 165.602],
+  ["M9", 213.340, 169.602],
+  ["M9", 213.340, 173.602],
+  ["M9", 213.340, 177.602],
+  ["M9", 201.286, 165.602],
+  ["M9", 201.286, 169.602],
+  ["M9", 201.286, 173.602],
+  ["M9", 201.286, 177.602],
+  ["M9", 315.686, 165.602],
+  ["M9", 315.686, 169.602],
+  ["M9", 315.686, 173.602],
+  ["M9", 315.686, 177.602],
+  ["M9", 302.940, 165.602],
+  ["M9", 302.940, 169.602],
+  ["M9", 302.940, 173.602],
+  ["M9", 302.940, 177.602],
+  ["M9", 405.340, 165.602],
+  ["M9", 405.340, 169.602],
+  ["M9", 405.340, 173.602],
+  ["M9", 405.340, 177.602],
+  ["M9", 507.740, 165.602],
+  ["M9", 507.740, 169.602],
+  ["M9", 507.740, 173.602],
+  ["M9", 507.740, 177.602],
 ]
 sources.VDD_PIPE = [
-  ["M9", 26.870, 22.465],
-  ["M9", 26.870, 26.465],
-  ["M9", 26.870, 30.465],
-  ["M9", 26.870, 34.465],
-  ["M9", 21.340, 22.465],
-  ["M9", 21.340, 26.465],
-  ["M9", 21.340, 30.465],
-  ["M9", 21.340, 34.465],
-  ["M9", 26.870, 122.465],
-  ["M9", 26.870, 126.465],
-  ["M9", 26.870, 130.465],
-  ["M9", 26.870, 134.465],
-  ["M9", 21.340, 122.465],
-  ["M9", 21.340, 126.465],
-  ["M9", 21.340, 130.465],
-  ["M9", 21.340, 134.465],
-  ["M9", 26.870, 222.465],
-  ["M9", 26.870, 226.465],
-  ["M9", 26.870, 230.465],
-  ["M9", 26.870, 234.465],
-  ["M9", 21.340, 222.465],
-  ["M9", 21.340, 226.465],
-  ["M9", 21.340, 230.465],
-  ["M9", 21.340, 234.465],
-  ["M9", 26.870, 322.465],
-  ["M9", 26.870, 326.465],
-  ["M9", 26.870, 330.465],
-  ["M9", 26.870, 334.465],
-  ["M9", 21.340, 322.465],
-  ["M9", 21.340, 326.465],
-  ["M9", 21.340, 330.465],
-  ["M9", 21.340, 334.465],
-  ["M9", 66.140, 72.465],
-  ["M9", 66.140, 76.465],
-  ["M9", 66.140, 80.465],
-  ["M9", 66.140, 84.465],
-  ["M9", 66.140, 272.465],
-  ["M9", 66.140, 276.465],
-  ["M9", 66.140, 280.465],
-  ["M9", 66.140, 284.465],
-  ["M9", 123.740, 22.465],
-  ["M9", 123.740, 26.465],
-  ["M9", 123.740, 30.465],
-  ["M9", 123.740, 34.465],
-  ["M9", 117.340, 22.465],
-  ["M9", 117.340, 26.465],
-  ["M9", 117.340, 30.465],
-  ["M9", 117.340, 34.465],
-  ["M9", 123.740, 122.465],
-  ["M9", 123.740, 126.465],
-  ["M9", 123.740, 130.465],
-  ["M9", 123.740, 134.465],
-  ["M9", 117.340, 122.465],
-  ["M9", 117.340, 126.465],
-  ["M9", 117.340, 130.465],
-  ["M9", 117.340, 134.465],
-  ["M9", 123.740, 222.465],
-  ["M9", 123.740, 226.465],
-  ["M9", 123.740, 230.465],
-  ["M9", 123.740, 234.465],
-  ["M9", 117.340, 222.465],
-  ["M9", 117.340, 226.465],
-  ["M9", 117.340, 230.465],
-  ["M9", 117.340, 234.465],
-  ["M9", 123.740, 322.465],
-  ["M9", 123.740, 326.465],
-  ["M9", 123.740, 330.465],
-  ["M9", 123.740, 334.465],
-  ["M9", 117.340, 322.465],
-  ["M9", 117.340, 326.465],
-  ["M9", 117.340, 330.465],
-  ["M9", 117.340, 334.465],
-  ["M9", 174.940, 72.465],
-  ["M9", 174.940, 76.465],
-  ["M9", 174.940, 80.465],
-  ["M9", 174.940, 84.465],
-  ["M9", 162.270, 72.465],
-  ["M9", 162.270, 76.465],
-  ["M9", 162.270, 80.465],
-  ["M9", 162.270, 84.465],
-  ["M9", 174.940, 272.465],
-  ["M9", 174.940, 276.465],
-  ["M9", 174.940, 280.465],
-  ["M9", 174.940, 284.465],
-  ["M9", 162.270, 272.465],
-  ["M9", 162.270, 276.465],
-  ["M9", 162.270, 280.465],
-  ["M9", 162.270, 284.465],
-  ["M9", 219.740, 22.465],
-  ["M9", 219.740, 26.465],
-  ["M9", 219.740, 30.465],
-  ["M9", 219.740, 34.465],
-  ["M9", 213.340, 22.465],
-  ["M9", 213.340, 26.465],
-  ["M9", 213.340, 30.465],
-  ["M9", 213.340, 34.465],
-  ["M9", 219.740, 122.465],
-  ["M9", 219.740, 126.465],
-  ["M9", 219.740, 130.465],
-  ["M9", 219.740, 134.465],
-  ["M9", 213.340, 122.465],
-  ["M9", 213.340, 126.465],
-  ["M9", 213.340, 130.465],
-  ["M9", 213.340, 134.465],
-  ["M9", 219.740, 222.465],
-  ["M9", 219.740, 226.465],
-  ["M9", 219.740, 230.465],
-  ["M9", 219.740, 234.465],
-  ["M9", 213.340, 222.465],
-  ["M9", 213.340, 226.465],
-  ["M9", 213.340, 230.465],
-  ["M9", 213.340, 234.465],
-  ["M9", 219.740, 322.465],
-  ["M9", 219.740, 326.465],
-  ["M9", 219.740, 330.465],
-  ["M9", 219.740, 334.465],
-  ["M9", 213.340, 322.465],
-  ["M9", 213.340, 326.465],
-  ["M9", 213.340, 330.465],
-  ["M9", 213.340, 334.465],
-  ["M9", 276.670, 72.465],
-  ["M9", 276.670, 76.465],
-  ["M9", 276.670, 80.465],
-  ["M9", 276.670, 84.465],
-  ["M9", 270.940, 72.465],
-  ["M9", 270.940, 76.465],
-  ["M9", 270.940, 80.465],
-  ["M9", 270.940, 84.465],
-  ["M9", 276.670, 272.465],
-  ["M9", 276.670, 276.465],
-  ["M9", 276.670, 280.465],
-  ["M9", 276.670, 284.465],
-  ["M9", 270.940, 272.465],
-  ["M9", 270.940, 276.465],
-  ["M9", 270.940, 280.465],
-  ["M9", 270.940, 284.465],
-  ["M9", 315.740, 22.465],
-  ["M9", 315.740, 26.465],
-  ["M9", 315.740, 30.465],
-  ["M9", 315.740, 34.465],
-  ["M9", 315.740, 122.465],
-  ["M9", 315.740, 126.465],
-  ["M9", 315.740, 130.465],
-  ["M9", 315.740, 134.465],
-  ["M9", 315.740, 222.465],
-  ["M9", 315.740, 226.465],
-  ["M9", 315.740, 230.465],
-  ["M9", 315.740, 234.465],
-  ["M9", 315.740, 322.465],
-  ["M9", 315.740, 326.465],
-  ["M9", 315.740, 330.465],
-  ["M9", 315.740, 334.465],
-  ["M9", 373.340, 72.465],
-  ["M9", 373.340, 76.465],
-  ["M9", 373.340, 80.465],
-  ["M9", 373.340, 84.465],
-  ["M9", 366.940, 72.465],
-  ["M9", 366.940, 76.465],
-  ["M9", 366.940, 80.465],
-  ["M9", 366.940, 84.465],
-  ["M9", 373.340, 272.465],
-  ["M9", 373.340, 276.465],
-  ["M9", 373.340, 280.465],
-  ["M9", 373.340, 284.465],
-  ["M9", 366.940, 272.465],
-  ["M9", 366.940, 276.465],
-  ["M9", 366.940, 280.465],
-  ["M9", 366.940, 284.465],
-  ["M9", 424.540, 22.465],
-  ["M9", 424.540, 26.465],
-  ["M9", 424.540, 30.465],
-  ["M9", 424.540, 34.465],
-  ["M9", 412.070, 22.465],
-  ["M9", 412.070, 26.465],
-  ["M9", 412.070, 30.465],
-  ["M9", 412.070, 34.465],
-  ["M9", 424.540, 122.465],
-  ["M9", 424.540, 126.465],
-  ["M9", 424.540, 130.465],
-  ["M9", 424.540, 134.465],
-  ["M9", 412.070, 122.465],
-  ["M9", 412.070, 126.465],
-  ["M9", 412.070, 130.465],
-  ["M9", 412.070, 134.465],
-  ["M9", 424.540, 222.465],
-  ["M9", 424.540, 226.465],
-  ["M9", 424.540, 230.465],
-  ["M9", 424.540, 234.465],
-  ["M9", 412.070, 222.465],
-  ["M9", 412.070, 226.465],
-  ["M9", 412.070, 230.465],
-  ["M9", 412.070, 234.465],
-  ["M9", 424.540, 322.465],
-  ["M9", 424.540, 326.465],
-  ["M9", 424.540, 330.465],
-  ["M9", 424.540, 334.465],
-  ["M9", 412.070, 322.465],
-  ["M9", 412.070, 326.465],
-  ["M9", 412.070, 330.465],
-  ["M9", 412.070, 334.465],
-  ["M9", 469.340, 72.465],
-  ["M9", 469.340, 76.465],
-  ["M9", 469.340, 80.465],
-  ["M9", 469.340, 84.465],
-  ["M9", 462.940, 72.465],
-  ["M9", 462.940, 76.465],
-  ["M9", 462.940, 80.465],
-  ["M9", 462.940, 84.465],
-  ["M9", 469.340, 272.465],
-  ["M9", 469.340, 276.465],
-  ["M9", 469.340, 280.465],
-  ["M9", 469.340, 284.465],
-  ["M9", 462.940, 272.465],
-  ["M9", 462.940, 276.465],
-  ["M9", 462.940, 280.465],
-  ["M9", 462.940, 284.465],
-  ["M9", 526.470, 22.465],
-  ["M9", 526.470, 26.465],
-  ["M9", 526.470, 30.465],
-  ["M9", 526.470, 34.465],
-  ["M9", 520.540, 22.465],
-  ["M9", 520.540, 26.465],
-  ["M9", 520.540, 30.465],
-  ["M9", 520.540, 34.465],
-  ["M9", 526.470, 122.465],
-  ["M9", 526.470, 126.465],
-  ["M9", 526.470, 130.465],
-  ["M9", 526.470, 134.465],
-  ["M9", 520.540, 122.465],
-  ["M9", 520.540, 126.465],
-  ["M9", 520.540, 130.465],
-  ["M9", 520.540, 134.465],
-  ["M9", 526.470, 222.465],
-  ["M9", 526.470, 226.465],
-  ["M9", 526.470, 230.465],
-  ["M9", 526.470, 234.465],
-  ["M9", 520.540, 222.465],
-  ["M9", 520.540, 226.465],
-  ["M9", 520.540, 230.465],
-  ["M9", 520.540, 234.465],
-  ["M9", 526.470, 322.465],
-  ["M9", 526.470, 326.465],
-  ["M9", 526.470, 330.465],
-  ["M9", 526.470, 334.465],
-  ["M9", 520.540, 322.465],
-  ["M9", 520.540, 326.465],
-  ["M9", 520.540, 330.465],
-  ["M9", 520.540, 334.465],
+  ["M9", 14.940, 15.602],
+  ["M9", 14.940, 19.602],
+  ["M9", 14.940, 23.602],
+  ["M9", 14.940, 27.602],
+  ["M9", 2.140, 15.602],
+  ["M9", 2.140, 19.602],
+  ["M9", 2.140, 23.602],
+  ["M9", 2.140, 27.602],
+  ["M9", 14.940, 115.602],
+  ["M9", 14.940, 119.602],
+  ["M9", 14.940, 123.602],
+  ["M9", 14.940, 127.602],
+  ["M9", 2.140, 115.602],
+  ["M9", 2.140, 119.602],
+  ["M9", 2.140, 123.602],
+  ["M9", 2.140, 127.602],
+  ["M9", 14.940, 215.602],
+  ["M9", 14.940, 219.602],
+  ["M9", 14.940, 223.602],
+  ["M9", 14.940, 227.602],
+  ["M9", 2.140, 215.602],
+  ["M9", 2.140, 219.602],
+  ["M9", 2.140, 223.602],
+  ["M9", 2.140, 227.602],
+  ["M9", 14.940, 315.602],
+  ["M9", 14.940, 319.602],
+  ["M9", 14.940, 323.602],
+  ["M9", 14.940, 327.602],
+  ["M9", 2.140, 315.602],
+  ["M9", 2.140, 319.602],
+  ["M9", 2.140, 323.602],
+  ["M9", 2.140, 327.602],
+  ["M9", 65.886, 65.602],
+  ["M9", 65.886, 69.602],
+  ["M9", 65.886, 73.602],
+  ["M9", 65.886, 77.602],
+  ["M9", 53.340, 65.602],
+  ["M9", 53.340, 69.602],
+  ["M9", 53.340, 73.602],
+  ["M9", 53.340, 77.602],
+  ["M9", 65.886, 265.602],
+  ["M9", 65.886, 269.602],
+  ["M9", 65.886, 273.602],
+  ["M9", 65.886, 277.602],
+  ["M9", 53.340, 265.602],
+  ["M9", 53.340, 269.602],
+  ["M9", 53.340, 273.602],
+  ["M9", 53.340, 277.602],
+  ["M9", 116.486, 15.602],
+  ["M9", 116.486, 19.602],
+  ["M9", 116.486, 23.602],
+  ["M9", 116.486, 27.602],
+  ["M9", 104.540, 15.602],
+  ["M9", 104.540, 19.602],
+  ["M9", 104.540, 23.602],
+  ["M9", 104.540, 27.602],
+  ["M9", 116.486, 115.602],
+  ["M9", 116.486, 119.602],
+  ["M9", 116.486, 123.602],
+  ["M9", 116.486, 127.602],
+  ["M9", 104.540, 115.602],
+  ["M9", 104.540, 119.602],
+  ["M9", 104.540, 123.602],
+  ["M9", 104.540, 127.602],
+  ["M9", 116.486, 215.602],
+  ["M9", 116.486, 219.602],
+  ["M9", 116.486, 223.602],
+  ["M9", 116.486, 227.602],
+  ["M9", 104.540, 215.602],
+  ["M9", 104.540, 219.602],
+  ["M9", 104.540, 223.602],
+  ["M9", 104.540, 227.602],
+  ["M9", 116.486, 315.602],
+  ["M9", 116.486, 319.602],
+  ["M9", 116.486, 323.602],
+  ["M9", 116.486, 327.602],
+  ["M9", 104.540, 315.602],
+  ["M9", 104.540, 319.602],
+  ["M9", 104.540, 323.602],
+  ["M9", 104.540, 327.602],
+  ["M9", 155.740, 65.602],
+  ["M9", 155.740, 69.602],
+  ["M9", 155.740, 73.602],
+  ["M9", 155.740, 77.602],
+  ["M9", 155.740, 265.602],
+  ["M9", 155.740, 269.602],
+  ["M9", 155.740, 273.602],
+  ["M9", 155.740, 277.602],
+  ["M9", 206.940, 15.602],
+  ["M9", 206.940, 19.602],
+  ["M9", 206.940, 23.602],
+  ["M9", 206.940, 27.602],
+  ["M9", 206.940, 115.602],
+  ["M9", 206.940, 119.602],
+  ["M9", 206.940, 123.602],
+  ["M9", 206.940, 127.602],
+  ["M9", 206.940, 215.602],
+  ["M9", 206.940, 219.602],
+  ["M9", 206.940, 223.602],
+  ["M9", 206.940, 227.602],
+  ["M9", 206.940, 315.602],
+  ["M9", 206.940, 319.602],
+  ["M9", 206.940, 323.602],
+  ["M9", 206.940, 327.602],
+  ["M9", 258.140, 65.602],
+  ["M9", 258.140, 69.602],
+  ["M9", 258.140, 73.602],
+  ["M9", 258.140, 77.602],
+  ["M9", 258.140, 265.602],
+  ["M9", 258.140, 269.602],
+  ["M9", 258.140, 273.602],
+  ["M9", 258.140, 277.602],
+  ["M9", 309.340, 15.602],
+  ["M9", 309.340, 19.602],
+  ["M9", 309.340, 23.602],
+  ["M9", 309.340, 27.602],
+  ["M9", 309.340, 115.602],
+  ["M9", 309.340, 119.602],
+  ["M9", 309.340, 123.602],
+  ["M9", 309.340, 127.602],
+  ["M9", 309.340, 215.602],
+  ["M9", 309.340, 219.602],
+  ["M9", 309.340, 223.602],
+  ["M9", 309.340, 227.602],
+  ["M9", 309.340, 315.602],
+  ["M9", 309.340, 319.602],
+  ["M9", 309.340, 323.602],
+  ["M9", 309.340, 327.602],
+  ["M9", 360.540, 65.602],
+  ["M9", 360.540, 69.602],
+  ["M9", 360.540, 73.602],
+  ["M9", 360.540, 77.602],
+  ["M9", 360.540, 265.602],
+  ["M9", 360.540, 269.602],
+  ["M9", 360.540, 273.602],
+  ["M9", 360.540, 277.602],
+  ["M9", 411.740, 15.602],
+  ["M9", 411.740, 19.602],
+  ["M9", 411.740, 23.602],
+  ["M9", 411.740, 27.602],
+  ["M9", 411.740, 115.602],
+  ["M9", 411.740, 119.602],
+  ["M9", 411.740, 123.602],
+  ["M9", 411.740, 127.602],
+  ["M9", 411.740, 215.602],
+  ["M9", 411.740, 219.602],
+  ["M9", 411.740, 223.602],
+  ["M9", 411.740, 227.602],
+  ["M9", 411.740, 315.602],
+  ["M9", 411.740, 319.602],
+  ["M9", 411.740, 323.602],
+  ["M9", 411.740, 327.602],
+  ["M9", 462.940, 65.602],
+  ["M9", 462.940, 69.602],
+  ["M9", 462.940, 73.602],
+  ["M9", 462.940, 77.602],
+  ["M9", 451.086, 65.602],
+  ["M9", 451.086, 69.602],
+  ["M9", 451.086, 73.602],
+  ["M9", 451.086, 77.602],
+  ["M9", 462.940, 265.602],
+  ["M9", 462.940, 269.602],
+  ["M9", 462.940, 273.602],
+  ["M9", 462.940, 277.602],
+  ["M9", 451.086, 265.602],
+  ["M9", 451.086, 269.602],
+  ["M9", 451.086, 273.602],
+  ["M9", 451.086, 277.602],
+  ["M9", 514.140, 15.602],
+  ["M9", 514.140, 19.602],
+  ["M9", 514.140, 23.602],
+  ["M9", 514.140, 27.602],
+  ["M9", 501.686, 15.602],
+  ["M9", 501.686, 19.602],
+  ["M9", 501.686, 23.602],
+  ["M9", 501.686, 27.602],
+  ["M9", 514.140, 115.602],
+  ["M9", 514.140, 119.602],
+  ["M9", 514.140, 123.602],
+  ["M9", 514.140, 127.602],
+  ["M9", 501.686, 115.602],
+  ["M9", 501.686, 119.602],
+  ["M9", 501.686, 123.602],
+  ["M9", 501.686, 127.602],
+  ["M9", 514.140, 215.602],
+  ["M9", 514.140, 219.602],
+  ["M9", 514.140, 223.602],
+  ["M9", 514.140, 227.602],
+  ["M9", 501.686, 215.602],
+  ["M9", 501.686, 219.602],
+  ["M9", 501.686, 223.602],
+  ["M9", 501.686, 227.602],
+  ["M9", 514.140, 315.602],
+  ["M9", 514.140, 319.602],
+  ["M9", 514.140, 323.602],
+  ["M9", 514.140, 327.602],
+  ["M9", 501.686, 315.602],
+  ["M9", 501.686, 319.602],
+  ["M9", 501.686, 323.602],
+  ["M9", 501.686, 327.602],
 ]
 sources.VSS = [
-  ["M9", 24.540, 72.465],
-  ["M9", 24.540, 76.465],
-  ["M9", 24.540, 80.465],
-  ["M9", 24.540, 84.465],
-  ["M9", 18.140, 72.465],
-  ["M9", 18.140, 76.465],
-  ["M9", 18.140, 80.465],
-  ["M9", 18.140, 84.465],
-  ["M9", 12.070, 72.465],
-  ["M9", 12.070, 76.465],
-  ["M9", 12.070, 80.465],
-  ["M9", 12.070, 84.465],
-  ["M9", 24.540, 272.465],
-  ["M9", 24.540, 276.465],
-  ["M9", 24.540, 280.465],
-  ["M9", 24.540, 284.465],
-  ["M9", 18.140, 272.465],
-  ["M9", 18.140, 276.465],
-  ["M9", 18.140, 280.465],
-  ["M9", 18.140, 284.465],
-  ["M9", 12.070, 272.465],
-  ["M9", 12.070, 276.465],
-  ["M9", 12.070, 280.465],
-  ["M9", 12.070, 284.465],
-  ["M9", 75.740, 22.465],
-  ["M9", 75.740, 26.465],
-  ["M9", 75.740, 30.465],
-  ["M9", 75.740, 34.465],
-  ["M9", 69.340, 22.465],
-  ["M9", 69.340, 26.465],
-  ["M9", 69.340, 30.465],
-  ["M9", 69.340, 34.465],
-  ["M9", 62.940, 22.465],
-  ["M9", 62.940, 26.465],
-  ["M9", 62.940, 30.465],
-  ["M9", 62.940, 34.465],
-  ["M9", 75.740, 122.465],
-  ["M9", 75.740, 126.465],
-  ["M9", 75.740, 130.465],
-  ["M9", 75.740, 134.465],
-  ["M9", 69.340, 122.465],
-  ["M9", 69.340, 126.465],
-  ["M9", 69.340, 130.465],
-  ["M9", 69.340, 134.465],
-  ["M9", 62.940, 122.465],
-  ["M9", 62.940, 126.465],
-  ["M9", 62.940, 130.465],
-  ["M9", 62.940, 134.465],
-  ["M9", 75.740, 172.465],
-  ["M9", 75.740, 176.465],
-  ["M9", 75.740, 180.465],
-  ["M9", 75.740, 184.465],
-  ["M9", 69.340, 172.465],
-  ["M9", 69.340, 176.465],
-  ["M9", 69.340, 180.465],
-  ["M9", 69.340, 184.465],
-  ["M9", 62.940, 172.465],
-  ["M9", 62.940, 176.465],
-  ["M9", 62.940, 180.465],
-  ["M9", 62.940, 184.465],
-  ["M9", 75.740, 222.465],
-  ["M9", 75.740, 226.465],
-  ["M9", 75.740, 230.465],
-  ["M9", 75.740, 234.465],
-  ["M9", 69.340, 222.465],
-  ["M9", 69.340, 226.465],
-  ["M9", 69.340, 230.465],
-  ["M9", 69.340, 234.465],
-  ["M9", 62.940, 222.465],
-  ["M9", 62.940, 226.465],
-  ["M9", 62.940, 230.465],
-  ["M9", 62.940, 234.465],
-  ["M9", 75.740, 322.465],
-  ["M9", 75.740, 326.465],
-  ["M9", 75.740, 330.465],
-  ["M9", 75.740, 334.465],
-  ["M9", 69.340, 322.465],
-  ["M9", 69.340, 326.465],
-  ["M9", 69.340, 330.465],
-  ["M9", 69.340, 334.465],
-  ["M9", 62.940, 322.465],
-  ["M9", 62.940, 326.465],
-  ["M9", 62.940, 330.465],
-  ["M9", 62.940, 334.465],
-  ["M9", 126.470, 72.465],
-  ["M9", 126.470, 76.465],
-  ["M9", 126.470, 80.465],
-  ["M9", 126.470, 84.465],
-  ["M9", 120.540, 72.465],
-  ["M9", 120.540, 76.465],
-  ["M9", 120.540, 80.465],
-  ["M9", 120.540, 84.465],
-  ["M9", 114.140, 72.465],
-  ["M9", 114.140, 76.465],
-  ["M9", 114.140, 80.465],
-  ["M9", 114.140, 84.465],
-  ["M9", 126.470, 272.465],
-  ["M9", 126.470, 276.465],
-  ["M9", 126.470, 280.465],
-  ["M9", 126.470, 284.465],
-  ["M9", 120.540, 272.465],
-  ["M9", 120.540, 276.465],
-  ["M9", 120.540, 280.465],
-  ["M9", 120.540, 284.465],
-  ["M9", 114.140, 272.465],
-  ["M9", 114.140, 276.465],
-  ["M9", 114.140, 280.465],
-  ["M9", 114.140, 284.465],
-  ["M9", 177.070, 22.465],
-  ["M9", 177.070, 26.465],
-  ["M9", 177.070, 30.465],
-  ["M9", 177.070, 34.465],
-  ["M9", 171.740, 22.465],
-  ["M9", 171.740, 26.465],
-  ["M9", 171.740, 30.465],
-  ["M9", 171.740, 34.465],
-  ["M9", 165.340, 22.465],
-  ["M9", 165.340, 26.465],
-  ["M9", 165.340, 30.465],
-  ["M9", 165.340, 34.465],
-  ["M9", 177.070, 122.465],
-  ["M9", 177.070, 126.465],
-  ["M9", 177.070, 130.465],
-  ["M9", 177.070, 134.465],
-  ["M9", 171.740, 122.465],
-  ["M9", 171.740, 126.465],
-  ["M9", 171.740, 130.465],
-  ["M9", 171.740, 134.465],
-  ["M9", 165.340, 122.465],
-  ["M9", 165.340, 126.465],
-  ["M9", 165.340, 130.465],
-  ["M9", 165.340, 134.465],
-  ["M9", 177.070, 172.465],
-  ["M9", 177.070, 176.465],
-  ["M9", 177.070, 180.465],
-  ["M9", 177.070, 184.465],
-  ["M9", 171.740, 172.465],
-  ["M9", 171.740, 176.465],
-  ["M9", 171.740, 180.465],
-  ["M9", 171.740, 184.465],
-  ["M9", 165.340, 172.465],
-  ["M9", 165.340, 176.465],
-  ["M9", 165.340, 180.465],
-  ["M9", 165.340, 184.465],
-  ["M9", 177.070, 222.465],
-  ["M9", 177.070, 226.465],
-  ["M9", 177.070, 230.465],
-  ["M9", 177.070, 234.465],
-  ["M9", 171.740, 222.465],
-  ["M9", 171.740, 226.465],
-  ["M9", 171.740, 230.465],
-  ["M9", 171.740, 234.465],
-  ["M9", 165.340, 222.465],
-  ["M9", 165.340, 226.465],
-  ["M9", 165.340, 230.465],
-  ["M9", 165.340, 234.465],
-  ["M9", 177.070, 322.465],
-  ["M9", 177.070, 326.465],
-  ["M9", 177.070, 330.465],
-  ["M9", 177.070, 334.465],
-  ["M9", 171.740, 322.465],
-  ["M9", 171.740, 326.465],
-  ["M9", 171.740, 330.465],
-  ["M9", 171.740, 334.465],
-  ["M9", 165.340, 322.465],
-  ["M9", 165.340, 326.465],
-  ["M9", 165.340, 330.465],
-  ["M9", 165.340, 334.465],
-  ["M9", 222.940, 72.465],
-  ["M9", 222.940, 76.465],
-  ["M9", 222.940, 80.465],
-  ["M9", 222.940, 84.465],
-  ["M9", 216.540, 72.465],
-  ["M9", 216.540, 76.465],
-  ["M9", 216.540, 80.465],
-  ["M9", 216.540, 84.465],
-  ["M9", 211.270, 72.465],
-  ["M9", 211.270, 76.465],
-  ["M9", 211.270, 80.465],
-  ["M9", 211.270, 84.465],
-  ["M9", 222.940, 272.465],
-  ["M9", 222.940, 276.465],
-  ["M9", 222.940, 280.465],
-  ["M9", 222.940, 284.465],
-  ["M9", 216.540, 272.465],
-  ["M9", 216.540, 276.465],
-  ["M9", 216.540, 280.465],
-  ["M9", 216.540, 284.465],
-  ["M9", 211.270, 272.465],
-  ["M9", 211.270, 276.465],
-  ["M9", 211.270, 280.465],
-  ["M9", 211.270, 284.465],
-  ["M9", 274.140, 22.465],
-  ["M9", 274.140, 26.465],
-  ["M9", 274.140, 30.465],
-  ["M9", 274.140, 34.465],
-  ["M9", 267.740, 22.465],
-  ["M9", 267.740, 26.465],
-  ["M9", 267.740, 30.465],
-  ["M9", 267.740, 34.465],
-  ["M9", 261.870, 22.465],
-  ["M9", 261.870, 26.465],
-  ["M9", 261.870, 30.465],
-  ["M9", 261.870, 34.465],
-  ["M9", 274.140, 122.465],
-  ["M9", 274.140, 126.465],
-  ["M9", 274.140, 130.465],
-  ["M9", 274.140, 134.465],
-  ["M9", 267.740, 122.465],
-  ["M9", 267.740, 126.465],
-  ["M9", 267.740, 130.465],
-  ["M9", 267.740, 134.465],
-  ["M9", 261.870, 122.465],
-  ["M9", 261.870, 126.465],
-  ["M9", 261.870, 130.465],
-  ["M9", 261.870, 134.465],
-  ["M9", 274.140, 172.465],
-  ["M9", 274.140, 176.465],
-  ["M9", 274.140, 180.465],
-  ["M9", 274.140, 184.465],
-  ["M9", 267.740, 172.465],
-  ["M9", 267.740, 176.465],
-  ["M9", 267.740, 180.465],
-  ["M9", 267.740, 184.465],
-  ["M9", 261.870, 172.465],
-  ["M9", 261.870, 176.465],
-  ["M9", 261.870, 180.465],
-  ["M9", 261.870, 184.465],
-  ["M9", 274.140, 222.465],
-  ["M9", 274.140, 226.465],
-  ["M9", 274.140, 230.465],
-  ["M9", 274.140, 234.465],
-  ["M9", 267.740, 222.465],
-  ["M9", 267.740, 226.465],
-  ["M9", 267.740, 230.465],
-  ["M9", 267.740, 234.465],
-  ["M9", 261.870, 222.465],
-  ["M9", 261.870, 226.465],
-  ["M9", 261.870, 230.465],
-  ["M9", 261.870, 234.465],
-  ["M9", 274.140, 322.465],
-  ["M9", 274.140, 326.465],
-  ["M9", 274.140, 330.465],
-  ["M9", 274.140, 334.465],
-  ["M9", 267.740, 322.465],
-  ["M9", 267.740, 326.465],
-  ["M9", 267.740, 330.465],
-  ["M9", 267.740, 334.465],
-  ["M9", 261.870, 322.465],
-  ["M9", 261.870, 326.465],
-  ["M9", 261.870, 330.465],
-  ["M9", 261.870, 334.465],
-  ["M9", 325.340, 72.465],
-  ["M9", 325.340, 76.465],
-  ["M9", 325.340, 80.465],
-  ["M9", 325.340, 84.465],
-  ["M9", 318.940, 72.465],
-  ["M9", 318.940, 76.465],
-  ["M9", 318.940, 80.465],
-  ["M9", 318.940, 84.465],
-  ["M9", 312.540, 72.465],
-  ["M9", 312.540, 76.465],
-  ["M9", 312.540, 80.465],
-  ["M9", 312.540, 84.465],
-  ["M9", 325.340, 272.465],
-  ["M9", 325.340, 276.465],
-  ["M9", 325.340, 280.465],
-  ["M9", 325.340, 284.465],
-  ["M9", 318.940, 272.465],
-  ["M9", 318.940, 276.465],
-  ["M9", 318.940, 280.465],
-  ["M9", 318.940, 284.465],
-  ["M9", 312.540, 272.465],
-  ["M9", 312.540, 276.465],
-  ["M9", 312.540, 280.465],
-  ["M9", 312.540, 284.465],
-  ["M9", 376.270, 22.465],
-  ["M9", 376.270, 26.465],
-  ["M9", 376.270, 30.465],
-  ["M9", 376.270, 34.465],
-  ["M9", 370.140, 22.465],
-  ["M9", 370.140, 26.465],
-  ["M9", 370.140, 30.465],
-  ["M9", 370.140, 34.465],
-  ["M9", 363.740, 22.465],
-  ["M9", 363.740, 26.465],
-  ["M9", 363.740, 30.465],
-  ["M9", 363.740, 34.465],
-  ["M9", 376.270, 122.465],
-  ["M9", 376.270, 126.465],
-  ["M9", 376.270, 130.465],
-  ["M9", 376.270, 134.465],
-  ["M9", 370.140, 122.465],
-  ["M9", 370.140, 126.465],
-  ["M9", 370.140, 130.465],
-  ["M9", 370.140, 134.465],
-  ["M9", 363.740, 122.465],
-  ["M9", 363.740, 126.465],
-  ["M9", 363.740, 130.465],
-  ["M9", 363.740, 134.465],
-  ["M9", 376.270, 172.465],
-  ["M9", 376.270, 176.465],
-  ["M9", 376.270, 180.465],
-  ["M9", 376.270, 184.465],
-  ["M9", 370.140, 172.465],
-  ["M9", 370.140, 176.465],
-  ["M9", 370.140, 180.465],
-  ["M9", 370.140, 184.465],
-  ["M9", 363.740, 172.465],
-  ["M9", 363.740, 176.465],
-  ["M9", 363.740, 180.465],
-  ["M9", 363.740, 184.465],
-  ["M9", 376.270, 222.465],
-  ["M9", 376.270, 226.465],
-  ["M9", 376.270, 230.465],
-  ["M9", 376.270, 234.465],
-  ["M9", 370.140, 222.465],
-  ["M9", 370.140, 226.465],
-  ["M9", 370.140, 230.465],
-  ["M9", 370.140, 234.465],
-  ["M9", 363.740, 222.465],
-  ["M9", 363.740, 226.465],
-  ["M9", 363.740, 230.465],
-  ["M9", 363.740, 234.465],
-  ["M9", 376.270, 322.465],
-  ["M9", 376.270, 326.465],
-  ["M9", 376.270, 330.465],
-  ["M9", 376.270, 334.465],
-  ["M9", 370.140, 322.465],
-  ["M9", 370.140, 326.465],
-  ["M9", 370.140, 330.465],
-  ["M9", 370.140, 334.465],
-  ["M9", 363.740, 322.465],
-  ["M9", 363.740, 326.465],
-  ["M9", 363.740, 330.465],
-  ["M9", 363.740, 334.465],
-  ["M9", 426.870, 72.465],
-  ["M9", 426.870, 76.465],
-  ["M9", 426.870, 80.465],
-  ["M9", 426.870, 84.465],
-  ["M9", 421.340, 72.465],
-  ["M9", 421.340, 76.465],
-  ["M9", 421.340, 80.465],
-  ["M9", 421.340, 84.465],
-  ["M9", 414.940, 72.465],
-  ["M9", 414.940, 76.465],
-  ["M9", 414.940, 80.465],
-  ["M9", 414.940, 84.465],
-  ["M9", 426.870, 272.465],
-  ["M9", 426.870, 276.465],
-  ["M9", 426.870, 280.465],
-  ["M9", 426.870, 284.465],
-  ["M9", 421.340, 272.465],
-  ["M9", 421.340, 276.465],
-  ["M9", 421.340, 280.465],
-  ["M9", 421.340, 284.465],
-  ["M9", 414.940, 272.465],
-  ["M9", 414.940, 276.465],
-  ["M9", 414.940, 280.465],
-  ["M9", 414.940, 284.465],
-  ["M9", 472.540, 22.465],
-  ["M9", 472.540, 26.465],
-  ["M9", 472.540, 30.465],
-  ["M9", 472.540, 34.465],
-  ["M9", 466.140, 22.465],
-  ["M9", 466.140, 26.465],
-  ["M9", 466.140, 30.465],
-  ["M9", 466.140, 34.465],
-  ["M9", 472.540, 122.465],
-  ["M9", 472.540, 126.465],
-  ["M9", 472.540, 130.465],
-  ["M9", 472.540, 134.465],
-  ["M9", 466.140, 122.465],
-  ["M9", 466.140, 126.465],
-  ["M9", 466.140, 130.465],
-  ["M9", 466.140, 134.465],
-  ["M9", 472.540, 172.465],
-  ["M9", 472.540, 176.465],
-  ["M9", 472.540, 180.465],
-  ["M9", 472.540, 184.465],
-  ["M9", 466.140, 172.465],
-  ["M9", 466.140, 176.465],
-  ["M9", 466.140, 180.465],
-  ["M9", 466.140, 184.465],
-  ["M9", 472.540, 222.465],
-  ["M9", 472.540, 226.465],
-  ["M9", 472.540, 230.465],
-  ["M9", 472.540, 234.465],
-  ["M9", 466.140, 222.465],
-  ["M9", 466.140, 226.465],
-  ["M9", 466.140, 230.465],
-  ["M9", 466.140, 234.465],
-  ["M9", 472.540, 322.465],
-  ["M9", 472.540, 326.465],
-  ["M9", 472.540, 330.465],
-  ["M9", 472.540, 334.465],
-  ["M9", 466.140, 322.465],
-  ["M9", 466.140, 326.465],
-  ["M9", 466.140, 330.465],
-  ["M9", 466.140, 334.465],
-  ["M9", 523.740, 72.465],
-  ["M9", 523.740, 76.465],
-  ["M9", 523.740, 80.465],
-  ["M9", 523.740, 84.465],
-  ["M9", 517.340, 72.465],
-  ["M9", 517.340, 76.465],
-  ["M9", 517.340, 80.465],
-  ["M9", 517.340, 84.465],
-  ["M9", 511.670, 72.465],
-  ["M9", 511.670, 76.465],
-  ["M9", 511.670, 80.465],
-  ["M9", 511.670, 84.465],
-  ["M9", 523.740, 272.465],
-  ["M9", 523.740, 276.465],
-  ["M9", 523.740, 280.465],
-  ["M9", 523.740, 284.465],
-  ["M9", 517.340, 272.465],
-  ["M9", 517.340, 276.465],
-  ["M9", 517.340, 280.465],
-  ["M9", 517.340, 284.465],
-  ["M9", 511.670, 272.465],
-  ["M9", 511.670, 276.465],
-  ["M9", 511.670, 280.465],
-  ["M9", 511.670, 284.465],
+  ["M9", 11.740, 65.602],
+  ["M9", 11.740, 69.602],
+  ["M9", 11.740, 73.602],
+  ["M9", 11.740, 77.602],
+  ["M9", 5.340, 65.602],
+  ["M9", 5.340, 69.602],
+  ["M9", 5.340, 73.602],
+  ["M9", 5.340, 77.602],
+  ["M9", 11.740, 265.602],
+  ["M9", 11.740, 269.602],
+  ["M9", 11.740, 273.602],
+  ["M9", 11.740, 277.602],
+  ["M9", 5.340, 265.602],
+  ["M9", 5.340, 269.602],
+  ["M9", 5.340, 273.602],
+  ["M9", 5.340, 277.602],
+  ["M9", 62.940, 15.602],
+  ["M9", 62.940, 19.602],
+  ["M9", 62.940, 23.602],
+  ["M9", 62.940, 27.602],
+  ["M9", 56.540, 15.602],
+  ["M9", 56.540, 19.602],
+  ["M9", 56.540, 23.602],
+  ["M9", 56.540, 27.602],
+  ["M9", 51.086, 15.602],
+  ["M9", 51.086, 19.602],
+  ["M9", 51.086, 23.602],
+  ["M9", 51.086, 27.602],
+  ["M9", 62.940, 115.602],
+  ["M9", 62.940, 119.602],
+  ["M9", 62.940, 123.602],
+  ["M9", 62.940, 127.602],
+  ["M9", 56.540, 115.602],
+  ["M9", 56.540, 119.602],
+  ["M9", 56.540, 123.602],
+  ["M9", 56.540, 127.602],
+  ["M9", 51.086, 115.602],
+  ["M9", 51.086, 119.602],
+  ["M9", 51.086, 123.602],
+  ["M9", 51.086, 127.602],
+  ["M9", 62.940, 165.602],
+  ["M9", 62.940, 169.602],
+  ["M9", 62.940, 173.602],
+  ["M9", 62.940, 177.602],
+  ["M9", 56.540, 165.602],
+  ["M9", 56.540, 169.602],
+  ["M9", 56.540, 173.602],
+  ["M9", 56.540, 177.602],
+  ["M9", 51.086, 165.602],
+  ["M9", 51.086, 169.602],
+  ["M9", 51.086, 173.602],
+  ["M9", 51.086, 177.602],
+  ["M9", 62.940, 215.602],
+  ["M9", 62.940, 219.602],
+  ["M9", 62.940, 223.602],
+  ["M9", 62.940, 227.602],
+  ["M9", 56.540, 215.602],
+  ["M9", 56.540, 219.602],
+  ["M9", 56.540, 223.602],
+  ["M9", 56.540, 227.602],
+  ["M9", 51.086, 215.602],
+  ["M9", 51.086, 219.602],
+  ["M9", 51.086, 223.602],
+  ["M9", 51.086, 227.602],
+  ["M9", 62.940, 315.602],
+  ["M9", 62.940, 319.602],
+  ["M9", 62.940, 323.602],
+  ["M9", 62.940, 327.602],
+  ["M9", 56.540, 315.602],
+  ["M9", 56.540, 319.602],
+  ["M9", 56.540, 323.602],
+  ["M9", 56.540, 327.602],
+  ["M9", 51.086, 315.602],
+  ["M9", 51.086, 319.602],
+  ["M9", 51.086, 323.602],
+  ["M9", 51.086, 327.602],
+  ["M9", 114.140, 65.602],
+  ["M9", 114.140, 69.602],
+  ["M9", 114.140, 73.602],
+  ["M9", 114.140, 77.602],
+  ["M9", 107.740, 65.602],
+  ["M9", 107.740, 69.602],
+  ["M9", 107.740, 73.602],
+  ["M9", 107.740, 77.602],
+  ["M9", 101.686, 65.602],
+  ["M9", 101.686, 69.602],
+  ["M9", 101.686, 73.602],
+  ["M9", 101.686, 77.602],
+  ["M9", 114.140, 265.602],
+  ["M9", 114.140, 269.602],
+  ["M9", 114.140, 273.602],
+  ["M9", 114.140, 277.602],
+  ["M9", 107.740, 265.602],
+  ["M9", 107.740, 269.602],
+  ["M9", 107.740, 273.602],
+  ["M9", 107.740, 277.602],
+  ["M9", 101.686, 265.602],
+  ["M9", 101.686, 269.602],
+  ["M9", 101.686, 273.602],
+  ["M9", 101.686, 277.602],
+  ["M9", 165.340, 15.602],
+  ["M9", 165.340, 19.602],
+  ["M9", 165.340, 23.602],
+  ["M9", 165.340, 27.602],
+  ["M9", 158.940, 15.602],
+  ["M9", 158.940, 19.602],
+  ["M9", 158.940, 23.602],
+  ["M9", 158.940, 27.602],
+  ["M9", 152.540, 15.602],
+  ["M9", 152.540, 19.602],
+  ["M9", 152.540, 23.602],
+  ["M9", 152.540, 27.602],
+  ["M9", 165.340, 115.602],
+  ["M9", 165.340, 119.602],
+  ["M9", 165.340, 123.602],
+  ["M9", 165.340, 127.602],
+  ["M9", 158.940, 115.602],
+  ["M9", 158.940, 119.602],
+  ["M9", 158.940, 123.602],
+  ["M9", 158.940, 127.602],
+  ["M9", 152.540, 115.602],
+  ["M9", 152.540, 119.602],
+  ["M9", 152.540, 123.602],
+  ["M9", 152.540, 127.602],
+  ["M9", 165.340, 165.602],
+  ["M9", 165.340, 169.602],
+  ["M9", 165.340, 173.602],
+  ["M9", 165.340, 177.602],
+  ["M9", 158.940, 165.602],
+  ["M9", 158.940, 169.602],
+  ["M9", 158.940, 173.602],
+  ["M9", 158.940, 177.602],
+  ["M9", 152.540, 165.602],
+  ["M9", 152.540, 169.602],
+  ["M9", 152.540, 173.602],
+  ["M9", 152.540, 177.602],
+  ["M9", 165.340, 215.602],
+  ["M9", 165.340, 219.602],
+  ["M9", 165.340, 223.602],
+  ["M9", 165.340, 227.602],
+  ["M9", 158.940, 215.602],
+  ["M9", 158.940, 219.602],
+  ["M9", 158.940, 223.602],
+  ["M9", 158.940, 227.602],
+  ["M9", 152.540, 215.602],
+  ["M9", 152.540, 219.602],
+  ["M9", 152.540, 223.602],
+  ["M9", 152.540, 227.602],
+  ["M9", 165.340, 315.602],
+  ["M9", 165.340, 319.602],
+  ["M9", 165.340, 323.602],
+  ["M9", 165.340, 327.602],
+  ["M9", 158.940, 315.602],
+  ["M9", 158.940, 319.602],
+  ["M9", 158.940, 323.602],
+  ["M9", 158.940, 327.602],
+  ["M9", 152.540, 315.602],
+  ["M9", 152.540, 319.602],
+  ["M9", 152.540, 323.602],
+  ["M9", 152.540, 327.602],
+  ["M9", 216.086, 65.602],
+  ["M9", 216.086, 69.602],
+  ["M9", 216.086, 73.602],
+  ["M9", 216.086, 77.602],
+  ["M9", 210.140, 65.602],
+  ["M9", 210.140, 69.602],
+  ["M9", 210.140, 73.602],
+  ["M9", 210.140, 77.602],
+  ["M9", 203.740, 65.602],
+  ["M9", 203.740, 69.602],
+  ["M9", 203.740, 73.602],
+  ["M9", 203.740, 77.602],
+  ["M9", 216.086, 265.602],
+  ["M9", 216.086, 269.602],
+  ["M9", 216.086, 273.602],
+  ["M9", 216.086, 277.602],
+  ["M9", 210.140, 265.602],
+  ["M9", 210.140, 269.602],
+  ["M9", 210.140, 273.602],
+  ["M9", 210.140, 277.602],
+  ["M9", 203.740, 265.602],
+  ["M9", 203.740, 269.602],
+  ["M9", 203.740, 273.602],
+  ["M9", 203.740, 277.602],
+  ["M9", 266.686, 15.602],
+  ["M9", 266.686, 19.602],
+  ["M9", 266.686, 23.602],
+  ["M9", 266.686, 27.602],
+  ["M9", 261.340, 15.602],
+  ["M9", 261.340, 19.602],
+  ["M9", 261.340, 23.602],
+  ["M9", 261.340, 27.602],
+  ["M9", 254.940, 15.602],
+  ["M9", 254.940, 19.602],
+  ["M9", 254.940, 23.602],
+  ["M9", 254.940, 27.602],
+  ["M9", 266.686, 115.602],
+  ["M9", 266.686, 119.602],
+  ["M9", 266.686, 123.602],
+  ["M9", 266.686, 127.602],
+  ["M9", 261.340, 115.602],
+  ["M9", 261.340, 119.602],
+  ["M9", 261.340, 123.602],
+  ["M9", 261.340, 127.602],
+  ["M9", 254.940, 115.602],
+  ["M9", 254.940, 119.602],
+  ["M9", 254.940, 123.602],
+  ["M9", 254.940, 127.602],
+  ["M9", 266.686, 165.602],
+  ["M9", 266.686, 169.602],
+  ["M9", 266.686, 173.602],
+  ["M9", 266.686, 177.602],
+  ["M9", 261.340, 165.602],
+  ["M9", 261.340, 169.602],
+  ["M9", 261.340, 173.602],
+  ["M9", 261.340, 177.602],
+  ["M9", 254.940, 165.602],
+  ["M9", 254.940, 169.602],
+  ["M9", 254.940, 173.602],
+  ["M9", 254.940, 177.602],
+  ["M9", 266.686, 215.602],
+  ["M9", 266.686, 219.602],
+  ["M9", 266.686, 223.602],
+  ["M9", 266.686, 227.602],
+  ["M9", 261.340, 215.602],
+  ["M9", 261.340, 219.602],
+  ["M9", 261.340, 223.602],
+  ["M9", 261.340, 227.602],
+  ["M9", 254.940, 215.602],
+  ["M9", 254.940, 219.602],
+  ["M9", 254.940, 223.602],
+  ["M9", 254.940, 227.602],
+  ["M9", 266.686, 315.602],
+  ["M9", 266.686, 319.602],
+  ["M9", 266.686, 323.602],
+  ["M9", 266.686, 327.602],
+  ["M9", 261.340, 315.602],
+  ["M9", 261.340, 319.602],
+  ["M9", 261.340, 323.602],
+  ["M9", 261.340, 327.602],
+  ["M9", 254.940, 315.602],
+  ["M9", 254.940, 319.602],
+  ["M9", 254.940, 323.602],
+  ["M9", 254.940, 327.602],
+  ["M9", 312.540, 65.602],
+  ["M9", 312.540, 69.602],
+  ["M9", 312.540, 73.602],
+  ["M9", 312.540, 77.602],
+  ["M9", 306.140, 65.602],
+  ["M9", 306.140, 69.602],
+  ["M9", 306.140, 73.602],
+  ["M9", 306.140, 77.602],
+  ["M9", 300.886, 65.602],
+  ["M9", 300.886, 69.602],
+  ["M9", 300.886, 73.602],
+  ["M9", 300.886, 77.602],
+  ["M9", 312.540, 265.602],
+  ["M9", 312.540, 269.602],
+  ["M9", 312.540, 273.602],
+  ["M9", 312.540, 277.602],
+  ["M9", 306.140, 265.602],
+  ["M9", 306.140, 269.602],
+  ["M9", 306.140, 273.602],
+  ["M9", 306.140, 277.602],
+  ["M9", 300.886, 265.602],
+  ["M9", 300.886, 269.602],
+  ["M9", 300.886, 273.602],
+  ["M9", 300.886, 277.602],
+  ["M9", 363.740, 15.602],
+  ["M9", 363.740, 19.602],
+  ["M9", 363.740, 23.602],
+  ["M9", 363.740, 27.602],
+  ["M9", 357.340, 15.602],
+  ["M9", 357.340, 19.602],
+  ["M9", 357.340, 23.602],
+  ["M9", 357.340, 27.602],
+  ["M9", 351.486, 15.602],
+  ["M9", 351.486, 19.602],
+  ["M9", 351.486, 23.602],
+  ["M9", 351.486, 27.602],
+  ["M9", 363.740, 115.602],
+  ["M9", 363.740, 119.602],
+  ["M9", 363.740, 123.602],
+  ["M9", 363.740, 127.602],
+  ["M9", 357.340, 115.602],
+  ["M9", 357.340, 119.602],
+  ["M9", 357.340, 123.602],
+  ["M9", 357.340, 127.602],
+  ["M9", 351.486, 115.602],
+  ["M9", 351.486, 119.602],
+  ["M9", 351.486, 123.602],
+  ["M9", 351.486, 127.602],
+  ["M9", 363.740, 165.602],
+  ["M9", 363.740, 169.602],
+  ["M9", 363.740, 173.602],
+  ["M9", 363.740, 177.602],
+  ["M9", 357.340, 165.602],
+  ["M9", 357.340, 169.602],
+  ["M9", 357.340, 173.602],
+  ["M9", 357.340, 177.602],
+  ["M9", 351.486, 165.602],
+  ["M9", 351.486, 169.602],
+  ["M9", 351.486, 173.602],
+  ["M9", 351.486, 177.602],
+  ["M9", 363.740, 215.602],
+  ["M9", 363.740, 219.602],
+  ["M9", 363.740, 223.602],
+  ["M9", 363.740, 227.602],
+  ["M9", 357.340, 215.602],
+  ["M9", 357.340, 219.602],
+  ["M9", 357.340, 223.602],
+  ["M9", 357.340, 227.602],
+  ["M9", 351.486, 215.602],
+  ["M9", 351.486, 219.602],
+  ["M9", 351.486, 223.602],
+  ["M9", 351.486, 227.602],
+  ["M9", 363.740, 315.602],
+  ["M9", 363.740, 319.602],
+  ["M9", 363.740, 323.602],
+  ["M9", 363.740, 327.602],
+  ["M9", 357.340, 315.602],
+  ["M9", 357.340, 319.602],
+  ["M9", 357.340, 323.602],
+  ["M9", 357.340, 327.602],
+  ["M9", 351.486, 315.602],
+  ["M9", 351.486, 319.602],
+  ["M9", 351.486, 323.602],
+  ["M9", 351.486, 327.602],
+  ["M9", 414.940, 65.602],
+  ["M9", 414.940, 69.602],
+  ["M9", 414.940, 73.602],
+  ["M9", 414.940, 77.602],
+  ["M9", 408.540, 65.602],
+  ["M9", 408.540, 69.602],
+  ["M9", 408.540, 73.602],
+  ["M9", 408.540, 77.602],
+  ["M9", 402.140, 65.602],
+  ["M9", 402.140, 69.602],
+  ["M9", 402.140, 73.602],
+  ["M9", 402.140, 77.602],
+  ["M9", 414.940, 265.602],
+  ["M9", 414.940, 269.602],
+  ["M9", 414.940, 273.602],
+  ["M9", 414.940, 277.602],
+  ["M9", 408.540, 265.602],
+  ["M9", 408.540, 269.602],
+  ["M9", 408.540, 273.602],
+  ["M9", 408.540, 277.602],
+  ["M9", 402.140, 265.602],
+  ["M9", 402.140, 269.602],
+  ["M9", 402.140, 273.602],
+  ["M9", 402.140, 277.602],
+  ["M9", 465.886, 15.602],
+  ["M9", 465.886, 19.602],
+  ["M9", 465.886, 23.602],
+  ["M9", 465.886, 27.602],
+  ["M9", 459.740, 15.602],
+  ["M9", 459.740, 19.602],
+  ["M9", 459.740, 23.602],
+  ["M9", 459.740, 27.602],
+  ["M9", 453.340, 15.602],
+  ["M9", 453.340, 19.602],
+  ["M9", 453.340, 23.602],
+  ["M9", 453.340, 27.602],
+  ["M9", 465.886, 115.602],
+  ["M9", 465.886, 119.602],
+  ["M9", 465.886, 123.602],
+  ["M9", 465.886, 127.602],
+  ["M9", 459.740, 115.602],
+  ["M9", 459.740, 119.602],
+  ["M9", 459.740, 123.602],
+  ["M9", 459.740, 127.602],
+  ["M9", 453.340, 115.602],
+  ["M9", 453.340, 119.602],
+  ["M9", 453.340, 123.602],
+  ["M9", 453.340, 127.602],
+  ["M9", 465.886, 165.602],
+  ["M9", 465.886, 169.602],
+  ["M9", 465.886, 173.602],
+  ["M9", 465.886, 177.602],
+  ["M9", 459.740, 165.602],
+  ["M9", 459.740, 169.602],
+  ["M9", 459.740, 173.602],
+  ["M9", 459.740, 177.602],
+  ["M9", 453.340, 165.602],
+  ["M9", 453.340, 169.602],
+  ["M9", 453.340, 173.602],
+  ["M9", 453.340, 177.602],
+  ["M9", 465.886, 215.602],
+  ["M9", 465.886, 219.602],
+  ["M9", 465.886, 223.602],
+  ["M9", 465.886, 227.602],
+  ["M9", 459.740, 215.602],
+  ["M9", 459.740, 219.602],
+  ["M9", 459.740, 223.602],
+  ["M9", 459.740, 227.602],
+  ["M9", 453.340, 215.602],
+  ["M9", 453.340, 219.602],
+  ["M9", 453.340, 223.602],
+  ["M9", 453.340, 227.602],
+  ["M9", 465.886, 315.602],
+  ["M9", 465.886, 319.602],
+  ["M9", 465.886, 323.602],
+  ["M9", 465.886, 327.602],
+  ["M9", 459.740, 315.602],
+  ["M9", 459.740, 319.602],
+  ["M9", 459.740, 323.602],
+  ["M9", 459.740, 327.602],
+  ["M9", 453.340, 315.602],
+  ["M9", 453.340, 319.602],
+  ["M9", 453.340, 323.602],
+  ["M9", 453.340, 327.602],
+  ["M9", 510.940, 65.602],
+  ["M9", 510.940, 69.602],
+  ["M9", 510.940, 73.602],
+  ["M9", 510.940, 77.602],
+  ["M9", 504.540, 65.602],
+  ["M9", 504.540, 69.602],
+  ["M9", 504.540, 73.602],
+  ["M9", 504.540, 77.602],
+  ["M9", 510.940, 265.602],
+  ["M9", 510.940, 269.602],
+  ["M9", 510.940, 273.602],
+  ["M9", 510.940, 277.602],
+  ["M9", 504.540, 265.602],
+  ["M9", 504.540, 269.602],
+  ["M9", 504.540, 273.602],
+  ["M9", 504.540, 277.602],
 ]
