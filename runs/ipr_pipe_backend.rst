@@ -1,6 +1,105 @@
 Partition back end: scan, clock tree and routing
 ================================================
 
+Run ``pipe-be-4``
+-----------------
+
+The partition rebuilt from synthesis at commit 3877244 and the flow commits after it (the array
+mapping in synthesis, the pin map, port buffers on every input, one fast view a group, the routed ECO
+stage), with ``make ipr_pipe-final ipr_pipe-final_report ipr_pipe-abstract THREADS=8
+ROUTE_THREADS=10``, and this time the detailed router ran to its end. Timing is at SS and FF with 5%
+OCV, 30 ps setup and 10 ps hold uncertainty; the rows up to global route use estimated parasitics, the
+later ones the extracted ones.
+
+================================ ================ ============ ====================================
+Stage                            Setup WNS        Hold         Other
+================================ ================ ============ ====================================
+synthesis                        ..               ..           61,724 cells, 8,766 um2, 10,248 scan
+                                                               flops, SLVT 22.9%
+global placement                 ..               ..           280 input port buffers
+detailed placement               -34.1 ps         -13.9 ps FF  
+clock tree, after repair         +1.3 ps          +2.1 ps FF   1,539 hold buffers, 52%
+global route, after repair       -1.6 ps between  +6.0 ps FF   overflow 0 (M2 65%, M3 54%), 117
+                                 registers,                    hold buffers
+                                 -32.7 ps on
+                                 inputs
+detailed route, to its end       ..               ..           17,348, 2,019, 1,160, 12 and 0
+                                                               violations after passes 0 to 4
+                                                               (2 h 29 min at 10 threads)
+ECO, before repair (extracted)   -54.1 ps on      -4.0 ps FF   
+                                 inputs, -2.2 ps
+                                 between registers
+ECO, after 25 Vt swaps           +0.5 ps on       -4.0 ps FF   no cell moved, no wire changed
+                                 inputs, +9.0 ps
+                                 between registers
+================================ ================ ============ ====================================
+
+The router's passes:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 17348.
+   [INFO DRT-0199]   Number of violations = 2019.
+   [INFO DRT-0199]   Number of violations = 1160.
+   [INFO DRT-0199]   Number of violations = 12.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 21:17:48, elapsed time = 02:29:18, memory = 21051.19 (MB), peak = 24329.72 (MB)
+
+The pin map keeps the pins of ``pipe-be-3``, which the top of run ``top-be-5`` was laid out against.
+
+The ECO stage first repaired setup and hold with every kind of move (25 Vt swaps and 31 hold buffers,
+109 nets to route again) and then ran the detailed router on the routed database. Its first pass
+went through the whole die again and made violations instead of mending them, with memory rising past
+28 GB, so it was stopped:
+
+.. code-block:: text
+
+   Completing 10% with 0 violations.
+   Completing 40% with 832150 violations.
+   elapsed time = 00:20:52, memory = 28712.67 (MB).
+
+The ECO now swaps threshold voltages only (``repair_timing -sequence vt_swap``). A swap keeps the
+cell's layout apart from its implant, so no pin or wire moves and nothing is routed again, and the
+stage stops if any net's pins, places or cell sizes differ afterwards. That leaves the one hold miss of
+-4.0 ps at FF in the flow's own view, which needs a buffer and so a route.
+
+The first finish from this ECO was streamed without the router's patches, because the ECO had
+extracted parasitics and then written its database, and extraction drops the patches (123,124 of
+them in ``9_route.odb``, none in the ECO's output). Sign-off's LVS then found wires of the database
+missing from the GDS. The extraction now runs in a session of its own (commit aefa745), and the
+second finish keeps the patches (123,004 in ``final.def``).
+
+That second finish still has 47 nets with no wire at all, each on a cell that the ECO swapped. The
+resizer reports a swap to the global router, whose incremental mode (opened because the resizer
+stops with a segmentation fault in ``GlobalRouter::addDirtyNet`` otherwise) takes up the wires of
+the swapped cell's nets. The ECO never closes that mode with a reroute, so those nets leave it
+unrouted:
+
+.. code-block:: text
+
+   - edge_in_data[102] ( PIN edge_in_data[102] ) ( hold11378 A ) + USE SIGNAL ;
+   fail opens: 47 of 67223 nets open: edge_in_data[102] (hold11378/A on M1 at 48.205 0.738 um does not reach port edge_in_data[102]), ...
+
+The ECO script now records every net that has a wire before the repair and stops if any has lost it.
+A run of the new script on this routed partition had not reached its repair when this pass ended, so
+that check has not yet been seen to fail. Still to be done are swaps that bypass the router's
+callback, or a route of just those nets.
+
+The final database, with the extracted parasitics, one session per mode and corner:
+
+.. code-block:: text
+
+   func_on slow: final func_on slow clk setup: worst 9.0 ps
+   func_on slow: final func_on slow inputs setup: worst 0.4 ps
+   func_on slow: final func_on slow outputs setup: worst 35.7 ps
+   func_on fast: final func_on fast clk hold: worst -4.1 ps
+   func_on fast: final func_on fast inputs hold: worst -1.4 ps
+   func_on slow: final func_on slow clock latency flops: 10248 pins, min 314.1, 5% 324.3, mean 346.7, 95% 366.9, max 379.0 ps
+   func_on slow: final utilization 51.6% (cells 66667, 9634 um2, macros 2127 um2, core 22783 um2)
+
+The abstract written from it has the same LEF as that of ``pipe-be-3``, byte for byte, since the pin
+map fixes the pins and the cells fill the same core.
+
 Run ``pipe-be-3``
 -----------------
 

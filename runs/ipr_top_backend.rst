@@ -1,6 +1,98 @@
 Top back end: scan, clock trees, routing and views
 ==================================================
 
+Run ``top-be-5``
+----------------
+
+The top rebuilt from synthesis at commits 804fb62 to 5d26058 on the abstract of the routed partition
+of run ``pipe-be-3`` (``build/ipr_pipe/abstract``), whose pin positions the partition's pin map now
+holds, while the partition itself was rebuilt as run ``pipe-be-4``. The make targets took ``-o`` on
+the four abstract files, so that this make would not start the partition's own stages. Timing is at
+SS and FF with 5% OCV, 30 ps setup and 10 ps hold uncertainty, on placement or global-route
+parasitics.
+
+Three changes came from ``top-be-4``. The pipes' clocks are fed through the spine by chains of tree
+buffers (one every 60 um) from the trunk, with the clock gate beside each pipe's ``clk`` pin, in place
+of the gate at its tap and one long unbuffered wire to the pin. Every scan input gets a buffer in the
+spine's top row, and repair keeps 20% slew and capacitance margin. M9 repeats its four nets every
+12.8 um.
+
+The first placement left the scan pins where the pin placer put them before the chains existed. At
+the tree the worst output path then ended on ``scan_out[7]``, 300 um of unbuffered wire from its
+driver, and after global route on ``scan_out[14]``:
+
+.. code-block:: text
+
+   1  103.0   36.1   35.7 1127.8 ^ scan_out_buffer_7/Y (BUFx24_ASAP7_75t_SL)
+                2174.0  720.3 1848.2 ^ scan_out[7] (out)
+                              -483.8   slack (VIOLATED)
+
+The pipe chains' pins were then put above their pipe's own scan pins, which cleared them, and the
+spine's ``clk`` chains' pins at the ends of their third of the die. The spine's clocked flops sit
+mostly in its west half, though, so those chains still ended 90 to 400 um from their ``scan_out`` pins
+(-495 ps at the tree). The third placement put each spine chain's ``scan_out`` buffer in the spine's
+top row below its pin, so that repair can put repeaters along the spine, and the worst output path
+at the tree came to -58.3 ps.
+
+The clock stage of the third placement:
+
+.. code-block:: text
+
+   cts: pipe clock tree paths min 266.14548 max 355.77448, internal latency taken as 311.0 ps
+   cts: u_pipe3 clk pin 421.7 ps through a feed of 5 buffers
+   cts: registers' mean clk latency 464.9 ps, latest pipe pin 421.7 ps, so the registers are 267.8 ps early
+   cts: 12 trunk stages in all, 22.4 ps each, registers now -5.6 ps early
+   cts: registers' mean clk latency 738.3 ps, pipe clk pin target 427.4 ps
+   cts: u_pipe0 clk pin 429.4 ps, with its own 311.0 ps against the registers' mean 737.6 ps
+   cts: u_pipe3 clk pin 417.9 ps, with its own 311.0 ps against the registers' mean 737.6 ps
+   cts: u_pipe4 clk pin 437.0 ps, with its own 311.0 ps against the registers' mean 737.6 ps
+
+After repair every pipe pin lies within 11 ps of its target, so the pipes' flops sit within the
+abstract's spread of the registers' mean (738 ps, against 898 ps in ``top-be-4``).
+
+=============================== ============== ============== ===============================================
+Stage                           Setup WNS      Hold WNS       Other
+=============================== ============== ============== ===============================================
+clock tree, after repair        +8.3 ps clk,   +3.7 ps clk,   12 trunk stages, registers' mean 738 ps
+                                -55.3 ps in,   -13.5 ps in FF
+                                -58.3 ps out
+global route, after repair      +5.3 ps clk,   +4.0 ps clk,   overflow 0 (M2 31%, M4 26%)
+                                -15.1 ps in,   -52.4 ps in FF
+                                -121.8 ps out  (261 ends)
+=============================== ============== ============== ===============================================
+
+The hold misses after global route are all on the inverse-transform inputs (256 of ``itx_data``, 5 of
+``itx_valid``). Their input delay counts from a register at the mean arrival, and OpenSTA credits no
+common clock path to that reference, so 5% OCV acts on the whole tree latency of both the reference
+and the capturing flop. On ``itx_data[39]`` at FF the reference pin arrives at 527 ps and the skid
+buffer's flop at 624 ps, and six hold buffers still leave -34.8 ps, while on ``itx_data[40]`` at SS
+seven of them leave +3.9 ps of setup. The window between setup and hold on these inputs is then only
+a few picoseconds wide, and shrinks with the trunk stages that the pipes' latency asks for.
+
+The detailed router was stopped after its second pass (``ROUTE_END_ITERATION=1``, 5 threads), as in
+``top-be-4``, so that the top could be finished in this pass:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 5283.
+   [INFO DRT-0199]   Number of violations = 772.
+   [INFO DRT-0267] cpu time = 08:54:20, elapsed time = 01:57:10, memory = 8498.70 (MB), peak = 10166.96 (MB)
+
+The ECO stage stopped on its own check: with only Vt swaps asked for, the resizer's last step still
+upsized two cells on the three failing setup endpoints, which would move their pins.
+
+.. code-block:: text
+
+   [INFO RSZ-0051] Resized 5 instances: 2 up, 2 up match, 0 down, 1 VT
+   Error: eco.tcl, 75 eco: the repair changed more than threshold voltages
+
+The top was then finished with ``ECO_SKIP=1``, that is, from the routed database unrepaired. The
+finish stage wrote the bump feed points for every net this time (32 on ``VDD``, 200 on ``VDD_PIPE``
+and 428 on ``VSS``), and ``make ipr_top-power-sources`` put them into ``signoff/ipr_top.toml``. The
+GDS was streamed with the partition's layout of ``pipe-be-4`` merged. The routed timing report
+(``ipr_top-final_report``) was not run in this pass, so the table of runs gives this run's figures
+from global route, and the routed figures are those of run ``signoff-top-2``.
+
 Run ``top-be-4``
 ----------------
 

@@ -47,6 +47,34 @@ the gate. Timed alone in shift, only 1,283 of the partition's 10,265 flops had a
 the first flat run found no path across a partition's ports in shift. The flat timing session therefore holds SE at 0 with ENA free in shift
 mode, which clocks every register as the silicon does, and drops ENA's gating check, which SE masks.
 
+Run ``checks-final-2``
+----------------------
+
+The checks on the final databases of runs ``pipe-be-4`` and ``top-be-5`` at commit aefa745 (``make
+check-slvt``, ``check-utilization``, ``check-channels``, and the ``func_on`` flat sessions at SS and FF),
+while both sign-off runs shared the machine.
+
+.. code-block:: text
+
+   slvt ipr_pipe: 12071 of 66667 cells, 18.1% (at most 25%), excluded 2673 taps, 374298 fill, 3 macros
+   slvt ipr_top: 1503 of 15194 cells, 9.9% (at most 25%), excluded 2072 taps, 745253 fill, 6 macros
+   PASS slvt: 18.1% at worst (ipr_pipe), limit 25%; ipr_pipe 18.1%, ipr_top 9.9%, unit 17.8%
+   FAIL utilization: routed 51.6% in build/ipr_pipe/final.odb, placed 49.3% (target 54% within 1 point)
+   PASS channels: widest plain channel 5.02 um (at most 12 um) in build/ipr_top/final.odb
+
+Both flat sessions stopped after reading the parasitics, as the check asks when a loaded driver has
+none:
+
+.. code-block:: text
+
+   flat unannotated drivers: 1369
+   flat error: 317 drivers with loads have no parasitics, for example u_pipe0/hold10131/Y u_pipe0/hold10208/Y u_pipe0/hold10225/Y u_pipe0/hold10248/Y u_pipe0/hold10322/Y
+
+These are the partition's nets that lost their wires in the ECO (47 in each of the six copies) and
+the drivers around them, so flat timing has no verdict on these databases, and the clock skew check,
+which reads the same sessions, was not run. The other four flat sessions (``func_off``, ``scan_shift``)
+were not started.
+
 Run ``checks-final-1``
 ----------------------
 

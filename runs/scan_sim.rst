@@ -33,6 +33,19 @@ Target                      Run
 Runs
 ----
 
+Run ``scan-final-1`` flushed the partition's two chains through the final netlist of run ``pipe-be-4``
+(``make scan-sim-ipr_pipe`` at commit aefa745). The model took 203 s to build:
+
+.. code-block:: text
+
+   scan shift: 2 chains, longest 5124 flops, 15520 cycles at 10 ns
+   chain  file length  found length  inverts (file)  inverts (found)  mismatched cycles
+       0         5124          5124              no               no                  0
+       1         5124          5124              no               no                  0
+   SCAN-SIM PASS: 2 chains flushed
+
+The top's sixteen chains were not run on the final netlist of ``top-be-5``.
+
 No ``final.v`` existed yet at either level, so the runs ``scan-dev-1`` to ``scan-dev-4`` used
 netlists written by ``make scan-sim-netlist`` from earlier databases, with the scripts of commit
 ef097e1. The partition's netlist comes from the globally routed database of run ``pipe-be-1``

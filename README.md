@@ -16,25 +16,34 @@ design review table `doc/design_review.rst`.
 
 ## Status
 
-The unit is **not signed off**. Both levels have been taken at full size from synthesis to a routed
-database, extracted parasitics and a GDS (the top's with the partition's layout merged), and
-`signoff run` has been run in full on each (runs `pipe-be-3`, `top-be-4`, `signoff-pipe-1` and
-`signoff-top-1`, records in `runs/`). This is a first pass: the detailed router was stopped after
-its second pass at both levels, so both layouts still hold router violations (1,230 in the partition,
-790 in the top), and with them shorts, DRC faults and LVS shorts. The top's DRC and LVS have not
-run, since its sign-off run started before its GDS was streamed. The partition passes 21 of its 27
-applicable sign-off checks, IR among them (0.272% at the workload's 16.6 mW against the 0.3% share).
-The main open work is a detailed route of the partition that runs to the end (each pass takes 40 to 60
-minutes at 22 to 25 GB), the top's pipe clock balance and bump-to-strap alignment, and the items in
-`signoff/pending`.
+The unit is **not signed off**. This pass rebuilt both levels from synthesis (runs `pipe-be-4` and
+`top-be-5`, records in `runs/`). The partition's detailed route now runs to its end with no router
+violation left (17,348, 2,019, 1,160, 12 and 0 after its five passes, 2 h 29 min at 10 threads), and a
+Vt-swap ECO closed its setup on extracted parasitics. That ECO took up the wires of 47 nets on the
+swapped cells, so the partition's GDS has 47 open nets, which sign-off's LVS, routing and parasitics
+checks report. The ECO script now stops when a net loses its wires. The top was laid out against the
+partition's pin map, with its pipe clocks fed through the spine by buffer chains (every pipe pin
+within 11 ps of its target at the tree), scan ports and buffers placed by chain, and an M9 pattern
+that every bump covers, so the finish stage writes the bump feed points and the top's IR runs on all
+three nets. Its detailed route was again stopped after two passes (772 violations left).
+
+Sign-off runs `signoff-pipe-2` and `signoff-top-2` were started on these layouts and had not finished
+when this pass ended, so each has a verdict for only part of its checks (`runs/signoff_runs.rst`). In
+the partition, slack, electrical, structure, equiv, crossings, clocks and macros pass or fail as in
+`signoff/pending`: setup is met at every corner, hold misses by 4.1 ps at FF on three endpoints, and
+every input now has its port buffer. At the top, the crossings and macros checks now pass, setup
+misses by 26.4 ps at SS and hold by 31.1 ps at FF, both on the inverse-transform inputs (against
+-163.2 ps and -108.1 ps in `signoff-top-1`), and 77 pins are over the slew limit (298 before). The
+top's DRC was not run: on the merged layout the deck takes about 16 CPU-hours.
 
 Closed: the specification, interface and review table; the reference model with its cases; the RTL
 (frozen); the testbench with its twelve runs, mutants and coverage in CI; constraints for every mode;
 the flow from synthesis to GDS at both levels, with scan stitching, clock trees, global and detailed
-route, fill, extraction and the hand-off views; the four-state reset and power-off simulations; the
-UPF of both rails; the own checks with their failing inputs. Open: a clean detailed route at both
-levels, the top's clock balance against the routed partition, the top's M9 pattern against the bump
-map, the items in `signoff/pending`, and those listed in the run records.
+route, a routed ECO stage, fill, extraction and the hand-off views; the four-state reset and
+power-off simulations; the UPF of both rails; the own checks with their failing inputs. Open: the
+47 open nets of the partition's ECO, the top's detailed route to its end, the top's port timing (the
+inverse-transform inputs have almost no window between setup and hold under 5% OCV on about 900 ps of
+tree latency), the items in `signoff/pending`, and those listed in the run records.
 
 ### RTL freeze
 
@@ -57,25 +66,25 @@ spine and 5 um channels (doc/spec.rst, "Floorplan").
 | --- | --- | --- | --- |
 | Throughput, all-intra 8x8 4:2:0 | at least 3.0 samples a cycle | 3.484 | bench `test=workload`, `bench-verif-1`, 6884530 |
 | Reconstruct-to-predict loop | plan: 8 cycles to the predictor | 6 cycles from A's last output beat to B's first | bench `test=loop`, `bench-verif-1`, 6884530 |
-| Setup at SS, partition | no violation | +1.6 ps between registers; -19.3 ps on four `tu_data` inputs (sign-off, extracted, routing unfinished) | `signoff-pipe-1`, 92e3296 |
-| Hold at SS and FF, partition | no violation | +19.1 ps at SS, +2.0 ps at FF (sign-off, extracted) | `signoff-pipe-1`, 92e3296 |
-| Setup and hold, top | no violation | setup -163 ps at SS (`scan_in[14]`), -36.6 ps between registers; hold -108 ps at SS and -68 ps at FF on pipe outputs into the spine (sign-off, extracted) | `signoff-top-1`, 44c397a |
-| Flat timing, both levels | no violation | setup -283.8 ps at SS (partition flops to `scan_out`), hold -118.8 ps at SS and -89.1 ps at FF (`u_pipe3` into the spine), extracted | `checks-final-1`, 0cfdf75 |
-| Partition utilization | 54% | 51.6% routed (miss, in `signoff/pending`) | `pipe-be-3`, `signoff-pipe-1` |
+| Setup at SS, partition | no violation | met at every corner (sign-off, extracted); flow's report +9.0 ps between registers, +0.4 ps on inputs | `pipe-be-4`, `signoff-pipe-2` |
+| Hold at SS and FF, partition | no violation | met at SS; -4.1 ps at FF on 3 endpoints (sign-off, extracted) | `signoff-pipe-2` |
+| Setup and hold, top | no violation | setup -26.4 ps at SS (`itx_data[85]`, 78 endpoints), `scan_out[6]` -4.1 ps; hold met at SS, -31.1 ps at FF (`itx_valid`, 178 endpoints) (sign-off, extracted, on the partition views of `pipe-be-4`) | `top-be-5`, `signoff-top-2` |
+| Flat timing, both levels | no violation | no verdict: 317 partition drivers have no parasitics (the ECO's 47 open nets in six copies) | `checks-final-2` |
+| Partition utilization | 54% | 51.6% routed (miss, in `signoff/pending`) | `pipe-be-4`, `checks-final-2` |
 | Die | 3:2, two rows of three | 517.664 x 345.205 um (178,700 um2) | floorplan of `top-be-3` |
-| Plain top channels | at most 12 um | 5.02 um | `checks-placed-2` |
-| SLVT share | at most 25% of cells | partition 20.5%, top 11.7%, unit 20.2% (placed) | `checks-placed-2` |
-| Global-route overflow | none | 0 at both levels | `pipe-be-3`, `top-be-4` |
-| Detailed route | no violation | partition 1,230 and top 790 router violations after two passes (routing stopped) | `pipe-be-3`, `top-be-4` |
+| Plain top channels | at most 12 um | 5.02 um (routed) | `top-be-5`, `checks-final-2` |
+| SLVT share | at most 25% of cells | partition 18.1%, top 9.9%, unit 17.8% (routed) | `pipe-be-4`, `top-be-5`, `checks-final-2` |
+| Global-route overflow | none | 0 at both levels | `pipe-be-4`, `top-be-5` |
+| Detailed route | no violation | partition 0 after five passes, then 47 nets open after the ECO; top 772 after two passes (stopped) | `pipe-be-4`, `top-be-5` |
 | Static IR of the top grid, estimate at 1.25 times the planned power | at most 2.1% | VDD 1.33%, VDD_PIPE 1.90%, VSS 1.92% on the previous outline | `top-ir-4`, ea40044 |
 | Static IR of the partition grid | at most 0.3% | VDD_PIPE 0.272%, VSS 0.267% at the workload's 16.6 mW (sign-off) | `signoff-pipe-1`, 92e3296 |
 | Mutants | 26 of 30, and 14 of 20 in control logic | top 27 and 18, partition 26 and 19 | `bench-verif-1`, 6884530 |
 | Coverage | 90% of lines and branches | lines 100% at both levels, branches 99.88% (top) and 99.84% (partition) | `bench-verif-1`, 6884530 |
-| Scan shift flush | every chain | 2 partition chains of 5,131 flops, 16 top chains, on globally routed netlists | `scan-dev-1` to `scan-dev-4` |
+| Scan shift flush | every chain | 2 partition chains of 5,124 flops through the final netlist; top's 16 chains on globally routed netlists only | `scan-final-1`, `scan-dev-1` to `scan-dev-4` |
 | Four-state reset and power-off simulations | no unknown output | both pass (`make power-sim`) | 0dfb5c4 |
-| Sign-off | SIGNOFF PASS at both levels | partition FAIL (21 of 27 checks pass after the fixes of 44c397a); top FAIL (see `runs/signoff_runs.rst`) | `signoff-pipe-1`, `signoff-top-1` |
+| Sign-off | SIGNOFF PASS at both levels | not reached; runs `signoff-pipe-2` and `signoff-top-2` unfinished (see `runs/signoff_runs.rst`) | `signoff-pipe-2`, `signoff-top-2` |
 
-Routed figures rest on layouts that still hold router violations, and the SRAM timing rests on
+Routed figures rest on a top that still holds router violations and a partition with 47 open nets, and the SRAM timing rests on
 typical-only models derated by 10%, so every timing figure here is an estimate. Run records, with the tool's own
 lines, are in `runs/`; `runs/README.rst` has the table of runs. Misses stand in `signoff/pending`.
 
@@ -104,7 +113,7 @@ line `N passed, N failed`. CI runs it through `.ci/run`.
 | `make model` | test cases in `tests/cases/`, the throughput estimate, the line-buffer address check |
 | `make ipr_pipe-place` | partition synthesis, floorplan, grid, global and detailed placement under `build/ipr_pipe` |
 | `make ipr_pipe-scan ipr_pipe-cts ipr_pipe-groute ipr_pipe-route` | scan stitching, clock tree with repair, global route with repair, detailed route |
-| `make ipr_pipe-eco` | timing repair on the routed partition's extracted parasitics, with an incremental route |
+| `make ipr_pipe-eco` | threshold-voltage swaps for setup on the routed partition's extracted parasitics, which need no new route |
 | `make ipr_pipe-final ipr_pipe-final_report` | fill, final database, netlist, DEF, SPEF, GDS, routed timing per mode and corner |
 | `make ipr_pipe-abstract` | the partition's LEF and Liberty (SS, TT, FF, one session each) from the routed partition (`PIPE_ABSTRACT_SOURCE=5_place` or `8_groute` for an earlier stage) |
 | `make ipr_top-place` | the top to detailed placement with the partition abstract |
