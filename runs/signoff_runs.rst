@@ -7,6 +7,23 @@ what they left out. A run judges one level alone. The layouts still hold the rou
 unfinished violations, so the layout checks were expected to fail. The runs were made to find the
 rest of the work.
 
+Run ``top-layout-1``
+--------------------
+
+``signoff run signoff/ipr_top.toml --only drc,lvs,routing -j 3 --out build/signoff/top_layout`` on the
+top of run ``top-be-4`` with its streamed GDS, which ``signoff-top-1`` had lacked. The lvs and
+routing checks finished in 35 minutes; drc had done 9 of its 364 windows after about 8 minutes and
+was stopped, since at that rate the deck needs about 16 CPU-hours on the merged layout.
+
+.. code-block:: text
+
+   OPEN  lvs          6 of 7 items passed, 2028 s
+           fail shorts: 28 shorts: ring_out[17] to ring_out[33], VDD to net12992 to u_dispatch/p2_data[36] to u_dispatch/release_entries[9], ...
+   OPEN  routing      4 of 29 items passed, 2071 s
+
+The 28 shorts lie at the router's violations of that layout (264 M2 end-of-line keep-outs among the
+routing check's counts).
+
 Run ``signoff-pipe-2``
 ----------------------
 
