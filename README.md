@@ -20,18 +20,17 @@ The unit is **not signed off**. This pass rebuilt both levels from synthesis (ru
 `top-be-5`, records in `runs/`). The partition's detailed route now runs to its end with no router
 violation left (17,348, 2,019, 1,160, 12 and 0 after its five passes, 2 h 29 min at 10 threads), and a
 Vt-swap ECO closed its setup on extracted parasitics. That ECO took up the wires of 47 nets on the
-swapped cells, so the partition's GDS has 47 open nets, which sign-off's LVS, routing and parasitics
-checks report. The ECO script now stops when a net loses its wires. The top was laid out against the
+swapped cells, so the partition's GDS has 47 open nets, which sign-off's LVS and parasitics checks
+report. The ECO script now stops when a net loses its wires. The top was laid out against the
 partition's pin map, with its pipe clocks fed through the spine by buffer chains (every pipe pin
 within 11 ps of its target at the tree), scan ports and buffers placed by chain, and an M9 pattern
-that every bump covers, so the finish stage writes the bump feed points and the top's IR runs on all
-three nets. Its detailed route was again stopped after two passes (772 violations left).
+that every bump covers, so the finish stage writes bump feed points for all three nets. Its detailed route was again stopped after two passes (772 violations left).
 
 Sign-off runs `signoff-pipe-2` and `signoff-top-2` were started on these layouts and had not finished
-when this pass ended, so each has a verdict for only part of its checks (`runs/signoff_runs.rst`). In
-the partition, slack, electrical, structure, equiv, crossings, clocks and macros pass or fail as in
-`signoff/pending`: setup is met at every corner, hold misses by 4.1 ps at FF on three endpoints, and
-every input now has its port buffer. At the top, the crossings and macros checks now pass, setup
+when this pass ended, so each has a verdict for only part of its checks (`runs/signoff_runs.rst`, all
+at commit aefa745). In the partition, structure, equiv, crossings, clocks, sdc and macros pass, every
+input now has its port buffer, setup is met at every corner, and hold misses by 4.1 ps at FF on
+three endpoints. At the top, the crossings and macros checks now pass, setup
 misses by 26.4 ps at SS and hold by 31.1 ps at FF, both on the inverse-transform inputs (against
 -163.2 ps and -108.1 ps in `signoff-top-1`), and 77 pins are over the slew limit (298 before). The
 top's DRC was not run: on the merged layout the deck takes about 16 CPU-hours.
