@@ -29,8 +29,7 @@ Run ``signoff-pipe-2``
 
 ``signoff run signoff/ipr_pipe.toml -j 6 --out build/signoff/ipr_pipe`` on the partition of run
 ``pipe-be-4`` (commit aefa745), without ``--record``, beside the top's run and the own checks. It had
-not finished when this pass ended, so the drc, routing, rtl, gatesim, mutants, ir, power and record
-checks have no verdict. The lines written by then (fail lines cut at 150 characters):
+not finished when this pass ended, so the checks missing below have no verdict. The lines written by then (fail lines cut at 150 characters):
 
 .. code-block:: text
 
@@ -76,8 +75,8 @@ Run ``signoff-top-2``
 build/signoff/ipr_top``, on the top of run ``top-be-5`` with the partition views of ``pipe-be-4``
 (commit aefa745, with the bump feed points of ``top-be-5`` in ``signoff/ipr_top.toml``). The drc deck
 takes about 16 CPU-hours on the merged layout, and mutants and faults judge only the RTL, which CI
-runs. The run had not finished when this pass ended, so lvs, routing, ir, clocks, sdc, constrained,
-exceptions, levels, goals and record have no verdict. The lines written by then:
+runs. The run had not finished when this pass ended, so the checks missing below have no verdict.
+The lines written by then:
 
 .. code-block:: text
 
@@ -123,6 +122,15 @@ exceptions, levels, goals and record have no verdict. The lines written by then:
            fail hold/scan_shift/TT: -0.016284 ns (at least 0), itx_valid to u_power.port_open_q$_SDFF_PN0_/D; 4 of 5988 endpoints miss, by 0.04676 ns in 
            fail hold/scan_shift/FF: -0.031059 ns (at least 0), itx_valid to u_power.port_open_q$_SDFF_PN0_/D; 178 of 5988 endpoints miss, by 0.9267 ns in
    PASS  corners      14 of 14 items passed, 1644 s
+   PASS  exceptions   3 of 3 items passed, 1950 s
+   FAIL  clocks       24 of 25 items passed, 1950 s
+           fail pending/*: nothing fails under the pending row ipr_top:clocks: remove the row
+   PASS  constrained  26 of 26 items passed, 1951 s
+   PASS  sdc          33 of 33 items passed, 1952 s
+   OPEN  lvs          6 of 7 items passed, 1995 s
+           fail shorts: 25 shorts: VDD to net11243 to net9391 to u_dispatch/_0007_, VSS to _0037_ to _2876_ to broadcast_data[13], _3176_ to net9228, bro
+   FAIL  ir           3 of 4 items passed, 2355 s
+           fail pending/*: nothing fails under the pending row ipr_top:ir: remove the row
 
 Against ``signoff-top-1`` the crossings check now passes (the pipes' tied record bits are held at 0
 in the constraints) and so does the macros check (the top was built on the abstract of the routed
@@ -130,6 +138,10 @@ partition, whose LEF ``pipe-be-4`` repeats). Setup went from -163.2 ps to -26.4 
 -182.5 ps to -4.1 ps, and hold is met at SS and misses by 31.1 ps at FF (-108.1 ps at SS before),
 all now on the inverse-transform inputs. Slew misses went from 298 pins to 77. The rtl check still finds 1,225
 registers whose next state it cannot prove, now with one register without a partner instead of 28.
+The ir check read 5.80 mV (0.83%) on VDD and 6.92 mV (0.99%) on VSS at the 32 and 428 feed points,
+but only 4.65e-11 V on VDD_PIPE, whose current was 4.05e-13 A: the power check counted each pipe
+only with what its Liberty states, since no finished partition run had written the pipes' power, so
+the pipe rail's figure stands for nothing yet.
 
 Run ``signoff-pipe-1``
 ----------------------

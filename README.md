@@ -33,7 +33,9 @@ input now has its port buffer, setup is met at every corner, and hold misses by 
 three endpoints. At the top, the crossings and macros checks now pass, setup
 misses by 26.4 ps at SS and hold by 31.1 ps at FF, both on the inverse-transform inputs (against
 -163.2 ps and -108.1 ps in `signoff-top-1`), and 77 pins are over the slew limit (298 before). The
-top's DRC was not run: on the merged layout the deck takes about 16 CPU-hours.
+clocks check passes, LVS finds 25 shorts, and IR reads 0.83% on VDD and 0.99% on VSS, while VDD_PIPE
+carried no current because no finished partition run gave the pipes' power. The top's DRC was not
+run: on the merged layout the deck takes about 16 CPU-hours.
 
 Closed: the specification, interface and review table; the reference model with its cases; the RTL
 (frozen); the testbench with its twelve runs, mutants and coverage in CI; constraints for every mode;
