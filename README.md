@@ -77,7 +77,7 @@ spine and 5 um channels (doc/spec.rst, "Floorplan").
 | SLVT share | at most 25% of cells | partition 18.1%, top 9.9%, unit 17.8% (routed) | `pipe-be-4`, `top-be-5`, `checks-final-2` |
 | Global-route overflow | none | 0 at both levels | `pipe-be-4`, `top-be-5` |
 | Detailed route | no violation | partition 0 after five passes, then 47 nets open after the ECO; top 772 after two passes (stopped) | `pipe-be-4`, `top-be-5` |
-| Static IR of the top grid, estimate at 1.25 times the planned power | at most 2.1% | VDD 1.33%, VDD_PIPE 1.90%, VSS 1.92% on the previous outline | `top-ir-4`, ea40044 |
+| Static IR of the top grid | at most 2.1% | sign-off at the workload: VDD 0.83%, VSS 0.99%, VDD_PIPE without current (no partition power given); estimate at 1.25 times the planned power on the previous outline: VDD 1.33%, VDD_PIPE 1.90%, VSS 1.92% | `signoff-top-2`; `top-ir-4`, ea40044 |
 | Static IR of the partition grid | at most 0.3% | VDD_PIPE 0.272%, VSS 0.267% at the workload's 16.6 mW (sign-off) | `signoff-pipe-1`, 92e3296 |
 | Mutants | 26 of 30, and 14 of 20 in control logic | top 27 and 18, partition 26 and 19 | `bench-verif-1`, 6884530 |
 | Coverage | 90% of lines and branches | lines 100% at both levels, branches 99.88% (top) and 99.84% (partition) | `bench-verif-1`, 6884530 |
