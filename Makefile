@@ -229,13 +229,14 @@ $(PIPE_DIR)/9_route.odb: $(PIPE_DIR)/stamps/droute
 .PHONY: ipr_pipe-route
 ipr_pipe-route: $(PIPE_DIR)/9_route.odb
 
-# timing repair on the routed partition and an incremental route
+# timing repair on the routed partition: Vt swaps found in one session, made in another
 $(PIPE_DIR)/stamps/eco: $(PIPE_DIR)/9_route.odb FORCE
-	@$(STAMP) $@ $< $(FLOW)/eco.tcl $(FLOW)/extract.tcl $(PIPE_TIMING_INPUTS) "=$(ROUTE_END_ITERATION)$(if $(ECO_SKIP), skip)"
+	@$(STAMP) $@ $< $(FLOW)/eco.tcl $(FLOW)/eco_apply.tcl $(FLOW)/eco_checks.tcl $(FLOW)/extract.tcl $(PIPE_TIMING_INPUTS) "=$(ROUTE_END_ITERATION)$(if $(ECO_SKIP), skip)"
 $(PIPE_DIR)/9_eco.odb: $(PIPE_DIR)/stamps/eco
 	$(if $(ECO_SKIP),,EXTRACT_ODB=$(PIPE_DIR)/9_route.odb EXTRACT_SPEF=$(PIPE_DIR)/9_route.spef $(OPENROAD) -log $(PIPE_DIR)/extract.log $(FLOW)/extract.tcl)
 	$(PIPE_CLOSING_ENV) ECO_SPEF=$(PIPE_DIR)/9_route.spef THREADS=$(ROUTE_THREADS) ROUTE_END_ITERATION=$(ROUTE_END_ITERATION) ECO_SKIP=$(ECO_SKIP) openroad -exit -no_init -threads $(ROUTE_THREADS) \
 	  -log $(PIPE_DIR)/eco.log $(FLOW)/eco.tcl
+	$(PIPE_CLOSING_ENV) ECO_SPEF=$(PIPE_DIR)/9_route.spef ECO_SKIP=$(ECO_SKIP) $(OPENROAD) -log $(PIPE_DIR)/eco_apply.log $(FLOW)/eco_apply.tcl
 .PHONY: ipr_pipe-eco
 ipr_pipe-eco: $(PIPE_DIR)/9_eco.odb
 

@@ -41,13 +41,14 @@ $(TOP_DIR)/9_route.odb: $(TOP_DIR)/stamps/droute
 .PHONY: ipr_top-route
 ipr_top-route: $(TOP_DIR)/9_route.odb
 
-# timing repair on the routed top and an incremental route
+# timing repair on the routed top: Vt swaps found in one session, made in another
 $(TOP_DIR)/stamps/eco: $(TOP_DIR)/9_route.odb FORCE
-	@$(STAMP) $@ $< $(FLOW)/eco.tcl $(FLOW)/extract.tcl $(TOP_TIMING_INPUTS) "=$(ROUTE_END_ITERATION)$(if $(ECO_SKIP), skip)"
+	@$(STAMP) $@ $< $(FLOW)/eco.tcl $(FLOW)/eco_apply.tcl $(FLOW)/eco_checks.tcl $(FLOW)/extract.tcl $(TOP_TIMING_INPUTS) "=$(ROUTE_END_ITERATION)$(if $(ECO_SKIP), skip)"
 $(TOP_DIR)/9_eco.odb: $(TOP_DIR)/stamps/eco
 	$(if $(ECO_SKIP),,EXTRACT_ODB=$(TOP_DIR)/9_route.odb EXTRACT_SPEF=$(TOP_DIR)/9_route.spef $(OPENROAD) -log $(TOP_DIR)/extract.log $(FLOW)/extract.tcl)
 	$(TOP_CLOSING_ENV) ECO_SPEF=$(TOP_DIR)/9_route.spef THREADS=$(ROUTE_THREADS) ROUTE_END_ITERATION=$(ROUTE_END_ITERATION) ECO_SKIP=$(ECO_SKIP) openroad -exit -no_init -threads $(ROUTE_THREADS) \
 	  -log $(TOP_DIR)/eco.log $(FLOW)/eco.tcl
+	$(TOP_CLOSING_ENV) ECO_SPEF=$(TOP_DIR)/9_route.spef ECO_SKIP=$(ECO_SKIP) $(OPENROAD) -log $(TOP_DIR)/eco_apply.log $(FLOW)/eco_apply.tcl
 .PHONY: ipr_top-eco
 ipr_top-eco: $(TOP_DIR)/9_eco.odb
 
