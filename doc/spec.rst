@@ -312,9 +312,15 @@ Floorplan
 
 The die is a 3:2 rectangle with two rows of three partitions either side of a horizontal spine that
 holds all top logic. Inverse-transform pins are on the west edge at the spine's height, loop-filter
-pins on the east edge, and ring, clock, reset and scan pins on the north edge. The top row of
-partitions is placed R0 with its pins on its south edge, the bottom row MX with its pins on its north
-edge, so every partition faces the spine.
+pins on the east edge, and ring and scan pins on the north edge. The top row of partitions is placed
+R0 with its pins on its south edge, the bottom row MX with its pins on its north edge, so every
+partition faces the spine.
+
+The clocks (``clk``, ``ring_clk``) and resets (``rst_n``, ``ring_rst_n``) sit on the west edge at the
+spine's height as well, and not on the north edge as first planned. A north pin's wire crosses a row
+of partitions on M7, where no buffer can stand, so in run ``top-be-5`` the clock reached its first
+buffer about 190 ps after the pin with 411 ps of slew at SS, over the 320 ps limit. The ring's data
+pins stay north and still cross a partition row unbuffered (see the open items in the README).
 
 The outline is sized from the partition's scan netlist, 8,730 um2 of cells with every flop swapped
 for ``SDFHx1``:

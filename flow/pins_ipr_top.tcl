@@ -1,7 +1,12 @@
 # ipr_top pins, sourced by floorplan.tcl and global_place.tcl
 #
 # Inverse-transform pins go on the west edge and loop-filter pins on the
-# east edge, both within the spine. Clocks, resets, ring and scan go north.
+# east edge, both within the spine. Ring and scan go north.
+#
+# The clocks and resets go on the west edge too. From the north edge their
+# wires cross a row of pipes, where no buffer can stand: in run top-be-5 clk
+# reached its first buffer with 411 ps of slew at SS, over the 320 ps limit,
+# and some 190 ps after the pin.
 
 set spine_bottom [expr {$channel + $pipe_height}]
 set spine_top [expr {$spine_bottom + $spine_height}]
@@ -12,7 +17,7 @@ set north {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   switch -glob $name {
-    itx_* { lappend west $name }
+    itx_* - clk - rst_n - ring_clk - ring_rst_n { lappend west $name }
     lf_* { lappend east $name }
     default { lappend north $name }
   }
