@@ -45,7 +45,9 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # The halo spans the channels, so the spine grid leaves them plain.
 define_pdn_grid -name pipes -voltage_domains CORE -macro -cells ipr_pipe -grid_over_boundary \
   -halo [list $channel $channel $channel $channel]
-add_pdn_stripe -grid pipes -layer M7 -width 1.088 -spacing 0.544 -pitch 5.4 -offset 1.0 \
+# M7 is at most 0.64 um wide (M7.W.2), so the stubs are 0.544 um at twice
+# the density of the 1.088 um ones that broke the rule in run top-be-5.
+add_pdn_stripe -grid pipes -layer M7 -width 0.544 -spacing 0.544 -pitch 2.7 -offset 1.0 \
   -nets [list $pipe_power_net $ground_net]
 add_pdn_stripe -grid pipes -layer M8 -width 2.0 -spacing 1.2 -pitch 6.4 -offset 1.6 \
   -nets [list $pipe_power_net $ground_net]
