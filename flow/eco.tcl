@@ -24,7 +24,11 @@ set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "$resu
 # this many rounds, where each swap keeps this much setup slack (ps) at the
 # slow corner.
 set eco_hold_rounds 20
-set eco_hold_setup_guard 2
+set eco_hold_setup_guard 5
+# With both corners loaded, the port budgets count from another reference
+# register than in sign-off's one-corner sessions (3.8 ps apart on
+# edge_in_data[44] in run pipe-be-5), so setup is repaired to this margin.
+set eco_setup_margin 5
 set eco_swaps [expr {[info exists ::env(ECO_SWAPS)] ? $::env(ECO_SWAPS) : "$results/eco_swaps.txt"}]
 
 read_db $eco_input
@@ -62,7 +66,7 @@ set wires_before [wire_signatures $block]
 # The resizer tells the global router of every swap, which needs its
 # incremental mode open, though no net is routed again.
 global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations $eco_setup_iterations \
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_iterations $eco_setup_iterations \
   -sequence vt_swap -skip_last_gasp
 puts "eco: after setup repair"
 report_slack_summary setup max slow {clk inputs outputs}
