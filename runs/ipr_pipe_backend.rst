@@ -1,6 +1,56 @@
 Partition back end: scan, clock tree and routing
 ================================================
 
+Run ``pipe-be-5``
+-----------------
+
+The routed database of ``pipe-be-4`` (``9_route.odb``, unchanged) through the new ECO stage, then
+finish, GDS, final report and abstract (``make ipr_pipe-final ipr_pipe-final_report
+ipr_pipe-abstract THREADS=4``, commits 68bf8a6 and e3c6475). The ECO now runs in two
+sessions. The first finds the swaps and writes them to ``eco_swaps.txt``; the second makes them with
+odb's ``swapMaster`` on the routed database, with no global router open, and stops if any net's pins
+or wire differ afterwards.
+
+The first session still needs the router's incremental mode for the resizer, and there the same
+check fails, as it should on that session's database, which is never written:
+
+.. code-block:: text
+
+   eco: as expected in the plan session, which writes no database: flow check: 73 nets lost their wires (net9654 {ref_left\[6\]} net9767 net9791 net9795) and 0 changed theirs ()
+   eco_apply: 70 swaps made
+
+Hold is now mended by Vt as well. On each endpoint under the 6 ps hold margin at FF, the cell of its
+worst hold path with the most setup slack moves one step to a slower Vt, and the swap stays only if
+that cell's paths keep 5 ps of setup at SS. The first try repaired setup to 0 ps in the ECO's view,
+and the final report then read -3.2 ps on ``edge_in_data[44]``. With both corners loaded the port
+budgets count from another reference register than in a one-corner session (the launch was 3.8 ps
+earlier), so setup is now repaired to a 5 ps margin.
+
+================================ ================ ============ ====================================
+Stage                            Setup WNS        Hold         Other
+================================ ================ ============ ====================================
+ECO, before repair (extracted)   -54.1 ps on      -4.0 ps FF   
+                                 inputs, -2.2 ps
+                                 between registers
+ECO, after 39 setup swaps        +5.0 ps on       -4.0 ps FF   35 RVT to SLVT, 4 LVT to SLVT
+                                 inputs, +9.0 ps
+                                 between registers
+ECO, after 31 hold swaps         unchanged        +5.7 ps FF   31 LVT to RVT, every net's wire kept
+final report (one session a      +1.2 ps on       +5.7 ps FF   utilization 51.6%
+mode and corner)                 inputs, +9.0 ps
+                                 between registers
+================================ ================ ============ ====================================
+
+.. code-block:: text
+
+   func_on slow: final func_on slow clk setup: worst 9.0 ps
+   func_on slow: final func_on slow inputs setup: worst 1.2 ps
+   func_on slow: final func_on slow outputs setup: worst 31.3 ps
+   func_on fast: final func_on fast clk hold: worst 5.7 ps
+   func_on fast: final func_on fast inputs hold: worst 12.6 ps
+   scan_shift fast: final scan_shift fast clk hold: worst 6.4 ps
+
+
 Run ``pipe-be-4``
 -----------------
 

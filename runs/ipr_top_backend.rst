@@ -1,6 +1,52 @@
 Top back end: scan, clock trees, routing and views
 ==================================================
 
+Run ``top-be-6``
+----------------
+
+The top rebuilt from its floorplan at commit f549100 (the pin move below), with the ECO of commits
+68bf8a6 and e3c6475, by ``make THREADS=4 ROUTE_THREADS=8 ipr_top-groute``, then ``make -o
+build/ipr_top/8_groute.odb THREADS=4 ROUTE_THREADS=10 ipr_top-route`` and ``make -o
+build/ipr_top/8_groute.odb ipr_top-final ipr_top-final_report ipr_top-power-sources``. It was placed on
+the abstract of the partition's first ECO of run ``pipe-be-5`` and routed, repaired and timed on
+that of its second, whose Liberty differs by a few ps on the partition's input arcs. The ``-o`` kept
+that make from placing the top again, so the stamps of the stages up to global route do not match the
+abstract in ``build/ipr_pipe/abstract``, and the next make rebuilds the top from global placement.
+The grid is still the one with 1.088 um M7 stubs over the pipes (the fix of commit f213148 came after
+this placement).
+
+The clocks and resets now enter on the west edge at the spine's height. The clock's first buffer is
+at the pin, with no unbuffered crossing of a pipe row, and the latest pipe pin before the trunk
+delay is 383 ps (422 ps in ``top-be-5``):
+
+.. code-block:: text
+
+   cts: pipe clock tree paths min 272.44183 max 361.88901, internal latency taken as 317.2 ps
+   cts: u_pipe5 clk pin 383.4 ps through a feed of 6 buffers
+   cts: registers' mean clk latency 373.8 ps, latest pipe pin 383.4 ps, so the registers are 326.9 ps early
+   cts: 15 trunk stages in all, 22.5 ps each, registers now -20.8 ps early
+   cts: u_pipe3 clk pin 413.5 ps, with its own 317.2 ps against the registers' mean 715.7 ps
+
+=============================== ============== ============== ===============================================
+Stage                           Setup WNS      Hold WNS       Other
+=============================== ============== ============== ===============================================
+clock tree, after repair        +3.6 ps clk,   +1.8 ps clk,   15 trunk stages, registers' mean 716 ps
+                                -10.7 ps in,   +0.1 ps in FF
+                                -68.8 ps out
+global route, after repair      -1.2 ps clk,   +3.4 ps clk,   overflow 0 (M2 26%, M4 26%)
+                                -66.6 ps in,   -4.6 ps in FF
+                                -109.2 ps out
+detailed route, to its end      ..             ..             5,879, 1,034, 675, 36 and 0 violations after
+                                                              passes 0 to 4 (1 h 19 min at 10 threads)
+=============================== ============== ============== ===============================================
+
+The worst input and output paths at global route are scan ports on the north edge: ``scan_in[13]``
+reaches its first flop through 180 ps of wire at 541 ps of slew, and ``scan_out[11]`` and
+``scan_out[14]`` are driven across a row of pipes (863 ps of slew at the pin). These pins cross a
+partition row on M7, where no buffer can stand, as the ring's pins do. Global route was judged not
+met by these ports alone, and the layout was routed to give the first clean route of the top.
+
+
 Run ``top-be-5``
 ----------------
 

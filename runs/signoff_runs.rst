@@ -7,6 +7,92 @@ what they left out. A run judges one level alone. The layouts still hold the rou
 unfinished violations, so the layout checks were expected to fail. The runs were made to find the
 rest of the work.
 
+Run ``signoff-pipe-4``
+----------------------
+
+``signoff run signoff/ipr_pipe.toml -j 4 --record`` on the same partition (run ``pipe-be-5``, commit
+e3c6475) after the stale rows were removed. It is the first whole sign-off run that passes:
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 497 s
+   PASS  equiv        6 of 6 items passed, 1023 s
+   PASS  electrical   13 of 13 items passed, 1791 s
+   PASS  parasitics   3 of 3 items passed, 1796 s
+   PASS  slack        36 of 36 items passed, 1800 s
+   PASS  rtl          7 of 7 items passed, 2746 s
+   PASS  routing      6 of 6 items passed, 3106 s
+   PASS  ir           2 of 2 items passed, 3228 s
+   PASS  gatesim      24 of 24 items passed, 4107 s
+   PASS  drc          3 of 3 items passed, 4200 s
+           note: the deck ran on 48 of the die's 238 windows; --seed draws others
+   PASS  mutants      2 of 2 items passed, 4476 s
+   figures: ... power_mw=16.585 period_ns=1 setup_slack_ns=0.001227 hold_slack_ns=0.005743 timed_endpoints=42424 ...
+   SIGNOFF PASS ipr_pipe: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Its figures are in ``runs/signoff.csv``. The drc deck judges a sample of 48 windows of 238, as it does
+on every run; the rest of the die has not been through the deck. The mutant survivors it lists
+(``pipe_ingress.sv:189``, ``ipr_sram_line.sv:38``, ``pipe_line_store.sv:257`` and one array write
+bit) are not yet caught by any bench run.
+
+Run ``signoff-pipe-3``
+----------------------
+
+``signoff run signoff/ipr_pipe.toml -j 4 --record`` on the partition of run ``pipe-be-5`` (commit
+e3c6475). Every check
+that judges the design passed. The run still failed, on the pending rows that earlier runs had left
+for lvs, parasitics, slack, routing, ir, gatesim, rtl, drc and record, each of which now asks for its
+own removal (lines cut):
+
+.. code-block:: text
+
+   PASS  structure    7 of 7 items passed, 59 s
+   PASS  equiv        6 of 6 items passed, 203 s
+   FAIL  lvs          7 of 8 items passed, 465 s
+           fail pending/*: nothing fails under the pending row ipr_pipe:lvs: remove the row
+   PASS  electrical   13 of 13 items passed, 1540 s
+   FAIL  slack        36 of 37 items passed, 1542 s
+           fail pending/*: nothing fails under the pending row ipr_pipe:slack: remove the row
+   FAIL  ir           2 of 3 items passed, 3244 s
+   FAIL  drc          3 of 4 items passed, 3953 s
+   PASS  mutants      2 of 2 items passed, 4198 s
+   figures: ... power_mw=16.585 period_ns=1 setup_slack_ns=0.001227 hold_slack_ns=0.005743 timed_endpoints=42424 ...
+   SIGNOFF FAIL ipr_pipe (not signed off): 19 passed; failed: gatesim, rtl, routing, ir, drc, lvs, parasitics, slack, record; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+The items behind those rows: LVS finds no open and no short, the parasitics cover every net, setup
+is met by 1.2 ps and hold by 5.7 ps over every mode and corner, the router's checker finds no marker,
+the drc deck finds no marker in the judged rules (48 of the die's 238 windows, 17,583 markers in
+rules that stock blocks break too), IR is 0.272% on VDD_PIPE and 0.267% on VSS (limit 0.3%), and
+rtl proves 10,289 of 10,343 registers' next states and 0 differences in 64 random runs. The rows
+were removed and the run repeated as ``signoff-pipe-4``.
+
+Run ``top-drc-1``
+-----------------
+
+``signoff run signoff/ipr_top.toml --only drc -j 8 --out build/so/top_drc_be5`` on the GDS of
+``top-be-5`` (partition layout of ``pipe-be-4`` merged), commit 9a1648e. The deck ran on 364 of the
+die's 1,820 windows in 6,248 s. Of the judged rules, nine fail (lines cut):
+
+.. code-block:: text
+
+   OPEN  drc          3 of 12 items passed, 6248 s
+           fail rule/M3.S.6: 1 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (97.48, 167.84) in ipr_top
+           fail rule/M4.AUX.3: 16 of 'M4 may not bend' at (216.98, 152.28) in ipr_top, ...
+           fail rule/M4.S.1: 18 of 'Min. vertical spacing between M4 : 24nm' at (216.79, 152.52) in ipr_top, ...
+           fail rule/M4.S.2: 12 of 'Min. horizontal spacing between M4 : 40nm' at (82.64, 159.52) in ipr_top, ...
+           fail rule/M5.S.2: 4 of 'Min. vertical spacing between M5 : 40nm' at (66.92, 176.10) in ipr_top, ...
+           fail rule/M6.S.2: 4 of 'Min. horizontal spacing between M6 : 40nm' at (202.35, 150.61) in ipr_top, ...
+           fail rule/M7.W.2: 357 of 'Max. horizontal width of M7 : 640nm' at (338.87, 269.70) in ipr_top, ...
+           fail rule/V4.S.1-2-3: 31 of 'Min. spacing between V4 : 33nm' at (97.14, 166.76) in ipr_top, ...
+           fail rule/V5.S.1-2-3: 1 of 'Min. spacing between V5 : 33nm' at (236.41, 157.23) in ipr_top
+           note: the deck ran on 364 of the die's 1820 windows; --seed draws others
+           note: 666655 markers lie in 18 rules that stock blocks break too, and are not judged
+
+The M7 width markers all lie over the pipes, on the grid's 1.088 um M7 stubs, where the rule allows
+0.64 um. The stubs are now 0.544 um at twice the density (commit f213148), which the next top build
+takes up. The 87 spacing and bend markers lie in the spine (y from 150 to 178 um), where the router
+left 772 violations after its two passes in that run.
+
 Run ``top-layout-1``
 --------------------
 

@@ -114,7 +114,7 @@ line `N passed, N failed`. CI runs it through `.ci/run`.
 | `make model` | test cases in `tests/cases/`, the throughput estimate, the line-buffer address check |
 | `make ipr_pipe-place` | partition synthesis, floorplan, grid, global and detailed placement under `build/ipr_pipe` |
 | `make ipr_pipe-scan ipr_pipe-cts ipr_pipe-groute ipr_pipe-route` | scan stitching, clock tree with repair, global route with repair, detailed route |
-| `make ipr_pipe-eco` | threshold-voltage swaps for setup on the routed partition's extracted parasitics, which need no new route |
+| `make ipr_pipe-eco` | threshold-voltage swaps on the routed partition's extracted parasitics: found in one session (setup to a 5 ps margin, then hold by slower Vt), made by odb in another with no router open, so no wire changes and nothing is routed again |
 | `make ipr_pipe-final ipr_pipe-final_report` | fill, final database, netlist, DEF, SPEF, GDS, routed timing per mode and corner |
 | `make ipr_pipe-abstract` | the partition's LEF and Liberty (SS, TT, FF, one session each) from the routed partition (`PIPE_ABSTRACT_SOURCE=5_place` or `8_groute` for an earlier stage) |
 | `make ipr_top-place` | the top to detailed placement with the partition abstract |
@@ -129,10 +129,10 @@ line `N passed, N failed`. CI runs it through `.ci/run`.
 | `make pictures` | the layout pictures in `runs/` |
 
 `THREADS` sets the thread count of every OpenROAD run (4 by default), `ROUTE_THREADS` that of
-detailed routing and the routed ECO (8), and `ROUTE_END_ITERATION` can stop the router early. A stage
+detailed routing and the ECO's first session (8), and `ROUTE_END_ITERATION` can stop the router early. A stage
 reruns only when the content of its inputs changes. `ROUTE_END_ITERATION` counts as an input of the
 detailed route and the ECO, so a later make on a level routed with another value must repeat it or it
 routes again. The thread count does not count, since the router gives the same result at any count.
-`ECO_SKIP=1` passes a routed database on to the finish stage without the ECO's repair and route, and
+`ECO_SKIP=1` passes a routed database on to the finish stage without the ECO's swaps, and
 counts as an input of the ECO stage.
 `build/` may be a link to a folder elsewhere.
