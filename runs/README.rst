@@ -4,7 +4,7 @@ Runs
 Each run that decided something has a record beside this table. Times are at SS (0.63 V, 100 C) with
 5% OCV, 30 ps setup and 10 ps hold uncertainty. WNS and TNS are for paths between registers; hold is
 with ideal clocks before the clock tree, and propagated after it. DRC counts are the router's. No
-run before ``pipe-be-4`` let detailed routing run to its end. For the top, WNS is between registers and hold is
+run before ``pipe-be-4`` (partition) or ``top-be-6`` (top) let detailed routing run to its end. For the top, WNS is between registers and hold is
 the worst of all paths. For a sign-off run, WNS, TNS and hold are over all paths, as sign-off reports
 them.
 
@@ -37,6 +37,15 @@ signoff-pipe-2      ipr_pipe   aefa745   sign-off, part    met        0         
 signoff-top-2       ipr_top    aefa745   sign-off, part    -26.4      -621       -31.1 FF   ..        772   178,700 die
 checks-final-2      both       aefa745   own checks        ..         ..         ..         ..        ..    ..
 scan-final-1        ipr_pipe   aefa745   scan shift        ..         ..         ..         ..        ..    ..
+pipe-be-5           ipr_pipe   e3c6475   routed, GDS       +9.0       0          +5.7 FF    0         0     23,112 die
+top-be-6            ipr_top    e3c6475   routed, GDS       -4.9       -31.8      -2.2 FF    0         0     178,700 die
+top-drc-1           ipr_top    9a1648e   drc of top-be-5   ..         ..         ..         ..        444   178,700 die
+signoff-pipe-3      ipr_pipe   e3c6475   sign-off          +1.2       0          +5.7 FF    ..        0     23,112 die
+signoff-pipe-4      ipr_pipe   e3c6475   sign-off, PASS    +1.2       0          +5.7 FF    ..        0     23,112 die
+signoff-top-3       ipr_top    57d9bec   sign-off, part    -26.9      -31.8      -120.3 SS  ..        0     178,700 die
+top-drc-2           ipr_top    57d9bec   drc of top-be-6   ..         ..         ..         ..        ..    178,700 die
+scan-final-2        both       e3c6475   scan shift        ..         ..         ..         ..        ..    ..
+checks-final-3      both       e3c6475   own checks        ..         ..         ..         ..        ..    ..
 bench-ci-1          both       02908fc   RTL simulation    ..         ..         ..         ..        ..    ..
 bench-ci-2          both       ea40044   RTL simulation    ..         ..         ..         ..        ..    ..
 bench-verif-1       both       6884530   RTL simulation    ..         ..         ..         ..        ..    ..
@@ -44,6 +53,8 @@ checks-trees-1      both       bd40d69   own checks        ..         ..        
 checks-placed-2     both       4f2a29a   own checks        ..         ..         ..         ..        ..    ..
 scan-dev-1 to 4     both       ef097e1   scan shift        ..         ..         ..         ..        ..    ..
 =================== ========== ========= ================= ========== ========== ========== ========= ===== ==================
+
+For ``top-drc-1`` the DRC column counts the deck's markers in its sampled windows, not the router's.
 
 ``working`` is a copy of the working tree taken before the line buffer and the latest pipe datapath
 were committed. ``..`` marks a column that does not apply to the run.

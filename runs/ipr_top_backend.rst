@@ -46,6 +46,38 @@ reaches its first flop through 180 ps of wire at 541 ps of slew, and ``scan_out[
 partition row on M7, where no buffer can stand, as the ring's pins do. Global route was judged not
 met by these ports alone, and the layout was routed to give the first clean route of the top.
 
+The ECO swapped 132 cells for setup and 35 for hold, 165 cells in all, and made the swaps with every
+wire kept. Its plan
+session lost 267 nets' wires to the router's incremental mode, as the partition's did, and its
+database was thrown away:
+
+.. code-block:: text
+
+   eco: before repair
+   setup slow clk: worst -79.6 ps, total -1803.0 ps over 65 endpoints
+   hold fast inputs: worst -4.1 ps, total -28.3 ps over 19 endpoints
+   eco: as expected in the plan session, which writes no database: flow check: 267 nets lost their wires (_0035_ _0040_ _1114_ _1386_ _1387_) and 0 changed theirs ()
+   eco_apply: 165 swaps made
+   setup slow clk: worst -4.9 ps, total -4.9 ps over 1 endpoints
+   setup slow outputs: worst -28.3 ps, total -28.3 ps over 1 endpoints
+   hold fast clk: worst 4.0 ps, total 0.0 ps over 0 endpoints
+
+The final report, one session a mode and corner on the final SPEF:
+
+.. code-block:: text
+
+   func_on slow: final func_on slow clk setup: worst -4.9 ps
+   func_on slow: final func_on slow inputs setup: worst 0.7 ps
+   func_on slow: final func_on slow outputs setup: worst -26.9 ps
+   func_on fast: final func_on fast clk hold: worst 4.0 ps
+   func_on fast: final func_on fast inputs hold: worst -2.2 ps
+   func_on slow: final cells 15075, 2205 um2 of cells, 138669 um2 of pipes, core 177688 um2
+
+The inverse-transform inputs, which missed setup by 26.4 ps and hold by 31.1 ps in ``top-be-5``, now
+meet setup and miss hold by 2.2 ps. The clock tree is 22 ps shorter at SS (the registers' mean 716
+ps against 738 ps), which cuts the OCV on the reference register's path, but the gain at these ports
+is larger than that alone explains and has not been traced path by path.
+
 
 Run ``top-be-5``
 ----------------

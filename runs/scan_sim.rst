@@ -33,6 +33,24 @@ Target                      Run
 Runs
 ----
 
+Run ``scan-final-2`` flushed every chain of both levels through their final netlists: the
+partition's two chains through that of run ``pipe-be-5`` (``make scan-sim-ipr_pipe``), and the top's
+sixteen through that of run ``top-be-6`` with the partition's netlist in all six pipes (``make
+scan-sim-ipr_top``), at commit e3c6475. The top's model took 560 s to build and its shift 52 s:
+
+.. code-block:: text
+
+   scan shift: 16 chains, longest 5124 flops, 15548 cycles at 10 ns
+   chain  file length  found length  inverts (file)  inverts (found)  mismatched cycles
+       0         5124          5124              no               no                  0
+      11         5124          5124              no               no                  0
+      12          687           687             yes              yes                  0
+      15           97            97             yes              yes                  0
+   SCAN-SIM PASS: 16 chains flushed
+   SCAN-SIM PASS: 2 chains flushed
+
+(Chains 1 to 10 and 13 to 14 of the top are cut from the excerpt; each has 0 mismatched cycles.)
+
 Run ``scan-final-1`` flushed the partition's two chains through the final netlist of run ``pipe-be-4``
 (``make scan-sim-ipr_pipe`` at commit aefa745). The model took 203 s to build:
 

@@ -7,6 +7,59 @@ what they left out. A run judges one level alone. The layouts still hold the rou
 unfinished violations, so the layout checks were expected to fail. The runs were made to find the
 rest of the work.
 
+Run ``signoff-top-3``
+---------------------
+
+``signoff run signoff/ipr_top.toml -j 5 --only`` every check but drc, ``--out build/signoff/ipr_top``,
+on the top of run ``top-be-6`` with the partition of ``pipe-be-5`` (configuration of commit 57d9bec,
+with the bump feed points of ``top-be-6``). The drc deck ran beside it as ``top-drc-2`` and was
+stopped after 51 of its 364 windows. At 1,992 s the run's own process was ended by the kernel's
+out-of-memory killer (7.8 GB resident, beside two flat-timing sessions and a CI run), so routing,
+ir, rtl, gatesim, mutants, faults and levels have no verdict from it and were run again as
+``signoff-top-3b``. The lines it wrote (fail lines cut at 150 characters, pending notes left out):
+
+.. code-block:: text
+
+   PASS  size         2 of 2 items passed, 62 s
+   PASS  design       14 of 14 items passed, 68 s
+   PASS  structure    6 of 6 items passed, 73 s
+   PASS  equiv        6 of 6 items passed, 550 s
+   PASS  parasitics   3 of 3 items passed, 1348 s
+   OPEN  electrical   9 of 19 items passed, 1350 s
+           fail slew/func_on/SS: 93 pins over; worst _5442_/C 0.809 ns (at most 0.32), _5524_/C 0.7883 ns (at most 0.32)
+           fail slew/func_on/FF: 39 pins over; worst wire13301/A 0.5271 ns (at most 0.32), wire13335/A 0.5132 ns (at most 0.32)
+           fail port_buffers: 3 ports meet logic with no buffer or pad between: itx_valid, ring_in[23], rst_n
+   OPEN  slack        38 of 45 items passed, 1353 s
+           fail setup/func_on/SS: -0.004892 ns (at least 0), u_pipe3/rec_valid to merge_data[22]$_DFFE_PP_/D; 1 of 5994 endpoints miss
+           fail output_setup/func_on/SS: -0.02688 ns (at least 0), u_clamp3.release_clamp$_SDFF_PN0_/QN to scan_out[6]; 1 of 186 endpoints miss
+           fail hold/func_on/FF: -0.00224 ns (at least 0), itx_data[121] to dispatch_in_data[121]$_DFFE_PP_/D; 7 of 5986 endpoints miss
+           fail hold/func_off/FF: -0.003013 ns (at least 0), itx_data[121] to dispatch_in_data[121]$_DFFE_PP_/D; 10 of 4523 endpoints miss
+           fail hold/scan_shift/SS: -0.12032 ns (at least 0), rst_n to u_core_reset_sync.stage1$_DFF_P_/D; 1 of 5988 endpoints miss
+           fail hold/scan_shift/FF: -0.084588 ns (at least 0), rst_n to u_core_reset_sync.stage1$_DFF_P_/D; 8 of 5988 endpoints miss
+   PASS  corners      14 of 14 items passed, 1357 s
+   PASS  crossings    9 of 9 items passed, 1357 s
+   PASS  grid         9 of 9 items passed, 1420 s
+   PASS  placement    4 of 4 items passed, 1462 s
+   PASS  coverage     3 of 3 items passed, 1498 s
+   PASS  bench        16 of 16 items passed, 1569 s
+   PASS  power        4 of 4 items passed, 1595 s
+   PASS  macros       7 of 7 items passed, 1851 s
+   PASS  exceptions   3 of 3 items passed, 1871 s
+   FAIL  clocks       21 of 24 items passed, 1872 s
+           fail slew/func_on/TT: 84.438 ps (at most 60), merge_data[34]$_DFFE_PP_/CLK; 17 of 2158 pins over
+   PASS  constrained  26 of 26 items passed, 1872 s
+   PASS  sdc          33 of 33 items passed, 1875 s
+   FAIL  lvs          7 of 8 items passed, 1992 s
+           fail pending/*: nothing fails under the pending row ipr_top:lvs: remove the row
+
+Against ``signoff-top-2`` on ``top-be-5``: LVS now finds no short (25 before), setup on the
+inverse-transform inputs is met (-26.4 ps before) and their hold misses by 2.2 ps (-31.1 ps before).
+New misses are the clock slew at 17 register pins of one leaf at TT, the hold of ``rst_n`` into its
+synchronizer in scan_shift (met in ``signoff-top-2``, when the pin was on the north edge with a long
+wire), and three ports without a port
+buffer. The slew misses rose from 77 to 93 pins at SS; the worst is now on the output merge's OR
+tree in the spine, not yet sorted by cause.
+
 Run ``signoff-pipe-4``
 ----------------------
 

@@ -16,26 +16,23 @@ design review table `doc/design_review.rst`.
 
 ## Status
 
-The unit is **not signed off**. This pass rebuilt both levels from synthesis (runs `pipe-be-4` and
-`top-be-5`, records in `runs/`). The partition's detailed route now runs to its end with no router
-violation left (17,348, 2,019, 1,160, 12 and 0 after its five passes, 2 h 29 min at 10 threads), and a
-Vt-swap ECO closed its setup on extracted parasitics. That ECO took up the wires of 47 nets on the
-swapped cells, so the partition's GDS has 47 open nets, which sign-off's LVS and parasitics checks
-report. The ECO script now stops when a net loses its wires. The top was laid out against the
-partition's pin map, with its pipe clocks fed through the spine by buffer chains (every pipe pin
-within 11 ps of its target at the tree), scan ports and buffers placed by chain, and an M9 pattern
-that every bump covers, so the finish stage writes bump feed points for all three nets. Its detailed route was again stopped after two passes (772 violations left).
+The unit is **not signed off**. The partition is: run `signoff-pipe-4` gives **SIGNOFF PASS
+ipr_pipe** on the layout of run `pipe-be-5` (commit e3c6475), the first whole sign-off run to pass.
+Its ECO now finds threshold-voltage swaps in one session and makes them with odb in another, with no
+router open, so no wire is lost (the 47 open nets of `pipe-be-4` are gone), and it mends hold by
+moving cells to a slower Vt. The partition meets setup by 1.2 ps at SS and hold by 5.7 ps at FF,
+LVS and the router's checker find nothing, the drc deck finds no marker in its 48 sampled windows,
+and IR is 0.272% on VDD_PIPE and 0.267% on VSS against 0.3%. Its utilization of 51.6% still misses
+the 54% target, an own check that sign-off does not make.
 
-Sign-off runs `signoff-pipe-2` and `signoff-top-2` were started on these layouts and had not finished
-when this pass ended, so each has a verdict for only part of its checks (`runs/signoff_runs.rst`, all
-at commit aefa745). In the partition, structure, equiv, crossings, clocks, sdc and macros pass, every
-input now has its port buffer, setup is met at every corner, and hold misses by 4.1 ps at FF on
-three endpoints. At the top, the crossings and macros checks now pass, setup
-misses by 26.4 ps at SS and hold by 31.1 ps at FF, both on the inverse-transform inputs (against
--163.2 ps and -108.1 ps in `signoff-top-1`), and 77 pins are over the slew limit (298 before). The
-clocks check passes, LVS finds 25 shorts, and IR reads 0.83% on VDD and 0.99% on VSS, while VDD_PIPE
-carried no current because no finished partition run gave the pipes' power. The top's DRC was not
-run: on the merged layout the deck takes about 16 CPU-hours.
+The top was rebuilt as run `top-be-6` on that partition, with its clocks and resets moved to the
+west edge, and for the first time its detailed route ran to its end with no violation (five passes,
+1 h 19 min). The inverse-transform window that failed before now nearly closes: setup is met on
+the inverse-transform inputs, and hold misses by 2.2 ps at FF on seven of them. Sign-off on the top
+(`signoff-top-3`, every check but drc, with the configuration of commit 57d9bec) is described in
+`runs/signoff_runs.rst`. Its drc run (`top-drc-2`) was stopped after 51 of 364 windows, since the
+deck needs hours on the merged layout. The last drc verdict on a top is that of `top-drc-1` on
+`top-be-5`, whose M7 width markers led to the grid fix of commit f213148, not yet in a layout.
 
 Closed: the specification, interface and review table; the reference model with its cases; the RTL
 (frozen); the testbench with its twelve runs, mutants and coverage in CI; constraints for every mode;
@@ -67,26 +64,26 @@ spine and 5 um channels (doc/spec.rst, "Floorplan").
 | --- | --- | --- | --- |
 | Throughput, all-intra 8x8 4:2:0 | at least 3.0 samples a cycle | 3.484 | bench `test=workload`, `bench-verif-1`, 6884530 |
 | Reconstruct-to-predict loop | plan: 8 cycles to the predictor | 6 cycles from A's last output beat to B's first | bench `test=loop`, `bench-verif-1`, 6884530 |
-| Setup at SS, partition | no violation | met at every corner (sign-off, extracted); flow's report +9.0 ps between registers, +0.4 ps on inputs | `pipe-be-4`, `signoff-pipe-2` |
-| Hold at SS and FF, partition | no violation | met at SS; -4.1 ps at FF on 3 endpoints (sign-off, extracted) | `signoff-pipe-2` |
-| Setup and hold, top | no violation | setup -26.4 ps at SS (`itx_data[85]`, 78 endpoints), `scan_out[6]` -4.1 ps; hold met at SS, -31.1 ps at FF (`itx_valid`, 178 endpoints) (sign-off, extracted, on the partition views of `pipe-be-4`) | `top-be-5`, `signoff-top-2` |
+| Setup at SS, partition | no violation | met by 1.2 ps at every mode and corner (sign-off, extracted) | `pipe-be-5`, `signoff-pipe-4`, e3c6475 |
+| Hold at SS and FF, partition | no violation | met by 5.7 ps (sign-off, extracted) | `pipe-be-5`, `signoff-pipe-4`, e3c6475 |
+| Setup and hold, top | no violation | setup -4.9 ps at SS (`u_pipe3/rec_valid` to `merge_data[22]`, 1 endpoint), `scan_out[6]` -26.9 ps; hold -2.2 ps at FF (`itx_data[121]` and 6 more), and -120.3 ps at SS in scan_shift from `rst_n` to the reset synchronizer (sign-off, extracted) | `top-be-6`, `signoff-top-3` |
 | Flat timing, both levels | no violation | no verdict: 317 partition drivers have no parasitics (the ECO's 47 open nets in six copies) | `checks-final-2` |
-| Partition utilization | 54% | 51.6% routed (miss, in `signoff/pending`) | `pipe-be-4`, `checks-final-2` |
+| Partition utilization | 54% | 51.6% routed (miss, in `signoff/pending`) | `pipe-be-5` |
 | Die | 3:2, two rows of three | 517.664 x 345.205 um (178,700 um2) | floorplan of `top-be-3` |
 | Plain top channels | at most 12 um | 5.02 um (routed) | `top-be-5`, `checks-final-2` |
 | SLVT share | at most 25% of cells | partition 18.1%, top 9.9%, unit 17.8% (routed) | `pipe-be-4`, `top-be-5`, `checks-final-2` |
 | Global-route overflow | none | 0 at both levels | `pipe-be-4`, `top-be-5` |
-| Detailed route | no violation | partition 0 after five passes, then 47 nets open after the ECO; top 772 after two passes (stopped) | `pipe-be-4`, `top-be-5` |
+| Detailed route | no violation | partition 0, no net open after the ECO; top 0 after five passes | `pipe-be-5`, `top-be-6` |
 | Static IR of the top grid | at most 2.1% | sign-off at the workload: VDD 0.83%, VSS 0.99%, VDD_PIPE without current (no partition power given); estimate at 1.25 times the planned power on the previous outline: VDD 1.33%, VDD_PIPE 1.90%, VSS 1.92% | `signoff-top-2`; `top-ir-4`, ea40044 |
-| Static IR of the partition grid | at most 0.3% | VDD_PIPE 0.272%, VSS 0.267% at the workload's 16.6 mW (sign-off) | `signoff-pipe-1`, 92e3296 |
+| Static IR of the partition grid | at most 0.3% | VDD_PIPE 0.272%, VSS 0.267% at the workload's 16.6 mW (sign-off) | `signoff-pipe-4`, e3c6475 |
 | Mutants | 26 of 30, and 14 of 20 in control logic | top 27 and 18, partition 26 and 19 | `bench-verif-1`, 6884530 |
 | Coverage | 90% of lines and branches | lines 100% at both levels, branches 99.88% (top) and 99.84% (partition) | `bench-verif-1`, 6884530 |
-| Scan shift flush | every chain | 2 partition chains of 5,124 flops through the final netlist; top's 16 chains on globally routed netlists only | `scan-final-1`, `scan-dev-1` to `scan-dev-4` |
+| Scan shift flush | every chain | all 16 top chains (12 through the pipes, 5,124 flops each) and the partition's 2 chains flush through the final netlists | `scan-final-2` |
 | Four-state reset and power-off simulations | no unknown output | both pass (`make power-sim`) | 0dfb5c4 |
-| Sign-off | SIGNOFF PASS at both levels | not reached; runs `signoff-pipe-2` and `signoff-top-2` unfinished (see `runs/signoff_runs.rst`) | `signoff-pipe-2`, `signoff-top-2` |
+| Sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS; top: not reached (see `runs/signoff_runs.rst`) | `signoff-pipe-4`, `signoff-top-3` |
 
-Routed figures rest on a top that still holds router violations and a partition with 47 open nets, and the SRAM timing rests on
-typical-only models derated by 10%, so every timing figure here is an estimate. Run records, with the tool's own
+The SRAM timing rests on typical-only models derated by 10%, so every timing figure that involves an
+SRAM is an estimate. Run records, with the tool's own
 lines, are in `runs/`; `runs/README.rst` has the table of runs. Misses stand in `signoff/pending`.
 
 ## Tools
