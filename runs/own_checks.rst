@@ -47,6 +47,27 @@ the gate. Timed alone in shift, only 1,283 of the partition's 10,265 flops had a
 the first flat run found no path across a partition's ports in shift. The flat timing session therefore holds SE at 0 with ENA free in shift
 mode, which clocks every register as the silicon does, and drops ENA's gating check, which SE masks.
 
+Run ``checks-final-3``
+----------------------
+
+``make -j 2 own-checks CHECK_THREADS=2`` at commit e3c6475 on the final databases of ``pipe-be-5``
+and ``top-be-6``, extracted parasitics and propagated clocks. Flat timing now has a verdict: every
+driver with loads has parasitics (1,153 drivers without loads have none).
+
+.. code-block:: text
+
+   FAIL flat_timing: setup worst -42.1 ps TNS -425.2 ps (func_off slow), hold worst -122.4 ps TNS -122.4 ps (scan_shift slow); setup -41.7 ps in func_on slow; ...
+   PASS clock_skew: partition flops against the top's slow +32.3 ps, fast +31.3 ps (at most 50 ps), hold across the ports met in flat timing
+   PASS slvt: 18.1% at worst (ipr_pipe), limit 25%; ipr_pipe 18.1%, ipr_top 10.5%, unit 17.9%
+   FAIL utilization: routed 51.6% in build/ipr_pipe/final.odb, placed 49.3% (target 54% within 1 point)
+   PASS channels: widest plain channel 5.02 um (at most 12 um) in build/ipr_top/final.odb
+
+The worst flat setup path runs from ``scan_in[6]`` to a flop of ``u_pipe3`` (-41.7 ps in func_on),
+a north scan pin whose wire crosses a row of pipes. Next come the paths from ``u_pipe3/rec_valid``
+into ``merge_data`` (-8.1 ps), which sign-off reads as -4.9 ps with the partition's views. Hold
+across the partition ports is met in func_on and func_off (+4.0 ps at FF). The scan_shift hold miss
+(-122.4 ps at SS) is the ``rst_n`` path that sign-off also reports.
+
 Run ``checks-final-2``
 ----------------------
 

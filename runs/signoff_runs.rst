@@ -60,6 +60,32 @@ wire), and three ports without a port
 buffer. The slew misses rose from 77 to 93 pins at SS; the worst is now on the output merge's OR
 tree in the spine, not yet sorted by cause.
 
+Run ``signoff-top-3b``
+----------------------
+
+``signoff run signoff/ipr_top.toml -j 6 --only routing,ir,rtl,gatesim,mutants,faults,levels --out
+build/so/top_rest``, the checks that ``signoff-top-3`` lost to the out-of-memory killer, on the same
+layout and configuration. The top's IR now has the partitions' power from ``signoff-pipe-4`` (99.5
+mW on VDD_PIPE for the six pipes), fed at the bump points:
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed, 891 s
+   OPEN  rtl          5 of 6 items passed, 1103 s
+           fail registers: 1225 of 2148 registers' next states differ from the RTL: dispatch_in_data[0], dispatch_in_data[100], ...
+   FAIL  routing      6 of 7 items passed, 1138 s
+           fail pending/*: nothing fails under the pending row ipr_top:routing: remove the row
+   FAIL  ir           3 of 4 items passed, 1576 s
+           fail pending/*: nothing fails under the pending row ipr_top:ir: remove the row
+           note: static, with ideal supplies: VDD at the 32 points of power.sources; VDD_PIPE at the 200 points of power.sources; VSS at the 428 points of power.sources
+   PASS  mutants      2 of 2 items passed, 1797 s
+   FAIL  levels       1 of 2 items passed, 0 s
+           fail pending/*: nothing fails under the pending row ipr_top:levels: remove the row
+
+The drop of each net, from the analysis logs of that run: VDD 0.89% (7.4 mW), VDD_PIPE 0.48%
+(99.5 mW), VSS 0.52%, against 2.1%. The routing, ir and levels rows were removed. The faults check
+had not finished when this pass ended; it passed in CI at commit 57d9bec.
+
 Run ``signoff-pipe-4``
 ----------------------
 

@@ -29,19 +29,25 @@ The top was rebuilt as run `top-be-6` on that partition, with its clocks and res
 west edge, and for the first time its detailed route ran to its end with no violation (five passes,
 1 h 19 min). The inverse-transform window that failed before now nearly closes: setup is met on
 the inverse-transform inputs, and hold misses by 2.2 ps at FF on seven of them. Sign-off on the top
-(`signoff-top-3`, every check but drc, with the configuration of commit 57d9bec) is described in
-`runs/signoff_runs.rst`. Its drc run (`top-drc-2`) was stopped after 51 of 364 windows, since the
+(`signoff-top-3`, every check but drc, with the configuration of commit 57d9bec, completed by
+`signoff-top-3b` after the first run was ended by the out-of-memory killer) is described in
+`runs/signoff_runs.rst`. LVS, routing, gatesim, mutants, IR (VDD 0.89%, VDD_PIPE 0.48% with the
+pipes' power, VSS 0.52%) and the level check now pass; slack, slew, clock slew and the RTL proof
+do not. Its drc run (`top-drc-2`) was stopped after 51 of 364 windows, since the
 deck needs hours on the merged layout. The last drc verdict on a top is that of `top-drc-1` on
 `top-be-5`, whose M7 width markers led to the grid fix of commit f213148, not yet in a layout.
 
 Closed: the specification, interface and review table; the reference model with its cases; the RTL
 (frozen); the testbench with its twelve runs, mutants and coverage in CI; constraints for every mode;
 the flow from synthesis to GDS at both levels, with scan stitching, clock trees, global and detailed
-route, a routed ECO stage, fill, extraction and the hand-off views; the four-state reset and
-power-off simulations; the UPF of both rails; the own checks with their failing inputs. Open: the
-47 open nets of the partition's ECO, the top's detailed route to its end, the top's port timing (the
-inverse-transform inputs have almost no window between setup and hold under 5% OCV on about 900 ps of
-tree latency), the items in `signoff/pending`, and those listed in the run records.
+route to a clean end, a routed ECO stage that keeps every wire, fill, extraction and the hand-off
+views; the partition's sign-off (SIGNOFF PASS); the scan flush of all 18 chains through the final
+netlists; the four-state reset and power-off simulations; the UPF of both rails; the own checks with
+their failing inputs. Open: the top's sign-off (slew, clock slew, a few ps of setup and hold, the
+`rst_n` hold in scan_shift, three port buffers, the RTL proof of the input skid buffer and the
+dispatcher, and a full drc run), the ports on the north edge, whose wires cross a row of pipes where
+no buffer can stand, the partition's utilization, and the items in `signoff/pending` and the run
+records.
 
 ### RTL freeze
 
@@ -67,14 +73,15 @@ spine and 5 um channels (doc/spec.rst, "Floorplan").
 | Setup at SS, partition | no violation | met by 1.2 ps at every mode and corner (sign-off, extracted) | `pipe-be-5`, `signoff-pipe-4`, e3c6475 |
 | Hold at SS and FF, partition | no violation | met by 5.7 ps (sign-off, extracted) | `pipe-be-5`, `signoff-pipe-4`, e3c6475 |
 | Setup and hold, top | no violation | setup -4.9 ps at SS (`u_pipe3/rec_valid` to `merge_data[22]`, 1 endpoint), `scan_out[6]` -26.9 ps; hold -2.2 ps at FF (`itx_data[121]` and 6 more), and -120.3 ps at SS in scan_shift from `rst_n` to the reset synchronizer (sign-off, extracted) | `top-be-6`, `signoff-top-3` |
-| Flat timing, both levels | no violation | no verdict: 317 partition drivers have no parasitics (the ECO's 47 open nets in six copies) | `checks-final-2` |
-| Partition utilization | 54% | 51.6% routed (miss, in `signoff/pending`) | `pipe-be-5` |
+| Flat timing, both levels | no violation | setup -42.1 ps at SS (`scan_in[6]` into `u_pipe3`), -8.1 ps from `u_pipe3/rec_valid`; hold met in func_on and func_off (+4.0 ps at FF), -122.4 ps at SS in scan_shift | `checks-final-3`, e3c6475 |
+| Clock skew between levels | partition flops within 50 ps of the top's | +32.3 ps at SS, +31.3 ps at FF | `checks-final-3`, e3c6475 |
+| Partition utilization | 54% | 51.6% routed (miss, in `signoff/pending`) | `pipe-be-5`, `checks-final-3` |
 | Die | 3:2, two rows of three | 517.664 x 345.205 um (178,700 um2) | floorplan of `top-be-3` |
-| Plain top channels | at most 12 um | 5.02 um (routed) | `top-be-5`, `checks-final-2` |
-| SLVT share | at most 25% of cells | partition 18.1%, top 9.9%, unit 17.8% (routed) | `pipe-be-4`, `top-be-5`, `checks-final-2` |
-| Global-route overflow | none | 0 at both levels | `pipe-be-4`, `top-be-5` |
+| Plain top channels | at most 12 um | 5.02 um (routed) | `top-be-6`, `checks-final-3` |
+| SLVT share | at most 25% of cells | partition 18.1%, top 10.5%, unit 17.9% (routed) | `pipe-be-5`, `top-be-6`, `checks-final-3` |
+| Global-route overflow | none | 0 at both levels | `pipe-be-4`, `top-be-6` |
 | Detailed route | no violation | partition 0, no net open after the ECO; top 0 after five passes | `pipe-be-5`, `top-be-6` |
-| Static IR of the top grid | at most 2.1% | sign-off at the workload: VDD 0.83%, VSS 0.99%, VDD_PIPE without current (no partition power given); estimate at 1.25 times the planned power on the previous outline: VDD 1.33%, VDD_PIPE 1.90%, VSS 1.92% | `signoff-top-2`; `top-ir-4`, ea40044 |
+| Static IR of the top grid | at most 2.1% | sign-off at the workload, fed at the bumps: VDD 0.89%, VDD_PIPE 0.48% (99.5 mW of pipes), VSS 0.52% | `signoff-top-3b` on `top-be-6` |
 | Static IR of the partition grid | at most 0.3% | VDD_PIPE 0.272%, VSS 0.267% at the workload's 16.6 mW (sign-off) | `signoff-pipe-4`, e3c6475 |
 | Mutants | 26 of 30, and 14 of 20 in control logic | top 27 and 18, partition 26 and 19 | `bench-verif-1`, 6884530 |
 | Coverage | 90% of lines and branches | lines 100% at both levels, branches 99.88% (top) and 99.84% (partition) | `bench-verif-1`, 6884530 |
