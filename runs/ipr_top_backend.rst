@@ -62,6 +62,9 @@ database was thrown away:
    setup slow outputs: worst -28.3 ps, total -28.3 ps over 1 endpoints
    hold fast clk: worst 4.0 ps, total 0.0 ps over 0 endpoints
 
+The routed top (``runs/ipr_top_routed.png``, from this run's finish stage) shows the clock and reset
+pins beside the inverse-transform pins on the west edge.
+
 The final report, one session a mode and corner on the final SPEF:
 
 .. code-block:: text
