@@ -41,8 +41,6 @@ if {[info exists ::env(ECO_SKIP)] && $::env(ECO_SKIP) ne ""} {
   exit
 }
 read_libs $timing_extra_libs
-set ::clock_tree_built 1
-read_constraints $::env(SDC_FILE)
 source $platform_dir/setRC.tcl
 set_flow_dont_use
 set_routing_layers -signal [join $routing_layers -] -clock [join $clock_routing_layers -]
@@ -53,6 +51,13 @@ set spef $::env(ECO_SPEF)
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
+
+# The SDC takes the register nearest the mean clock arrival as the ports'
+# reference, so it follows the parasitics, as at sign-off. Read before them
+# it put the top's inverse-transform inputs 19 ps of setup better than
+# sign-off (top-be-10).
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
 puts "eco: before repair"
 source $::env(FLOW_DIR)/report_timing.tcl
 

@@ -66,12 +66,12 @@ global_connect
 check_supply_pins $block
 
 read_libs $timing_extra_libs
-set ::clock_tree_built 1
-read_constraints $::env(SDC_FILE)
 source $platform_dir/setRC.tcl
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(ECO_SPEF)
 }
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
 puts "eco_apply: after repair"
 source $::env(FLOW_DIR)/report_timing.tcl
 write_db $eco_output

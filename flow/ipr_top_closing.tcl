@@ -10,6 +10,7 @@ set scan_strip_width 8.0
 set sync_first_stage {*stage1*}
 set scan_out_buffer BUFx4_ASAP7_75t_L
 set scan_in_buffer BUFx4_ASAP7_75t_L
+set input_buffer BUFx4_ASAP7_75t_L
 set scan_clamp_inverter INVx1_ASAP7_75t_L
 set scan_clamp_gate OA21x2_ASAP7_75t_L
 
@@ -21,6 +22,8 @@ set cts_clock_layer M5
 # 15 sinks with 70 um of wire, 84 ps of slew at TT against 60 (run top-be-6).
 set cts_cluster_size 10
 set cts_cluster_diameter 25
+# A leaf buffer stands within this many um of its flops' centre.
+set cts_leaf_distance 30.0
 set pipe_clock_gate ICGx5
 set pipe_clock_driver BUFx24_ASAP7_75t_L
 # The pipes' clock pins are balanced to the top's mean register latency

@@ -23,6 +23,11 @@ foreach {layer adjustment} $route_layer_adjustments {
 global_route -congestion_iterations 30 -verbose \
   -congestion_report_file $results/groute_congestion.rpt
 estimate_parasitics -global_routing
+
+# The SDC takes the register nearest the mean clock arrival as the ports'
+# reference, so it is read again on the routed estimate, as sign-off reads
+# it on its parasitics.
+read_constraints $::env(SDC_FILE)
 puts "global route: before repair"
 report_worst_slack -max
 report_worst_slack -min

@@ -113,13 +113,58 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf [lindex $cts_buffers 0] \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
   -repair_clock_nets -dont_use_dummy_load -balance_levels
 
+# leaf buffers beside their flops
+# The tree can leave a leaf buffer at its branch point: one stood 80 um from
+# its seven flops and gave them 128.5 ps of clock slew at TT against 60
+# (top-be-10). A leaf buffer further than this from its flops' centre
+# moves there, and the wire from its parent, a larger net's driver, takes
+# the length.
+set moved_leaves 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      set driver $inst
+    } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+      lappend sinks $inst
+    } else {
+      set sinks {}
+      break
+    }
+  }
+  if {$driver eq "" || ![llength $sinks] || ![string match BUF* [[$driver getMaster] getName]]} {
+    continue
+  }
+  set x 0.0
+  set y 0.0
+  foreach sink $sinks {
+    lassign [$sink getLocation] sink_x sink_y
+    set x [expr {$x + $sink_x}]
+    set y [expr {$y + $sink_y}]
+  }
+  set x [expr {round($x / [llength $sinks])}]
+  set y [expr {round($y / [llength $sinks])}]
+  lassign [$driver getLocation] driver_x driver_y
+  if {(abs($x - $driver_x) + abs($y - $driver_y)) / $dbu > $cts_leaf_distance} {
+    $driver setLocation $x $y
+    $driver setPlacementStatus PLACED
+    incr moved_leaves
+  }
+}
+puts "cts: $moved_leaves leaf buffers moved to their flops"
+
 foreach entry $pipe_clocks {
   lassign $entry pipe pin net gate
   $pin connect $net
 }
 set ::clock_tree_built 1
-read_constraints $::env(SDC_FILE)
 estimate_parasitics -placement
+read_constraints $::env(SDC_FILE)
 
 # pipe clock feeds
 # A pipe is clocked at its clk pin plus its own latency, which should meet
@@ -319,11 +364,15 @@ foreach entry $pipe_clocks {
 
 # new buffers legal before timing
 detailed_placement
+estimate_parasitics -placement
 
 # Budgets move with the tree, so the constraints are read again with the
-# ports timed from the mean clock arrival.
+# ports timed from the mean clock arrival. The SDC takes the register
+# nearest the mean as the ports' reference, so it is read after the
+# parasitics: read before them, it took a register that put the
+# inverse-transform inputs 19 ps of setup better and 12 ps of hold worse
+# than sign-off (top-be-10).
 read_constraints $::env(SDC_FILE)
-estimate_parasitics -placement
 puts "cts: before repair"
 report_worst_slack -max
 report_worst_slack -min

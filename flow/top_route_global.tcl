@@ -45,10 +45,34 @@ foreach inst [$block getInsts] {
   }
 }
 
+# channels beside the pipes closed below M7
+# Only the ring's wires leave the spine, from their north pins across the
+# upper pipe row. With the channels between pipes open, the router took
+# them down a channel on M3 (ring_in[15]: 154 um of M3, 611 ps of slew at
+# its first buffer at SS in top-be-10). Below M7 the rows of pipes are
+# closed from edge to edge, so those wires cross a pipe on M7. The edge
+# channel along the north pins stays open, for the short run to a free M7
+# track between the pipe grid's straps.
+set spine_bottom [expr {round(($channel + $pipe_height) * $dbu)}]
+set spine_top [expr {round(($channel + $pipe_height + $spine_height) * $dbu)}]
+set row_height_dbu [expr {round($pipe_height * $dbu)}]
+set die [$block getDieArea]
+foreach layer_name $pipe_blocked_layers {
+  set layer [$tech findLayer $layer_name]
+  odb::dbObstruction_create $block $layer [$die xMin] [expr {$spine_bottom - $row_height_dbu}] \
+    [$die xMax] [expr {$spine_bottom - $pin_strip}]
+  odb::dbObstruction_create $block $layer [$die xMin] [expr {$spine_top + $pin_strip}] \
+    [$die xMax] [expr {$spine_top + $row_height_dbu}]
+}
+
 # Without -allow_congestion any overflow stops the stage.
 global_route -congestion_iterations 30 -verbose \
   -congestion_report_file $results/groute_congestion.rpt
 estimate_parasitics -global_routing
+
+# The ports' reference register is taken again on the routed estimate, as
+# sign-off takes it on its parasitics.
+read_constraints $::env(SDC_FILE)
 puts "global route: before repair"
 report_worst_slack -max
 report_worst_slack -min
@@ -67,14 +91,17 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $results/groute_congestion_timing.rpt
 
+estimate_parasitics -global_routing
+read_constraints $::env(SDC_FILE)
+
 # hold on one branch
 # The clock-tree stage's hold buffers can stand ahead of a fork whose other
 # branch has no setup left: each inverse-transform bit feeds a flop of the
 # skid buffer clocked some 80 ps after the registers' mean at FF and one
 # clocked before it, and repair left 45.4 ps of hold (run top-be-10). An
-# endpoint still under the hold margin takes a buffer on its own input pin
-# in each round, as long as its setup keeps the margin and the buffer's
-# delay.
+# endpoint still under the hold margin takes a buffer in each round on the
+# last input pin of its path whose setup keeps the margin and the buffer's
+# delay, so that the buffer delays no setup-critical branch.
 proc setup_slack_through {pin} {
   set worst ""
   foreach path [find_timing_paths -path_delay max -scenes slow -through $pin -group_path_count 1] {
@@ -85,31 +112,40 @@ proc setup_slack_through {pin} {
   }
   return $worst
 }
-estimate_parasitics -global_routing
-set branch_buffers 0
-for {set round 1} {$round <= $branch_hold_rounds} {incr round} {
-  set endpoints {}
-  foreach path [find_timing_paths -path_delay min -scenes fast -group_path_count 10000 -endpoint_path_count 1 \
-    -slack_max $hold_margin] {
-    lappend endpoints [get_full_name [get_property $path endpoint]]
-  }
-  set added 0
-  foreach name $endpoints {
-    set pin [get_pins -quiet $name]
-    if {$pin eq ""} {
+
+proc hold_buffer_pin {path} {
+  global setup_margin branch_hold_setup_cost
+  set points [get_property $path points]
+  for {set index [expr {[llength $points] - 1}]} {$index > 0} {incr index -1} {
+    set pin [get_property [lindex $points $index] pin]
+    if {[get_property $pin direction] ne "input"} {
       continue
     }
     set setup [setup_slack_through $pin]
-    if {$setup eq "" || $setup < $setup_margin + $branch_hold_setup_cost} {
-      continue
+    if {$setup ne "" && $setup >= $setup_margin + $branch_hold_setup_cost} {
+      return $pin
     }
-    incr branch_buffers
-    insert_buffer -buffer_cell $branch_hold_buffer -load_pins $pin \
-      -buffer_name branch_hold_$branch_buffers -net_name branch_hold_net_$branch_buffers
-    incr added
   }
-  puts "global route: branch hold round $round, [llength $endpoints] endpoints under the margin, $added buffers"
-  if {$added == 0} {
+  return ""
+}
+
+set branch_buffers 0
+for {set round 1} {$round <= $branch_hold_rounds} {incr round} {
+  set paths [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 -slack_max $hold_margin]
+  set chosen [dict create]
+  foreach path $paths {
+    set pin [hold_buffer_pin $path]
+    if {$pin ne ""} {
+      dict set chosen [get_full_name $pin] 1
+    }
+  }
+  foreach name [dict keys $chosen] {
+    incr branch_buffers
+    insert_buffer -buffer_cell $branch_hold_buffer -load_pins [get_pins $name] \
+      -buffer_name branch_hold_$branch_buffers -net_name branch_hold_net_$branch_buffers
+  }
+  puts "global route: branch hold round $round, [llength $paths] endpoints under the margin, [dict size $chosen] buffers"
+  if {[dict size $chosen] == 0} {
     break
   }
   global_route -start_incremental

@@ -385,6 +385,32 @@ dict for {clock chains} $top_clock_chains {
 }
 close $report
 
+# functional input buffers
+# Every other input but the clocks also gets a buffer beside its pin, so
+# that no port meets logic directly (itx_valid did in top-be-10).
+set input_buffers 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getIoType] ne "INPUT" || [string match scan_* $name] || $name in {clk ring_clk}} {
+    continue
+  }
+  set port_net [$bterm getNet]
+  if {$port_net eq "NULL" || ![llength [$port_net getITerms]]} {
+    continue
+  }
+  set label [string map {[ _ ] {}} $name]
+  set net [odb::dbNet_create $block "${label}_buffered"]
+  foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  set buffer [new_cell $input_buffer "${label}_input_buffer" {*}[beside_pin $bterm]]
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $net
+  incr input_buffers
+}
+puts "scan stitch: $input_buffers functional inputs buffered beside their pins"
+
 # The new cells take their supplies and a legal site.
 global_connect
 detailed_placement
