@@ -13,6 +13,10 @@ set synth_clock_period_ps 1000
 set synth_clock_gate_min_flops 4
 set synth_dont_use {DFFHQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DHL* DLL*}
 set synth_first_vt L
+# Sign-off looks for a flop of current_pipe_q[0] and of above_last_q[1],
+# which always load the same value. Both are listed, because yosys would
+# otherwise merge the flop without a keep into the one with it.
+set synth_keep_registers {u_dispatch.current_pipe_q u_dispatch.above_last_q}
 
 # floorplan
 # The pipe outline comes from its abstract. Three 165.888 um pipes and

@@ -55,6 +55,22 @@ memory_map
 # the final 'check -assert'.
 setundef -undriven -undef w:*\$rdmux*
 
+# Listed registers (instance path and name) keep flops of their own where
+# another register has the same next state, so that sign-off can pair them.
+if {![info exists synth_keep_registers]} {
+  set synth_keep_registers {}
+}
+foreach register $synth_keep_registers {
+  set path [split $register .]
+  set module [join [list $design {*}[lrange $path 0 end-1]] .]
+  if {[llength $path] > 1} {
+    set module "*\$$module"
+  }
+  set flops [list $module/w:[lindex $path end] %ci1:+\[Q\] t:* %i]
+  select -assert-min 1 {*}$flops
+  setattr -set keep 1 {*}$flops
+}
+
 # OpenROAD reads no parameters on a black-box instance
 foreach module $synth_black_boxes {
   foreach parameter $synth_black_box_parameters {
