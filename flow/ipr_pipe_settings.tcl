@@ -13,13 +13,15 @@ set synth_dont_use {DFFHQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DHL* 
 set synth_first_vt L
 
 # floorplan
-# The scan netlist holds 8,730 um2 of cells. With 16% for the tree and
-# repair, 100 um2 of taps and 2,127 um2 of SRAM it needs 12,354 um2, and at
-# 54% a core of 22,880 um2. The spine-facing edge is 165.888 um, a multiple
-# of the site and of the M5 and M7 pitches (48 x 3.456 um). The core is
-# 164.808 um wide and 138.24 um (512 rows) tall, 22,783 um2.
+# The routed partition of run pipe-be-5 holds 11,761 um2 (9,556 of cells
+# after the tree and repair, 78 of taps, 2,127 of SRAM), so 54% needs a core
+# of 21,780 um2. The spine-facing edge stays 165.888 um, a multiple of the
+# site and of the M5 and M7 pitches (48 x 3.456 um), and the pin map with it.
+# Only the height shrinks: the core is 164.808 um wide and 131.76 um (488
+# rows) tall, 21,715 um2. The top keeps its 3:2 die, and its spine takes
+# the height given up.
 set die_width 165.888
-set die_height 139.32
+set die_height 132.84
 set core_margin 0.54
 set utilization_target 54
 set pin_edge bottom
