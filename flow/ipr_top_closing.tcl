@@ -41,8 +41,9 @@ set hold_margin 5
 set repair_slew_margin 50
 set repair_cap_margin 30
 set setup_margin 5
-# Hold left after repair is mended on the endpoint's own branch at global
-# route, a buffer a round, while setup keeps the margin and this much more.
+# Hold is mended on the branch with setup to spare ahead of generic hold
+# repair at the tree and at global route, and after it at global route, a
+# buffer a round, while setup keeps the margin and this much more.
 set branch_hold_buffer BUFx2_ASAP7_75t_R
 set branch_hold_rounds 6
 set branch_hold_setup_cost 35

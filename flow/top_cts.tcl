@@ -2,6 +2,7 @@
 
 source $::env(FLOW_DIR)/asap7.tcl
 source $::env(FLOW_DIR)/flow_checks.tcl
+source $::env(FLOW_DIR)/hold_branch.tcl
 set design $::env(DESIGN)
 set results $::env(RESULTS)
 source $::env(SETTINGS)
@@ -381,6 +382,10 @@ write_db $results/7_cts_tree.odb
 
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -skip_buffer_removal -setup_margin $setup_margin -repair_tns 100 -max_iterations $setup_repair_iterations
+mend_hold_on_branches cts_hold {
+  detailed_placement
+  estimate_parasitics -placement
+}
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent $hold_buffer_percent
 
 detailed_placement

@@ -2,6 +2,7 @@
 
 source $::env(FLOW_DIR)/asap7.tcl
 source $::env(FLOW_DIR)/flow_checks.tcl
+source $::env(FLOW_DIR)/hold_branch.tcl
 set design $::env(DESIGN)
 set results $::env(RESULTS)
 source $::env(SETTINGS)
@@ -86,6 +87,12 @@ global_route -end_incremental -congestion_report_file $results/groute_congestion
 
 estimate_parasitics -global_routing
 repair_timing -setup -skip_buffer_removal -setup_margin $setup_margin -repair_tns 100
+mend_hold_on_branches groute_branch {
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 global_route -start_incremental
 detailed_placement
@@ -94,60 +101,8 @@ global_route -end_incremental -congestion_report_file $results/groute_congestion
 estimate_parasitics -global_routing
 read_constraints $::env(SDC_FILE)
 
-# hold on one branch
-# The clock-tree stage's hold buffers can stand ahead of a fork whose other
-# branch has no setup left: each inverse-transform bit feeds a flop of the
-# skid buffer clocked some 80 ps after the registers' mean at FF and one
-# clocked before it, and repair left 45.4 ps of hold (run top-be-10). An
-# endpoint still under the hold margin takes a buffer in each round on the
-# last input pin of its path whose setup keeps the margin and the buffer's
-# delay, so that the buffer delays no setup-critical branch.
-proc setup_slack_through {pin} {
-  set worst ""
-  foreach path [find_timing_paths -path_delay max -scenes slow -through $pin -group_path_count 1] {
-    set slack [get_property $path slack]
-    if {$worst eq "" || $slack < $worst} {
-      set worst $slack
-    }
-  }
-  return $worst
-}
-
-proc hold_buffer_pin {path} {
-  global setup_margin branch_hold_setup_cost
-  set points [get_property $path points]
-  for {set index [expr {[llength $points] - 1}]} {$index > 0} {incr index -1} {
-    set pin [get_property [lindex $points $index] pin]
-    if {[get_property $pin direction] ne "input"} {
-      continue
-    }
-    set setup [setup_slack_through $pin]
-    if {$setup ne "" && $setup >= $setup_margin + $branch_hold_setup_cost} {
-      return $pin
-    }
-  }
-  return ""
-}
-
-set branch_buffers 0
-for {set round 1} {$round <= $branch_hold_rounds} {incr round} {
-  set paths [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 -slack_max $hold_margin]
-  set chosen [dict create]
-  foreach path $paths {
-    set pin [hold_buffer_pin $path]
-    if {$pin ne ""} {
-      dict set chosen [get_full_name $pin] 1
-    }
-  }
-  foreach name [dict keys $chosen] {
-    incr branch_buffers
-    insert_buffer -buffer_cell $branch_hold_buffer -load_pins [get_pins $name] \
-      -buffer_name branch_hold_$branch_buffers -net_name branch_hold_net_$branch_buffers
-  }
-  puts "global route: branch hold round $round, [llength $paths] endpoints under the margin, [dict size $chosen] buffers"
-  if {[dict size $chosen] == 0} {
-    break
-  }
+# hold left after repair, on the branch that has setup to spare
+mend_hold_on_branches groute_hold {
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental

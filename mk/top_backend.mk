@@ -17,7 +17,7 @@ $(TOP_DIR)/6_scan.odb $(TOP_DIR)/scan_chains.txt &: $(TOP_DIR)/stamps/scan
 ipr_top-scan: $(TOP_DIR)/6_scan.odb
 
 $(TOP_DIR)/stamps/cts: $(TOP_DIR)/6_scan.odb FORCE
-	@$(STAMP) $@ $< $(FLOW)/top_cts.tcl $(TOP_TIMING_INPUTS)
+	@$(STAMP) $@ $< $(FLOW)/top_cts.tcl $(FLOW)/hold_branch.tcl $(TOP_TIMING_INPUTS)
 $(TOP_DIR)/7_cts.odb: $(TOP_DIR)/stamps/cts
 	$(TOP_CLOSING_ENV) $(OPENROAD) -log $(TOP_DIR)/cts.log $(FLOW)/top_cts.tcl
 	grep "^cts:" $(TOP_DIR)/cts.log
@@ -25,7 +25,7 @@ $(TOP_DIR)/7_cts.odb: $(TOP_DIR)/stamps/cts
 ipr_top-cts: $(TOP_DIR)/7_cts.odb
 
 $(TOP_DIR)/stamps/groute: $(TOP_DIR)/7_cts.odb FORCE
-	@$(STAMP) $@ $< $(FLOW)/top_route_global.tcl $(TOP_TIMING_INPUTS)
+	@$(STAMP) $@ $< $(FLOW)/top_route_global.tcl $(FLOW)/hold_branch.tcl $(TOP_TIMING_INPUTS)
 $(TOP_DIR)/8_groute.odb: $(TOP_DIR)/stamps/groute
 	$(TOP_CLOSING_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(TOP_DIR)/route_global.log $(FLOW)/top_route_global.tcl
 	grep -A12 "Final congestion report" $(TOP_DIR)/route_global.log | tail -13
