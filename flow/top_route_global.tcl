@@ -74,6 +74,14 @@ estimate_parasitics -global_routing
 # The ports' reference register is taken again on the routed estimate, as
 # sign-off takes it on its parasitics.
 read_constraints $::env(SDC_FILE)
+
+# The north pins' wires cross a pipe row on M7, where no buffer can stand,
+# so repair leaves them whole. With repair free to buffer them, the first
+# attempt of top-be-11 stopped in the reroute after repair_design with
+# GRT-0232.
+foreach port [get_ports {ring_in* ring_out*}] {
+  set_dont_touch [get_nets [get_full_name $port]]
+}
 puts "global route: before repair"
 report_worst_slack -max
 report_worst_slack -min

@@ -1,6 +1,76 @@
 Top back end: scan, clock trees, routing and views
 ==================================================
 
+Run ``top-be-11``
+-----------------
+
+The top rebuilt from synthesis on the partition of ``pipe-be-5`` (commits a837625, c6d9e36, the
+branch-hold commit after them and the north-net rule in the commit of this record), with ``make
+THREADS=5 -o build/ipr_pipe/abstract/...`` so that the partition was not rebuilt under the changed
+shared scripts. It was judged at global route and not routed further in this round.
+
+The main finding came from the inputs of ``top-be-10``. The SDC takes the register nearest the mean
+clock arrival as the reference of every port budget. The flow's repair sessions read the SDC before
+any parasitics existed, so they took another reference register than sign-off, which reads its SPEF
+first. Two sessions on the final database of ``top-be-10`` with both corners loaded show it:
+
+==================================== ============ ============ ============
+Session                              Input setup  Input hold   Input hold
+                                     SS           FF           SS
+==================================== ============ ============ ============
+SDC read, then SPEF (as the ECO did) +5.1 ps      -39.6 ps     -24.0 ps
+SPEF read, then SDC                  -13.7 ps     -27.1 ps     -4.1 ps
+sign-off (``signoff-top-4``)         -13.5 ps     -28.0 ps     -3.3 ps
+==================================== ============ ============ ============
+
+Every repair session now reads the SDC once its parasitics are in (clock tree, global route, ECO,
+and the partition's global route). With the correct view, generic hold repair was then seen to
+buffer each inverse-transform bit ahead of the fork into its two skid flops and to leave the early
+one -18.5 ps of setup after the tree. Hold is now mended first on the branch with setup to spare
+(``flow/hold_branch.tcl``), then by generic repair:
+
+.. code-block:: text
+
+   cts_hold: round 1, 989 hold endpoints under the margin, 988 buffers
+   cts_hold: round 6, 93 hold endpoints under the margin, 3 buffers
+   groute_branch: round 1, 359 hold endpoints under the margin, 296 buffers
+   groute_branch: round 5, 64 hold endpoints under the margin, 0 buffers
+
+The other changes: every input but the clocks gets a buffer beside its pin (173 ports,
+``itx_valid`` met logic directly before), five clock leaf buffers further than 30 um from their
+flops' centre moved there, synthesis keeps ``current_pipe_q`` and ``above_last_q`` on flops of their
+own, and below M7 the pipe rows are closed from edge to edge. With the channels between pipes open,
+``ring_in[15]`` had run 154 um of M3 and 74 um of M4 down a channel (611 ps of slew at SS in
+``signoff-top-4``). The ring port nets' guides are now 11,772 um of M7 against 408 um of M3. A first
+attempt with the rows closed stopped in the reroute after ``repair_design`` with GRT-0232, and the
+north port nets are now left whole by repair (``set_dont_touch``). A scratch run that closed the north
+edge channel as well overflowed by 14,476, since M7 over the pipes has no horizontal tracks.
+
+=============================== ============== ============== ===============================================
+Global route, flow view         ``top-be-10``  ``top-be-11``  Note
+=============================== ============== ============== ===============================================
+clk setup, SS                   +21.6 ps       +3.6 ps
+input setup, SS                 +1.8 ps        +5.7 ps        ``top-be-10`` read 19 ps too well
+output setup, SS                +5.5 ps        +1.2 ps
+clk hold, FF                    +5.0 ps        +5.0 ps
+input hold, FF                  -45.4 ps       -14.4 ps       2 endpoints, against 228
+overflow                        0              0
+cells                           not read       17,284
+=============================== ============== ============== ===============================================
+
+What failed or was not checked
+------------------------------
+
+* Two hold endpoints are left at global route: ``itx_data[105]`` into ``input_taken_data[105]``
+  (-14.4 ps at FF) and ``itx_valid`` into ``itx_ready`` (-3.0 ps). No pin of either path had setup
+  to spare for a buffer.
+* The run was not routed, so there is no extracted timing, slew or sign-off figure for it. Whether
+  the ring inputs now meet the slew limit, whether the moved leaves meet the clock slew limit and
+  whether sign-off's RTL check pairs the dispatcher's registers are open until the top is routed on
+  the partition of the new outline (165.888 x 132.84 um).
+* The 2,103 branch buffers at the tree are more than generic repair would have added, since each
+  goes on one endpoint's own path.
+
 Runs ``top-be-7`` to ``top-be-10``
 ----------------------------------
 
