@@ -325,31 +325,43 @@ output budget by 26.9 ps on 282 ps of wire over the partitions. The ring's data 
 the requirements place them, and still cross a partition row unbuffered. They have 2.5 ns outside
 of a 5 ns period.
 
-The outline is sized from the partition's scan netlist, 8,730 um2 of cells with every flop swapped
-for ``SDFHx1``:
+The outline was first sized from the partition's scan netlist, 8,730 um2 of cells with every flop
+swapped for ``SDFHx1``, with 16% allowed for the tree and repair: a 165.888 x 139.32 um partition
+(512 rows). The routed partition of run ``pipe-be-5`` came out at 51.6% on that core, since its
+cells grew by 9.5% and not 16%, so the outline is now sized from that routed area:
 
 ====================================== ====================================================
 Item                                   Value
 ====================================== ====================================================
-cells after growth (16% for the tree   8,730 x 1.16 + 100 (taps) = 10,227 um2
-and repair, taps measured at 87 um2)
+routed cells (run ``pipe-be-5``)       9,556 um2 after the tree and repair, 78 um2 of taps
 SRAMs                                  1,404 + 2 x 361 = 2,127 um2 (256x128 is 16.72 x 84 um,
                                        128x64 is 16.72 x 21.6 um)
-core at 54% utilization                12,354 / 0.54 = 22,878 um2
-partition outline                      165.888 x 139.32 um (core 164.808 x 138.24 um, 22,783 um2)
+core at 54% utilization                11,761 / 0.54 = 21,780 um2
+partition outline                      165.888 x 132.84 um (core 164.808 x 131.76 um, 488 rows,
+                                       21,715 um2)
 die width                              3 x 165.888 + 4 x 5 (channels) = 517.664 um
 die height at 3:2                      345.11 um, trimmed to 345.205 um (below)
-spine height                           345.205 - 2 x 139.32 - 2 x 5 = 56.565 um
+spine height                           345.205 - 2 x 132.84 - 2 x 5 = 69.525 um
 die area                               178,700 um2
 ====================================== ====================================================
 
-The spine-facing edge is a multiple of the site and of the M5 and M7 pitches (48 x 3.456 um), and the
-core height is 512 rows. The spine is trimmed by less than a row so that the upper partitions' halo
-starts in the middle of a row, because a rail on a row edge that touches the halo loses its strap vias
-and is left unconnected. Plain channels between partitions and at the die edge are 5 um, under the
-12 um limit, and the spine gives about 2,060 horizontal tracks on M4 and M6 against a worst cut of
-about 500 wires (the TU bus, the edge collection chain, the broadcast bus and the merge chain). The
-top's settings read the partition outline from its abstract and derive the die from it.
+The spine-facing edge is a multiple of the site and of the M5 and M7 pitches (48 x 3.456 um), and
+only the partition's height changed, so its pin map stands. The die keeps its size, and the spine
+takes the height that the partitions gave up. The spine is trimmed by less than a row so that the
+upper partitions' halo starts in the middle of a row, because a rail on a row edge that touches the
+halo loses its strap vias and is left unconnected. Plain channels between partitions and at the die
+edge are 5 um, under the 12 um limit, and the spine gives about 2,530 horizontal tracks on M4 and M6
+against a worst cut of about 500 wires (the TU bus, the edge collection chain, the broadcast bus and
+the merge chain). The top's settings read the partition outline from its abstract and derive the die
+from it.
+
+Below M7 the rows of partitions are closed from the die's west edge to its east edge, channels
+included, so that a ring wire from the north edge crosses a row on M7 over the partitions and does
+not run down a 5 um channel on M3 and M4. In run ``top-be-10`` ``ring_in[15]`` had taken 154 um of M3
+and 74 um of M4 down a channel and reached 611 ps of slew at SS. The channels along the north and
+south die edges stay open. Every input but the clocks has a buffer beside its pin, and clock leaf
+buffers more than 30 um from the centre of their flops are moved to that centre after the tree is
+built.
 
 Inside a partition the 256x128 SRAM (``u_line``) stands flush with the edge away from the spine, R0,
 with the two 128x64 SRAMs (``u_edge``, ``u_left``) beside it and their pins facing the logic. Each

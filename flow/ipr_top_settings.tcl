@@ -21,9 +21,9 @@ set synth_keep_registers {u_dispatch.current_pipe_q u_dispatch.above_last_q}
 # floorplan
 # The pipe outline comes from its abstract. Three 165.888 um pipes and
 # four 5 um channels make the die 517.664 um wide, and 3:2 makes it
-# 345.1 um tall. Two 139.32 um rows and two 5 um edge channels leave
-# 56.57 um for the spine, about 2,060 tracks on M4 and M6 against a worst
-# cut of about 500 wires.
+# 345.1 um tall. Two 132.84 um rows and two 5 um edge channels leave
+# about 69.5 um for the spine, about 2,530 tracks on M4 and M6 against a
+# worst cut of about 500 wires.
 set lef_file [open $pipe_abstract/ipr_pipe.lef]
 set lef_text [read $lef_file]
 close $lef_file
