@@ -1,6 +1,29 @@
 Partition back end: scan, clock tree and routing
 ================================================
 
+Run ``pipe-be-6``
+-----------------
+
+The partition rebuilt from synthesis on the outline of 165.888 x 132.84 um (core 488 rows, commit
+f56a80b, with the repair sessions reading the SDC after their parasitics from commit a837625), with
+``make THREADS=8`` and detailed routing at 8 threads. It was sized so that the routed area of
+``pipe-be-5`` gives 54% utilization.
+
+================================ ================ ============ ====================================
+Stage                            Setup WNS        Hold         Other
+================================ ================ ============ ====================================
+global route (flow view, SS and  -1.5 ps clk,     +6.0 ps FF   overflow 0, usage 38.2%
+FF)                              -24.5 ps inputs               (``pipe-be-5``: -1.6 and -32.7 ps)
+                                 (11 endpoints)
+detailed route                   not timed        not timed    0 violations after 5 passes (18,127,
+                                                               2,151, 1,314, 34, 0), 2 h 53 min
+================================ ================ ============ ====================================
+
+The router reported ``Design area 11669 um^2 54% utilization``. The ECO stage ran; the run stopped
+in the finish stage when the machine it ran on was shut down, so its ECO figures were not read, it
+has no final report, GDS, views or sign-off, and its databases are gone. It is rebuilt from the same commit's content as
+``pipe-be-7``.
+
 Run ``pipe-be-5``
 -----------------
 

@@ -67,6 +67,17 @@ this run did not cure it. The inverse-transform inputs are worse than before, as
 ``runs/ipr_top_backend.rst`` describes. The rtl check reads the same 1,225 registers as in
 ``signoff-top-3b``; its pending row now names the merged register as the cause.
 
+Run ``signoff-top-4r``
+----------------------
+
+``signoff run signoff/ipr_top.toml --only rtl``, into its own folder, on the layout of
+``top-be-10`` once the machine's ``signoff`` had become version 1.6d, to try the ``tool:`` row again.
+The check failed its registers item as before, with 1,225 of 2,148 registers' next states differing
+from the RTL, the fan-out of the merged register. The run's log was lost with the machine it ran on,
+so its line is not quoted here. Top synthesis now keeps ``current_pipe_q`` and ``above_last_q`` on
+flops of their own (commit c6d9e36); whether the check then pairs them is open until a top built with
+it is routed and signed off.
+
 Run ``signoff-top-3``
 ---------------------
 
