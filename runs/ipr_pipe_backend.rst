@@ -1,6 +1,51 @@
 Partition back end: scan, clock tree and routing
 ================================================
 
+Run ``pipe-be-7``
+-----------------
+
+The partition of ``pipe-be-6`` rebuilt from synthesis on a new machine, at commit 3071468 (its
+partition inputs have the content of f56a80b), with ``make THREADS=8 ROUTE_THREADS=12
+ipr_pipe-final ipr_pipe-final_report ipr_pipe-abstract``. Up to global route every figure equals
+that of ``pipe-be-6``, and the detailed router, at 12 threads in place of 8, went through the same
+five passes (18,127, 2,151, 1,314, 34 and 0 violations) in 1 h 25 min, at a peak of 24.9 GB.
+
+================================ ================ ============ ====================================
+Stage                            Setup WNS        Hold         Other
+================================ ================ ============ ====================================
+global route (flow view)         -1.5 ps clk,     +6.0 ps FF   overflow 0
+                                 -24.5 ps inputs
+ECO, before repair (extracted)   -23.5 ps inputs  +4.4 ps FF   12 input endpoints under 0
+                                 (12 endpoints),
+                                 +6.3 ps clk
+ECO, after 27 setup swaps        +5.2 ps inputs   +4.4 ps FF
+ECO, after 24 hold swaps         unchanged        +6.0 ps FF   51 swaps made by odb, no wire changed
+final report (one session a      +5.3 ps inputs,  +6.0 ps FF   utilization 53.7%
+mode and corner)                 +6.3 ps clk
+================================ ================ ============ ====================================
+
+.. code-block:: text
+
+   func_on slow: final func_on slow clk setup: worst 6.3 ps
+   func_on slow: final func_on slow inputs setup: worst 5.3 ps
+   func_on slow: final func_on slow outputs setup: worst 51.4 ps
+   func_on slow: final func_on slow clock latency flops: 10248 pins, min 303.4, 5% 320.7, mean 345.2, 95% 368.4, max 387.3 ps
+   func_on slow: final utilization 53.7% (cells 66828, 9542 um2, macros 2127 um2, core 21715 um2)
+   func_on fast: final func_on fast clk hold: worst 6.0 ps
+   func_on fast: final func_on fast inputs hold: worst 6.5 ps
+   scan_shift fast: final scan_shift fast clk hold: worst 7.0 ps
+
+The own utilization check (``make check-utilization``) on its final database:
+
+.. code-block:: text
+
+   utilization ipr_pipe routed: 53.7% (66828 cells 9467 um2, 2553 taps 74 um2, 3 macros 2127 um2, core 21715 um2)
+   PASS utilization: routed 53.7% in build/ipr_pipe/final.odb, placed 51.3% (target 54% within 1 point)
+
+The cells of the routed partition are 56.9% RVT, 20.1% LVT and 22.9% SLVT at synthesis; the
+routed SLVT share was not counted in this round, since the own SLVT check needs the routed top as
+well. The picture ``runs/ipr_pipe_routed.png`` is of this run's final database.
+
 Run ``pipe-be-6``
 -----------------
 

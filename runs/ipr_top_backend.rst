@@ -1,6 +1,52 @@
 Top back end: scan, clock trees, routing and views
 ==================================================
 
+Run ``top-be-12``
+-----------------
+
+A look-ahead run of the top on the new partition outline before the partition was routed: the top
+from synthesis at commit 82c470f (``make BUILD=<scratch> PIPE_ABSTRACT_SOURCE=8_groute
+THREADS=3 ipr_top-groute``) on views written from the global-routed database of ``pipe-be-7``. Those
+views give the pipe 373.6 ps of internal clock latency, against 345.2 ps (mean) in the routed
+partition, so its figures are not sign-off figures; the run looked for faults of the floorplan and
+the flow. It placed and routed globally with no overflow on the 69.525 um spine.
+
+=============================== ============== ============== ===============================================
+Flow view                       after the tree global route   Note
+=============================== ============== ============== ===============================================
+clk setup, SS                   +7.1 ps        -51.2 ps       pipe 5's clock gate enable, see below
+input setup, SS                 -0.4 ps        -6.1 ps        ``lf_ready`` into the output skid's clock gate
+output setup, SS                +3.0 ps        +7.0 ps
+clk hold, FF                    +4.3 ps        +5.0 ps
+input hold, FF                  -16.2 ps       -21.7 ps       ``rst_n`` into its synchronizer's first stage
+overflow                        ..             0
+cells                           ..             16,430
+=============================== ============== ============== ===============================================
+
+.. code-block:: text
+
+   cts_hold: round 1, 828 hold endpoints under the margin, 827 buffers
+   cts_hold: round 6, 123 hold endpoints under the margin, 0 buffers
+   groute_branch: round 1, 161 hold endpoints under the margin, 46 buffers
+       0 |       0 |       0 |            0 |    +0.0% | -23.301 | -56.025 | u_core_reset_sync.stage1$_DFF_P_/D
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+Two causes were read from its paths:
+
+* ``rst_n`` into ``u_core_reset_sync.stage1``: generic hold repair added no buffer. The flow's
+  constraints time this input from the reference register, whose clock latency (810.5 ps at SS) the
+  arrival then holds, while its 1 ns bound ignored the capture clock's latency. That left 35.9 ps of
+  setup, and each hold buffer costs about 29 ps at SS. The flow's bound now keeps the capture clock's
+  latency (commit 35fce74), which leaves 726.5 ps on the same database; sign-off's own constraints,
+  which time ``rst_n`` from the clock edge alone, are unchanged.
+* ``u_pipe_clock_gate5.u_icg/ENA``: synthesis merges the power controller's six equal clock-enable
+  bits into one flop, which stands beside pipe 0's gate and drives all six gates along the spine.
+  The gates are clocked about 600 ps before the registers, so the enable has about 350 ps, and the
+  wire to pipe 5 took 230 ps. With the routed partition's lower latency this path gains about 30 ps.
+  Keeping the six bits apart in synthesis was tried: a keep on the word does not stop the bits from
+  merging after the word is sliced, and mapping the word to single-bit flops first stops Yosys's
+  ``keep_hierarchy -min_cost`` with an uncaught exception. It is left open.
+
 Run ``top-be-11``
 -----------------
 
