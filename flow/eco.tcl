@@ -186,6 +186,85 @@ if {$setup_after_hold < 0 && $setup_after_hold < $setup_before_hold - 0.5} {
 puts "eco: [llength $hold_swaps] swaps to a slower Vt for hold"
 report_slack_summary hold min fast {clk inputs outputs}
 
+# Slew by Vt: the driver of a pin over its slew limit at the slow corner
+# moves one step to a faster Vt (RVT to LVT to SLVT), and stays there only
+# if its paths keep the hold margin at the fast corner. Detailed routing
+# took one clock gate's enable to 329.4 ps against 320 in run pipe-be-7,
+# and the resizer mends slew only with new buffers or larger cells, which
+# would need a new route.
+proc faster_vt {master_name} {
+  if {![regexp {^(.*)_ASAP7_75t_(SL|L|R)$} $master_name -> base vt]} {
+    return ""
+  }
+  set next [dict get {R L L SL SL {}} $vt]
+  if {$next eq ""} {
+    return ""
+  }
+  return ${base}_ASAP7_75t_$next
+}
+proc slew_violators {} {
+  set report [file join [expr {[info exists ::env(TMPDIR)] ? $::env(TMPDIR) : "/tmp"}] eco_slew_[pid].txt]
+  report_check_types -max_slew -violators -scenes slow > $report
+  set in [open $report]
+  set lines [split [read $in] "\n"]
+  close $in
+  file delete $report
+  set pins {}
+  foreach line $lines {
+    if {[string match "*(VIOLATED)*" $line]} {
+      lappend pins [lindex $line 0]
+    }
+  }
+  return $pins
+}
+proc pin_hold_slack {pin} {
+  set worst ""
+  foreach path [find_timing_paths -path_delay min -scenes fast -through $pin -group_path_count 1] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+set slew_swaps {}
+for {set round 1} {$round <= 3} {incr round} {
+  set violators [slew_violators]
+  set swapped_this_round 0
+  foreach name $violators {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      puts "eco: slew round $round, $name is not a pin here"
+      continue
+    }
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      continue
+    }
+    set inst [get_cells -of_objects $driver]
+    set master [get_property $inst ref_name]
+    set faster [faster_vt $master]
+    if {$faster eq "" || [get_lib_cells -quiet */$faster] eq ""} {
+      puts "eco: slew round $round, $name: driver [get_full_name $inst] ($master) has no faster Vt"
+      continue
+    }
+    replace_cell $inst [lindex [get_lib_cells */$faster] 0]
+    set hold [pin_hold_slack $driver]
+    if {$hold ne "" && $hold < $hold_margin} {
+      replace_cell $inst [lindex [get_lib_cells */$master] 0]
+      puts [format "eco: slew round %d, %s: %s to %s undone, hold %.1f ps" $round $name $master $faster $hold]
+      continue
+    }
+    lappend slew_swaps [list [get_full_name $inst] $master $faster]
+    incr swapped_this_round
+  }
+  puts "eco: slew round $round, [llength $violators] pins over the limit, $swapped_this_round swaps"
+  if {$swapped_this_round == 0} {
+    break
+  }
+}
+puts "eco: [llength $slew_swaps] swaps to a faster Vt for slew, [llength [slew_violators]] pins still over"
+
 # the swaps, with a check that nothing else changed
 if {[net_signatures $block] ne $net_signatures_before} {
   error "eco: the repair changed more than threshold voltages"

@@ -58,6 +58,7 @@ signoff-top-4r      ipr_top    fb18365   sign-off, rtl     ..         ..        
 pipe-be-6           ipr_pipe   f56a80b   detailed route    -24.5      -89.5      +6.0 FF    0         0     22,037 die
 pipe-be-7           ipr_pipe   3071468   routed, GDS       +5.3       0          +6.0 FF    0         0     22,037 die
 top-be-12           ipr_top    82c470f   global route      -51.2      -57.3      -21.7 FF   0         none  178,700 die
+signoff-pipe-5      ipr_pipe   3071468   sign-off          +5.3       0          +6.0 FF    ..        0     22,037 die
 regeq-1             ipr_top    d2c18d3   own check         ..         ..         ..         ..        ..    ..
 bench-verif-2       both       60f5fc7   RTL simulation    ..         ..         ..         ..        ..    ..
 bench-verif-3       both       ce9134f   RTL simulation    ..         ..         ..         ..        ..    ..

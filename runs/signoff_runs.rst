@@ -7,6 +7,57 @@ what they left out. A run judges one level alone. The layouts still hold the rou
 unfinished violations, so the layout checks were expected to fail. The runs were made to find the
 rest of the work.
 
+Run ``signoff-pipe-5``
+----------------------
+
+``signoff run signoff/ipr_pipe.toml -j 8 --out build/so/pipe5``, a whole run, on the partition of
+``pipe-be-7`` (commit 3071468, outline 165.888 x 132.84 um). The lines it wrote (notes left out):
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 52 s
+   PASS  structure    7 of 7 items passed, 64 s
+   PASS  placement    4 of 4 items passed, 82 s
+   PASS  design       14 of 14 items passed, 86 s
+   PASS  grid         7 of 7 items passed, 142 s
+   PASS  crossings    2 of 2 items passed, 143 s
+   PASS  equiv        6 of 6 items passed, 516 s
+   PASS  lvs          7 of 7 items passed, 588 s
+   FAIL  electrical   11 of 13 items passed, 666 s
+           fail slew/func_on/SS: 1 pins over; worst u_gather/_13695_/ENA 0.3294 ns (at most 0.32)
+           fail slew/scan_shift/SS: 1 pins over; worst u_gather/_13695_/ENA 0.3294 ns (at most 0.32)
+   PASS  parasitics   3 of 3 items passed, 666 s
+   PASS  slack        36 of 36 items passed, 670 s
+   PASS  corners      11 of 11 items passed, 670 s
+   PASS  bench        15 of 15 items passed, 872 s
+   PASS  coverage     3 of 3 items passed, 979 s
+   PASS  macros       11 of 11 items passed, 1099 s
+   PASS  exceptions   3 of 3 items passed, 1434 s
+   PASS  constrained  19 of 19 items passed, 1435 s
+   PASS  clocks       10 of 10 items passed, 1435 s
+   PASS  sdc          20 of 20 items passed, 1436 s
+   PASS  drc          3 of 3 items passed, 1835 s
+   PASS  power        3 of 3 items passed, 1900 s
+   PASS  rtl          7 of 7 items passed, 2211 s
+   PASS  routing      6 of 6 items passed, 2275 s
+   PASS  ir           2 of 2 items passed, 2411 s
+   PASS  gatesim      24 of 24 items passed, 2624 s
+   PASS  mutants      2 of 2 items passed, 2681 s
+   FAIL  record       18 of 20 items passed, 0 s
+           fail core_area_um2: 21715, recorded as 22783 (within 456)
+           fail die_area_um2: 22037, recorded as 23112 (within 462)
+   figures: ... synth_cells=61724 die_area_um2=22037 core_area_um2=21715 cell_area_um2=9467.3 wire_length_um=4.7682e+05 power_mw=16.554 period_ns=1 setup_slack_ns=0.005305 hold_slack_ns=0.005999 ...
+   SIGNOFF FAIL ipr_pipe (not signed off): 26 passed; failed: electrical, record; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+The partition on its new outline passes 26 checks, the drc deck and LVS among them. Two fail. One
+enable pin of a clock gate in the edge gather reads 329.4 ps of slew at SS against 320 ps: its
+RVT NAND2x1 drives 20 fF of wire over 85 um, a figure that detailed routing set. The ECO stage now
+moves the driver of such a pin to a faster Vt if hold keeps its margin (commit after this record);
+that step has not yet run. The record check holds the areas recorded for the old outline of
+165.888 x 139.32 um, so it fails until a recording run on the new outline writes them again. The
+last SIGNOFF PASS of the partition stays ``signoff-pipe-4`` on ``pipe-be-5``, the old outline.
+
 Run ``signoff-top-4``
 ---------------------
 
