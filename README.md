@@ -9,21 +9,28 @@ with one 256x128 and two 128x64 SRAMs) are hardened once and placed six times on
 the edge crossbar, the skid buffers, the output merge, the register-ring node, the power controller
 and the clamps.
 
-![Routed partition on its 165.888 x 139.32 um outline (run pipe-be-3)](runs/ipr_pipe_routed.png)
+![Routed partition on its 165.888 x 132.84 um outline (run pipe-be-7)](runs/ipr_pipe_routed.png)
 
 The specification is `doc/spec.rst`, the port and register description `doc/interface.rst`, and the
 design review table `doc/design_review.rst`.
 
 ## Status
 
-The unit is **not signed off**. The partition is: run `signoff-pipe-4` gives **SIGNOFF PASS
-ipr_pipe** on the layout of run `pipe-be-5` (commit e3c6475), the first whole sign-off run to pass.
-Its ECO now finds threshold-voltage swaps in one session and makes them with odb in another, with no
-router open, so no wire is lost (the 47 open nets of `pipe-be-4` are gone), and it mends hold by
-moving cells to a slower Vt. The partition meets setup by 1.2 ps at SS and hold by 5.7 ps at FF,
-LVS and the router's checker find nothing, the drc deck finds no marker in its 48 sampled windows,
-and IR is 0.272% on VDD_PIPE and 0.267% on VSS against 0.3%. Its utilization of 51.6% still misses
-the 54% target, an own check that sign-off does not make.
+The unit is **not signed off**. The partition now stands on a smaller outline, 165.888 x 132.84
+um, sized so that its routed area gives the 54% utilization target. Run `pipe-be-7` (commit
+3071468) routed it with no violation, meets setup by 5.3 ps at SS and hold by 6.0 ps at FF, and the
+own utilization check passes at 53.7%. Sign-off on it (`signoff-pipe-5`) passes 26 checks, the drc
+deck, LVS, IR, rtl and gatesim among them, and fails two: one clock gate's enable at 329.4 ps of
+slew against 320 ps, and the record check, which still holds the areas of the old outline. The ECO
+stage now has a step that moves such a driver to a faster Vt; it is written and has not yet run.
+The partition's last SIGNOFF PASS is `signoff-pipe-4` on `pipe-be-5` (commit e3c6475), the old
+outline of 165.888 x 139.32 um.
+
+Everything below about the top comes from `top-be-10`, built on that old partition. The top has
+not yet been routed on the new outline; a look-ahead run (`top-be-12`, global route, on views
+from the partition before detailed routing) found two faults, one mended in the flow's constraints
+(commit 35fce74) and one left open (the merged clock-enable flop of the pipes' gates), as
+`runs/ipr_top_backend.rst` records.
 
 The top was rebuilt as run `top-be-10` (commit fb18365) on that partition, after three runs judged
 at global route. Its scan, `scan_en` and `test_mode` pins moved to the west and east edges, beside
@@ -44,11 +51,12 @@ Closed: the specification, interface and review table; the reference model with 
 (frozen); the testbench with its runs, mutants and coverage in CI; constraints for every mode; the
 flow from synthesis to GDS at both levels, with scan stitching, clock trees, global and detailed
 route to a clean end, a routed ECO stage that keeps every wire, fill, extraction and the hand-off
-views; the partition's sign-off (SIGNOFF PASS); the scan flush of every chain through the final
+views; the partition's sign-off on the old outline (SIGNOFF PASS, `signoff-pipe-4`); the scan flush of every chain through the final
 netlists; the four-state reset and power-off simulations; the UPF of both rails; the own checks with
 their failing inputs. Open: the top's sign-off (the inverse-transform input window, the ring inputs'
 slew, one clock leaf, one port buffer, the RTL proof as a fault of the check, and a drc run on the
-final layout), the partition's utilization, and the items in `signoff/pending` and the run records.
+final layout), the partition's two sign-off misses on the new outline, the top on the new outline,
+and the items in `signoff/pending` and the run records.
 The global-route stage now also mends hold on the late branch of a fork (commit ce6b6c5); that change
 came after `top-be-10` and is not in its layout.
 
@@ -63,9 +71,9 @@ stopped on it in the first cycle. The assertion is left out of synthesis, so no 
 Coverage at freeze (run `bench-verif-1`, commit 6884530): 100% of lines at both levels, 99.88% of
 branches at the top and 99.84% in the partition, and CI checks coverage from now on.
 
-The outline from the frozen RTL's scan netlist at the 54% utilization target is a partition of
-165.888 x 139.32 um and a die of **517.664 x 345.205 um (die_area_um2 = 178,700)**, with a 56.565 um
-spine and 5 um channels (doc/spec.rst, "Floorplan").
+The outline at the 54% utilization target, from the routed area of `pipe-be-5`, is a partition of
+165.888 x 132.84 um (53.7% routed in `pipe-be-7`) and a die of **517.664 x 345.205 um
+(die_area_um2 = 178,700)**, with a 69.525 um spine and 5 um channels (doc/spec.rst, "Floorplan").
 
 ### Targets
 
@@ -73,12 +81,12 @@ spine and 5 um channels (doc/spec.rst, "Floorplan").
 | --- | --- | --- | --- |
 | Throughput, all-intra 8x8 4:2:0 | at least 3.0 samples a cycle | 3.484 | bench `test=workload`, `bench-verif-1`, 6884530 |
 | Reconstruct-to-predict loop | plan: 8 cycles to the predictor | 6 cycles from A's last output beat to B's first | bench `test=loop`, `bench-verif-1`, 6884530 |
-| Setup at SS, partition | no violation | met by 1.2 ps at every mode and corner (sign-off, extracted) | `pipe-be-5`, `signoff-pipe-4`, e3c6475 |
-| Hold at SS and FF, partition | no violation | met by 5.7 ps (sign-off, extracted) | `pipe-be-5`, `signoff-pipe-4`, e3c6475 |
+| Setup at SS, partition | no violation | met by 5.3 ps at every mode and corner (sign-off, extracted) | `pipe-be-7`, `signoff-pipe-5`, 3071468 |
+| Hold at SS and FF, partition | no violation | met by 6.0 ps (sign-off, extracted) | `pipe-be-7`, `signoff-pipe-5`, 3071468 |
 | Setup and hold, top | no violation | setup met between registers (+9.5 ps) and at the outputs (+38.1 ps); inverse-transform inputs setup -13.5 ps at SS (73 endpoints), hold -28.0 ps at FF (44 endpoints), -18.9 ps at TT, -3.3 ps at SS; the `rst_n` synchronizer met in scan_shift (sign-off, extracted) | `top-be-10`, `signoff-top-4`, fb18365 |
 | Flat timing, both levels | no violation | setup -28.3 ps at SS (129 endpoints inside the top), hold -16.3 ps at FF in func_on and -25.5 ps in scan_shift; crossings between the levels met (setup +6.4 ps, hold +3.5 ps) | `checks-final-4`, fb18365 |
 | Clock skew between levels | partition flops within 50 ps of the top's | +25.5 ps at SS, +30.2 ps at FF | `checks-final-4`, fb18365 |
-| Partition utilization | 54% | 51.6% routed (miss, in `signoff/pending`) | `pipe-be-5`, `checks-final-4` |
+| Partition utilization | 54% | 53.7% routed, own check passes (within one point) | `pipe-be-7`, 3071468 |
 | Die | 3:2, two rows of three | 517.664 x 345.205 um (178,700 um2) | floorplan of `top-be-3` |
 | Plain top channels | at most 12 um | 5.02 um (routed) | `top-be-10`, `checks-final-4` |
 | SLVT share | at most 25% of cells | partition 18.1%, top 13.3%, unit 17.9% (routed) | `pipe-be-5`, `top-be-10`, `checks-final-4` |
@@ -90,7 +98,7 @@ spine and 5 um channels (doc/spec.rst, "Floorplan").
 | Coverage | 90% of lines and branches | lines 100% at both levels, branches 99.88% (top) and 99.84% (partition) | `bench-verif-1`, 6884530 |
 | Scan shift flush | every chain | all 16 top chains (12 through the pipes, 5,124 flops each) through the final netlists of `top-be-10` (`scan-final-3`), and the partition's 2 chains through that of `pipe-be-5` (`scan-final-2`) | `scan-final-3`, `scan-final-2` |
 | Four-state reset and power-off simulations | no unknown output | both pass (`make power-sim`) | 0dfb5c4 |
-| Sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS; top: SIGNOFF PARTIAL, 23 checks pass, open slack, electrical, clocks and rtl (`tool:`), drc not run (see `runs/signoff_runs.rst`) | `signoff-pipe-4`, `signoff-top-4` |
+| Sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS on the old outline (`signoff-pipe-4`), SIGNOFF FAIL on the new (`signoff-pipe-5`: one slew pin, record areas); top: SIGNOFF PARTIAL, 23 checks pass, open slack, electrical, clocks and rtl (`tool:`), drc not run (see `runs/signoff_runs.rst`) | `signoff-pipe-4`, `signoff-top-4` |
 
 The SRAM timing rests on typical-only models derated by 10%, so every timing figure that involves an
 SRAM is an estimate. Run records, with the tool's own
