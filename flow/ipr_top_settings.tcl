@@ -16,7 +16,11 @@ set synth_first_vt L
 # Sign-off looks for a flop of current_pipe_q[0] and of above_last_q[1],
 # which always load the same value. Both are listed, because yosys would
 # otherwise merge the flop without a keep into the one with it.
-set synth_keep_registers {u_dispatch.current_pipe_q u_dispatch.above_last_q}
+# The power controller's clock enable and reset of each pipe are six equal
+# bits, one for each pipe's edge; as one flop, the enable stood beside
+# pipe 0 and reached pipe 5's clock gate 51 ps late at global route.
+set synth_keep_registers {u_dispatch.current_pipe_q u_dispatch.above_last_q
+  u_power.clock_enable_q u_power.pipe_reset_n_q}
 
 # floorplan
 # The pipe outline comes from its abstract. Three 165.888 um pipes and

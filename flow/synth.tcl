@@ -55,8 +55,14 @@ memory_map
 # the final 'check -assert'.
 setundef -undriven -undef w:*\$rdmux*
 
-# Listed registers (instance path and name) keep flops of their own where
-# another register has the same next state, so that sign-off can pair them.
+# Listed registers (instance path and name) keep one flop a bit where
+# another register, or another bit of the same word, has the same next
+# state: so that sign-off can pair them, and so that a copy made to sit
+# beside each of its loads stays a copy. A keep on a word is not enough,
+# since opt_dff first cuts a word's equal bits down to one. Each listed
+# word is therefore split into single-bit flops first (techmap), and these
+# are made plain rising-edge flops with the reset as logic (dfflegalize),
+# the only bit-level form that keep_hierarchy's cost model takes.
 if {![info exists synth_keep_registers]} {
   set synth_keep_registers {}
 }
@@ -67,6 +73,13 @@ foreach register $synth_keep_registers {
     set module "*\$$module"
   }
   set flops [list $module/w:[lindex $path end] %ci1:+\[Q\] t:* %i]
+  select -assert-min 1 {*}$flops
+  select -set keep_word {*}$flops
+  techmap @keep_word
+  set flops [list $module/w:[lindex $path end] %ci1:+\[Q\] t:* %i]
+  select -set keep_bits {*}$flops
+  dfflegalize -cell \$_DFF_P_ 01 @keep_bits
+  set flops [list $module/w:[lindex $path end] %ci1:+\[Q\] t:\$_DFF_P_ %i]
   select -assert-min 1 {*}$flops
   setattr -set keep 1 {*}$flops
 }
@@ -80,6 +93,12 @@ foreach module $synth_black_boxes {
 
 # coarse, then decide which modules stay apart
 synth -top $design -run :fine
+# opt_dff has given the kept bits their reset back ($_SDFF_*), a form that
+# keep_hierarchy's cost model does not take: make them plain flops again.
+select -set kept_bits t:\$_*DFF* a:keep %i
+if {[llength $synth_keep_registers] > 0} {
+  dfflegalize -cell \$_DFF_P_ 01 @kept_bits
+}
 setattr -mod -set gate_cost_equivalent 1 =A:blackbox
 keep_hierarchy -min_cost $synth_keep_min_cost
 synth -top $design -flatten -run coarse:fine -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
