@@ -65,5 +65,33 @@ lappend west {scan_in[15]} {scan_out[15]}
 
 set_io_pin_constraint -region left:$spine_bottom-$spine_top -pin_names $west
 set_io_pin_constraint -region right:$spine_bottom-$spine_top -pin_names $east
-set_io_pin_constraint -region top:* -pin_names $north
+# The ring's pins stand over the two channels between the upper pipes,
+# ring_in over the western and ring_out over the eastern one. The global
+# router takes no track on M7 over a pipe, where the pipe grid's stubs
+# stand at a 2.7 um pitch: from pins over the middle pipe, all 80 ring
+# wires ran along the north edge to a channel, down it on M7, and back
+# along the spine to buffers placed under the pins, up to 663 ps of slew at
+# SS on 100 um of M2 and M4 (look-ahead top on the global-routed
+# partition). Over the channels, the placer's estimate and the route agree,
+# and the first buffer stands at the channel's foot.
+set ring_window 8.0
+set ring_in_centre [expr {$pipe_width + 1.5 * $channel}]
+set ring_out_centre [expr {2 * $pipe_width + 2.5 * $channel}]
+set ring_in_pins {}
+set ring_out_pins {}
+set other_north {}
+foreach name $north {
+  switch -glob $name {
+    ring_in* { lappend ring_in_pins $name }
+    ring_out* { lappend ring_out_pins $name }
+    default { lappend other_north $name }
+  }
+}
+set_io_pin_constraint -region top:[expr {$ring_in_centre - $ring_window}]-[expr {$ring_in_centre + $ring_window}] \
+  -pin_names $ring_in_pins
+set_io_pin_constraint -region top:[expr {$ring_out_centre - $ring_window}]-[expr {$ring_out_centre + $ring_window}] \
+  -pin_names $ring_out_pins
+if {[llength $other_north] > 0} {
+  set_io_pin_constraint -region top:* -pin_names $other_north
+}
 place_pins -hor_layers [lindex $pin_layers 0] -ver_layers [lindex $pin_layers 1] -min_distance 2 -min_distance_in_tracks
