@@ -359,7 +359,13 @@ Below M7 the rows of partitions are closed from the die's west edge to its east 
 included, so that a ring wire from the north edge crosses a row on M7 over the partitions and does
 not run down a 5 um channel on M3 and M4. In run ``top-be-10`` ``ring_in[15]`` had taken 154 um of M3
 and 74 um of M4 down a channel and reached 611 ps of slew at SS. The channels along the north and
-south die edges stay open. Every input but the clocks has a buffer beside its pin, and clock leaf
+south die edges stay open. The global router takes no M7 track over a partition, where the top's
+M7 stubs stand at a 2.7 um pitch, so the ring's wires go down the two channels between the upper
+partitions on M7. The ring's pins therefore stand over those channels, within 8 um of their
+centres, ``ring_in`` over the western and ``ring_out`` over the eastern one. From pins over the
+middle partition, the look-ahead top on the global-routed partition had run every ring wire along
+the north edge to a channel and back along the spine to buffers under the pins, with up to 663 ps of
+slew at SS. Every input but the clocks has a buffer beside its pin, and clock leaf
 buffers more than 30 um from the centre of their flops are moved to that centre after the tree is
 built.
 
@@ -438,7 +444,9 @@ clamps open because the release registers are themselves in a scan chain. The po
 Test
 ----
 
-Full scan with clock gating everywhere. Scan flops (``SDFHx1``, which has only QN, so chains invert) are
+Full scan with clock gating everywhere but the two skid buffers at the ports, whose registers keep
+their enables as logic: a gate's clock pin stands ahead of its own subtree, so an enable made from
+``itx_valid`` or ``lf_ready`` had some 200 ps less of the inputs' window than a flop's data pin. Scan flops (``SDFHx1``, which has only QN, so chains invert) are
 swapped in by script after synthesis. Chains never mix clock domains and never end on a
 synchronizer's first stage. The top has 16 chains: 12 through the partitions (two a pipe) and four of
 its own, one of them on ``ring_clk``.
