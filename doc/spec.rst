@@ -444,9 +444,7 @@ clamps open because the release registers are themselves in a scan chain. The po
 Test
 ----
 
-Full scan with clock gating everywhere but the two skid buffers at the ports, whose registers keep
-their enables as logic: a gate's clock pin stands ahead of its own subtree, so an enable made from
-``itx_valid`` or ``lf_ready`` had some 200 ps less of the inputs' window than a flop's data pin. Scan flops (``SDFHx1``, which has only QN, so chains invert) are
+Full scan with clock gating everywhere. Scan flops (``SDFHx1``, which has only QN, so chains invert) are
 swapped in by script after synthesis. Chains never mix clock domains and never end on a
 synchronizer's first stage. The top has 16 chains: 12 through the partitions (two a pipe) and four of
 its own, one of them on ``ring_clk``.

@@ -11,12 +11,6 @@ set synth_extra_lefs [list $pipe_abstract/ipr_pipe.lef]
 set synth_keep_min_cost 3000
 set synth_clock_period_ps 1000
 set synth_clock_gate_min_flops 4
-# The skid buffers at the ports load on an enable made from itx_valid or
-# lf_ready. Gated, lf_ready reached the output skid's ICG 34.8 ps late at
-# global route, and the input skid's gated flops were clocked 60 to 110 ps
-# away from the port reference, which left the inputs' narrow window short
-# of both setup and hold (look-ahead top on the global-routed partition).
-set synth_clock_gate_exclude {ipr_skid.sv}
 set synth_dont_use {DFFHQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DHL* DLL*}
 set synth_first_vt L
 # Sign-off looks for a flop of current_pipe_q[0] and of above_last_q[1],

@@ -107,18 +107,7 @@ opt -purge
 yosys rename -wire
 
 # clock gates before flop mapping; SE is joined to test_mode after synthesis
-# Registers from the listed sources keep their enable as logic: an ICG's
-# clock pin stands ahead of its own subtree, so an enable that comes from a
-# port reaches it with a budget some 200 ps shorter than a flop's D.
-if {![info exists synth_clock_gate_exclude]} {
-  set synth_clock_gate_exclude {}
-}
-set gate_selection {*}
-foreach source $synth_clock_gate_exclude {
-  lappend gate_selection a:src=*$source:* %d
-}
-select -set gated_flops {*}$gate_selection
-clockgate -pos ICGx1_ASAP7_75t_$synth_first_vt ENA:CLK:GCLK -tie_lo SE -min_net_size $synth_clock_gate_min_flops @gated_flops
+clockgate -pos ICGx1_ASAP7_75t_$synth_first_vt ENA:CLK:GCLK -tie_lo SE -min_net_size $synth_clock_gate_min_flops
 
 # flops without DFFHQx4, which has no scan twin
 set dont_use {}
