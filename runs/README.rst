@@ -59,6 +59,13 @@ pipe-be-6           ipr_pipe   f56a80b   detailed route    -24.5      -89.5     
 pipe-be-7           ipr_pipe   3071468   routed, GDS       +5.3       0          +6.0 FF    0         0     22,037 die
 top-be-12           ipr_top    82c470f   global route      -51.2      -57.3      -21.7 FF   0         none  178,700 die
 signoff-pipe-5      ipr_pipe   3071468   sign-off          +5.3       0          +6.0 FF    ..        0     22,037 die
+pipe-be-8           ipr_pipe   d21ecfd   routed, GDS       +6.8       0          +6.0 FF    0         0     22,037 die
+signoff-pipe-6      ipr_pipe   d21ecfd   sign-off, PASS    +6.8       0          +6.0 FF    ..        0     22,037 die
+scan-final-4        ipr_pipe   3d9b5f8   scan shift        ..         ..         ..         ..        ..    ..
+top-be-13           ipr_top    35fce74   stopped           not read   not read   not read   not run   none  178,700 die
+top-be-14           ipr_top    d21ecfd   global route      -34.8      -92.1      -17.6 FF   0         none  178,700 die
+top-be-15           ipr_top    9114523   global route      -5.8       -5.8       -42.4 FF   0         none  178,700 die
+top-be-16           ipr_top    3d9b5f8   global route      +2.2       0          -17.1 FF   0         none  178,700 die
 regeq-1             ipr_top    d2c18d3   own check         ..         ..         ..         ..        ..    ..
 bench-verif-2       both       60f5fc7   RTL simulation    ..         ..         ..         ..        ..    ..
 bench-verif-3       both       ce9134f   RTL simulation    ..         ..         ..         ..        ..    ..
@@ -84,9 +91,10 @@ Records
 * ``ipr_pipe_place.rst``: partition placement (``pipe-place-1`` to ``pipe-place-3``).
 * ``ipr_top_place.rst``: top placement, global route, congestion map and the bump-fed IR estimate.
 * ``ipr_pipe_backend.rst``: the partition's scan stitch, clock tree, global route, detailed route and
-  ECO (``pipe-be-1`` to ``pipe-be-4``).
+  ECO (``pipe-be-1`` to ``pipe-be-8``).
 * ``ipr_top_backend.rst``: the top's scan stitch, clock trees, global and detailed route (``top-be-1`` to
-  ``top-be-10``).
+  ``top-be-16``; ``top-be-14`` and ``top-be-15`` are look-ahead runs on the partition's global-routed
+  views).
 * ``own_checks.rst``: flat timing, skew, SLVT share, utilization and channel widths
   (``checks-trees-1``, ``checks-placed-2``).
 * ``scan_sim.rst``: the scan shift flush of every chain (``scan-dev-1`` to ``scan-dev-4``).

@@ -1,6 +1,67 @@
 Partition back end: scan, clock tree and routing
 ================================================
 
+Run ``pipe-be-8``
+-----------------
+
+The partition rebuilt from synthesis on a new machine at commit d21ecfd, with ``make THREADS=8
+ROUTE_THREADS=12 ipr_pipe-final ipr_pipe-final_report`` and then ``make THREADS=4
+ipr_pipe-abstract``. Its inputs are those of ``pipe-be-7`` apart from the ECO stage's new slew step
+and synthesis's handling of kept registers, which the partition does not use. Its inputs have the
+same content at commit 3d9b5f8. A scratch top shared the
+machine during detailed routing, which took 2 h 35 min at 12 threads (peak 25.0 GB).
+
+================================ ================ ============ ====================================
+Stage                            Setup WNS        Hold         Other
+================================ ================ ============ ====================================
+global route (flow view)         -1.2 ps clk,     +6.0 ps FF   overflow 0
+                                 -18.3 ps inputs
+                                 (2 endpoints)
+detailed route                   not timed        not timed    0 violations after passes of 17,602,
+                                                               2,009, 1,234, 35, 2, 2 and 0
+ECO, before repair (extracted)   +6.8 ps clk,     +1.3 ps FF
+                                 -25.2 ps inputs
+                                 (2 endpoints)
+ECO, after setup, hold and slew  +6.8 ps clk,     +6.0 ps FF   32 swaps by odb (6 setup, 24 hold,
+                                 +10.0 ps inputs               2 slew), no wire changed
+final report (one session a      +6.8 ps clk,     +6.0 ps FF   utilization 54.2%
+mode and corner)                 +8.1 ps inputs
+================================ ================ ============ ====================================
+
+The ECO's new slew step found six pins over the 320 ps limit at SS. Four sit on the net of an SLVT
+``AO21x1`` that has no faster Vt; two swaps to a faster Vt on the drivers ahead of it left none over
+in the ECO's own view:
+
+.. code-block:: text
+
+   eco: slew round 1, 6 pins over the limit, 2 swaps
+   eco: slew round 2, 0 pins over the limit, 0 swaps
+   eco: 2 swaps to a faster Vt for slew, 0 pins still over
+   eco_apply: 32 swaps made
+
+.. code-block:: text
+
+   func_on slow: final func_on slow clk setup: worst 6.8 ps
+   func_on slow: final func_on slow inputs setup: worst 8.1 ps
+   func_on slow: final func_on slow outputs setup: worst 28.0 ps
+   func_on slow: final func_on slow clock latency flops: 10248 pins, min 309.4, 5% 320.3, mean 346.6, 95% 369.7, max 376.5 ps
+   func_on slow: final utilization 54.2% (cells 66679, 9638 um2, macros 2127 um2, core 21715 um2)
+   func_on fast: final func_on fast clk hold: worst 6.0 ps
+   func_on fast: final func_on fast inputs hold: worst 8.5 ps
+   scan_shift fast: final scan_shift fast clk hold: worst 7.5 ps
+
+The own utilization and SLVT counts on its final database (``make check-utilization``, and the
+partition half of ``make check-slvt``):
+
+.. code-block:: text
+
+   PASS utilization: routed 54.2% in build/ipr_pipe/final.odb, placed 51.8% (target 54% within 1 point)
+   slvt level ipr_pipe: 66679 cells, RVT 35916, LVT 18503, SLVT 12260; excluded 2553 taps, 337478 fill, 3 macros
+
+The SLVT share of the partition is 18.4% of its cells. The unit's share (``make check-slvt``) needs
+the routed top and was not run. The picture ``runs/ipr_pipe_routed.png`` is of this run's final
+database.
+
 Run ``pipe-be-7``
 -----------------
 

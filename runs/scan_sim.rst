@@ -33,6 +33,19 @@ Target                      Run
 Runs
 ----
 
+Run ``scan-final-4`` flushed the partition's two chains through the final netlist of run
+``pipe-be-8`` (``make scan-sim-ipr_pipe``, commit 3d9b5f8), 2 min 31 s in all:
+
+.. code-block:: text
+
+   scan shift: 2 chains, longest 5124 flops, 15520 cycles at 10 ns
+   chain  file length  found length  inverts (file)  inverts (found)  mismatched cycles
+       0         5124          5124              no               no                  0
+       1         5124          5124              no               no                  0
+   SCAN-SIM PASS: 2 chains flushed
+
+The top's chains were not flushed on the new partition, since the top has not been routed on it.
+
 Run ``scan-final-3`` flushed the top's sixteen chains through the final netlist of run ``top-be-10``
 (commit fb18365, scan pins on the west and east edges) with the partition's netlist of ``pipe-be-5``
 in all six pipes (``make scan-sim-ipr_top``). The model took 437 s to build and the shift 17 s:

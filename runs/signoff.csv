@@ -5,18 +5,18 @@ ipr_pipe,bench_loop_residual_cycles,36
 ipr_pipe,bench_samples_per_cycle,3.484
 ipr_pipe,bench_workload_end_ns,5675.5
 ipr_pipe,bench_workload_start_ns,385.5
-ipr_pipe,cell_area_um2,9555.83
-ipr_pipe,core_area_um2,22783.1
-ipr_pipe,die_area_um2,23111.5
+ipr_pipe,cell_area_um2,9563.9
+ipr_pipe,core_area_um2,21715.1
+ipr_pipe,die_area_um2,22036.6
 ipr_pipe,excepted_endpoints,0
 ipr_pipe,exceptions,4
-ipr_pipe,hold_slack_ns,0.005743
+ipr_pipe,hold_slack_ns,0.006049
 ipr_pipe,period_ns,1
-ipr_pipe,power_mw,16.585
-ipr_pipe,setup_slack_ns,0.001227
-ipr_pipe,synth_cells,61724
+ipr_pipe,power_mw,16.5631
+ipr_pipe,setup_slack_ns,0.006807
+ipr_pipe,synth_cells,61744
 ipr_pipe,timed_endpoints,42424
-ipr_pipe,wire_length_um,477804
+ipr_pipe,wire_length_um,474020
 ipr_top,bench_cycles,5976
 ipr_top,bench_loop_cycles,6
 ipr_top,bench_loop_residual_cycles,36

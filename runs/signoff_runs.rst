@@ -7,6 +7,61 @@ what they left out. A run judges one level alone. The layouts still hold the rou
 unfinished violations, so the layout checks were expected to fail. The runs were made to find the
 rest of the work.
 
+Run ``signoff-pipe-6``
+----------------------
+
+``signoff run signoff/ipr_pipe.toml --record -j 8 --out build/so/pipe6``, a whole run, on the
+partition of ``pipe-be-8`` (commit d21ecfd for the layout; the pending rows of the partition's slew
+pin and record were removed before it, at commit 3d9b5f8's content otherwise). It took 46 min while
+the top's flow ran beside it. **SIGNOFF PASS ipr_pipe.** The record check wrote the new outline's
+figures to ``runs/signoff.csv`` (core 21,715 um2, die 22,037 um2). A first start of the same run
+was stopped after 11 minutes, because its electrical check failed only on the pending row that no
+longer had a miss under it. The lines it wrote (notes left out):
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 82 s
+   PASS  placement    4 of 4 items passed, 90 s
+   PASS  structure    7 of 7 items passed, 90 s
+   PASS  design       14 of 14 items passed, 91 s
+   PASS  grid         7 of 7 items passed, 136 s
+   PASS  crossings    2 of 2 items passed, 174 s
+   PASS  equiv        6 of 6 items passed, 487 s
+   PASS  lvs          7 of 7 items passed, 611 s
+   PASS  electrical   13 of 13 items passed, 630 s
+   PASS  parasitics   3 of 3 items passed, 635 s
+   PASS  slack        36 of 36 items passed, 640 s
+   PASS  corners      11 of 11 items passed, 640 s
+   PASS  exceptions   3 of 3 items passed, 1320 s
+   PASS  constrained  19 of 19 items passed, 1321 s
+   PASS  clocks       10 of 10 items passed, 1322 s
+   PASS  sdc          20 of 20 items passed, 1323 s
+   PASS  bench        15 of 15 items passed, 1737 s
+   PASS  coverage     3 of 3 items passed, 1778 s
+   PASS  macros       11 of 11 items passed, 1842 s
+   PASS  routing      6 of 6 items passed, 2115 s
+   PASS  gatesim      24 of 24 items passed, 2355 s
+   PASS  drc          3 of 3 items passed, 2417 s
+   PASS  power        3 of 3 items passed, 2494 s
+   PASS  mutants      2 of 2 items passed, 2549 s
+   PASS  ir           2 of 2 items passed, 2758 s
+   PASS  rtl          7 of 7 items passed, 2767 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   N/A   goals        no [[goal]] has a bound
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   figures: bench_samples_per_cycle=3.484 bench_workload_start_ns=385.5 bench_workload_end_ns=5675.5 bench_cycles=5976 bench_loop_cycles=6 bench_loop_residual_cycles=36 synth_cells=61744 die_area_um2=22037 core_area_um2=21715 cell_area_um2=9563.9 wire_length_um=4.7402e+05 power_mw=16.563 period_ns=1 setup_slack_ns=0.006807 hold_slack_ns=0.006049 timed_endpoints=42424 exceptions=4 excepted_endpoints=0
+   SIGNOFF PASS ipr_pipe: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Items read from its report: IR drop VDD_PIPE 0.279% (1.95 mV at ``u_left.u_macro``) and VSS
+0.274% against 0.3%; slew worst 286.1 ps at SS against 320 ps (the clock gate's enable of
+``signoff-pipe-5`` is no longer the worst); setup +6.8 ps at SS, hold +6.0 ps; routing 0 opens of
+67,233 signal nets and no short; mutants 27 of 30 caught (90%), 19 of 20 in control logic.
+
 Run ``signoff-pipe-5``
 ----------------------
 

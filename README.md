@@ -9,28 +9,33 @@ with one 256x128 and two 128x64 SRAMs) are hardened once and placed six times on
 the edge crossbar, the skid buffers, the output merge, the register-ring node, the power controller
 and the clamps.
 
-![Routed partition on its 165.888 x 132.84 um outline (run pipe-be-7)](runs/ipr_pipe_routed.png)
+![Routed partition on its 165.888 x 132.84 um outline (run pipe-be-8)](runs/ipr_pipe_routed.png)
 
 The specification is `doc/spec.rst`, the port and register description `doc/interface.rst`, and the
 design review table `doc/design_review.rst`.
 
 ## Status
 
-The unit is **not signed off**. The partition now stands on a smaller outline, 165.888 x 132.84
-um, sized so that its routed area gives the 54% utilization target. Run `pipe-be-7` (commit
-3071468) routed it with no violation, meets setup by 5.3 ps at SS and hold by 6.0 ps at FF, and the
-own utilization check passes at 53.7%. Sign-off on it (`signoff-pipe-5`) passes 26 checks, the drc
-deck, LVS, IR, rtl and gatesim among them, and fails two: one clock gate's enable at 329.4 ps of
-slew against 320 ps, and the record check, which still holds the areas of the old outline. The ECO
-stage now has a step that moves such a driver to a faster Vt; it is written and has not yet run.
-The partition's last SIGNOFF PASS is `signoff-pipe-4` on `pipe-be-5` (commit e3c6475), the old
-outline of 165.888 x 139.32 um.
+The unit is **not signed off**. The partition is: run `pipe-be-8` (layout from commit d21ecfd, the
+same partition inputs at 3d9b5f8) rebuilt it on the 165.888 x 132.84 um outline, routed with no
+violation, and sign-off on it, `signoff-pipe-6`, ends **SIGNOFF PASS ipr_pipe** with 27 checks
+passed (drc, LVS, IR, rtl, gatesim, mutants, slack and electrical among them). Setup is met by
+6.8 ps at SS and hold by 6.0 ps, IR drop is 0.279% on `VDD_PIPE` against 0.3%, utilization is 54.2%
+(own check passes), and the ECO stage's new slew step mended the clock-gate enable that failed
+`signoff-pipe-5`. `runs/signoff.csv` now holds the new outline's figures.
 
-Everything below about the top comes from `top-be-10`, built on that old partition. The top has
-not yet been routed on the new outline; a look-ahead run (`top-be-12`, global route, on views
-from the partition before detailed routing) found two faults, one mended in the flow's constraints
-(commit 35fce74) and one left open (the merged clock-enable flop of the pipes' gates), as
-`runs/ipr_top_backend.rst` records.
+The top is not signed off, and has not been routed on the new partition. Run `top-be-16` (commit
+3d9b5f8, on the final views of `pipe-be-8`) reached global route with no overflow, setup met on
+every group and no pin over the slew limit; input hold at FF misses by 17.1 ps on 97 endpoints
+(`itx_valid` and the inverse-transform bits into the input skid). Two causes read in look-ahead
+runs were mended for it: synthesis now keeps the power controller's six clock-enable and six reset
+flops apart (one flop for all six gates had missed setup by 51.2 ps on pipe 5's gate), and the
+ring's pins stand over the channels between the upper pipes, since the global router takes no M7
+over a pipe and ran the ring wires down those channels and back along the spine (up to 663 ps of
+slew). A third try, skid buffers without clock gates, made input hold worse and was undone
+(`runs/ipr_top_backend.rst`, `top-be-14` to `top-be-16`).
+
+Everything below about the top's sign-off comes from `top-be-10`, built on the old partition.
 
 The top was rebuilt as run `top-be-10` (commit fb18365) on that partition, after three runs judged
 at global route. Its scan, `scan_en` and `test_mode` pins moved to the west and east edges, beside
@@ -51,12 +56,13 @@ Closed: the specification, interface and review table; the reference model with 
 (frozen); the testbench with its runs, mutants and coverage in CI; constraints for every mode; the
 flow from synthesis to GDS at both levels, with scan stitching, clock trees, global and detailed
 route to a clean end, a routed ECO stage that keeps every wire, fill, extraction and the hand-off
-views; the partition's sign-off on the old outline (SIGNOFF PASS, `signoff-pipe-4`); the scan flush of every chain through the final
-netlists; the four-state reset and power-off simulations; the UPF of both rails; the own checks with
+views; the partition's sign-off on its outline at 54% (SIGNOFF PASS, `signoff-pipe-6`); the scan flush of every chain through the final
+netlists (the top's on the old partition); the four-state reset and power-off simulations; the UPF of both rails; the own checks with
 their failing inputs. Open: the top's sign-off (the inverse-transform input window, the ring inputs'
 slew, one clock leaf, one port buffer, the RTL proof as a fault of the check, and a drc run on the
-final layout), the partition's two sign-off misses on the new outline, the top on the new outline,
-and the items in `signoff/pending` and the run records.
+final layout), the top's detailed route, ECO and sign-off on the new partition (input hold at FF
+open at global route), the own flat-timing, skew, SLVT and channel checks on the new partition, and
+the items in `signoff/pending` and the run records.
 The global-route stage now also mends hold on the late branch of a fork (commit ce6b6c5); that change
 came after `top-be-10` and is not in its layout.
 
@@ -72,7 +78,7 @@ Coverage at freeze (run `bench-verif-1`, commit 6884530): 100% of lines at both 
 branches at the top and 99.84% in the partition, and CI checks coverage from now on.
 
 The outline at the 54% utilization target, from the routed area of `pipe-be-5`, is a partition of
-165.888 x 132.84 um (53.7% routed in `pipe-be-7`) and a die of **517.664 x 345.205 um
+165.888 x 132.84 um (54.2% routed in `pipe-be-8`) and a die of **517.664 x 345.205 um
 (die_area_um2 = 178,700)**, with a 69.525 um spine and 5 um channels (doc/spec.rst, "Floorplan").
 
 ### Targets
@@ -81,24 +87,24 @@ The outline at the 54% utilization target, from the routed area of `pipe-be-5`, 
 | --- | --- | --- | --- |
 | Throughput, all-intra 8x8 4:2:0 | at least 3.0 samples a cycle | 3.484 | bench `test=workload`, `bench-verif-1`, 6884530 |
 | Reconstruct-to-predict loop | plan: 8 cycles to the predictor | 6 cycles from A's last output beat to B's first | bench `test=loop`, `bench-verif-1`, 6884530 |
-| Setup at SS, partition | no violation | met by 5.3 ps at every mode and corner (sign-off, extracted) | `pipe-be-7`, `signoff-pipe-5`, 3071468 |
-| Hold at SS and FF, partition | no violation | met by 6.0 ps (sign-off, extracted) | `pipe-be-7`, `signoff-pipe-5`, 3071468 |
-| Setup and hold, top | no violation | setup met between registers (+9.5 ps) and at the outputs (+38.1 ps); inverse-transform inputs setup -13.5 ps at SS (73 endpoints), hold -28.0 ps at FF (44 endpoints), -18.9 ps at TT, -3.3 ps at SS; the `rst_n` synchronizer met in scan_shift (sign-off, extracted) | `top-be-10`, `signoff-top-4`, fb18365 |
+| Setup at SS, partition | no violation | met by 6.8 ps at every mode and corner (sign-off, extracted) | `pipe-be-8`, `signoff-pipe-6`, d21ecfd |
+| Hold at SS and FF, partition | no violation | met by 6.0 ps (sign-off, extracted) | `pipe-be-8`, `signoff-pipe-6`, d21ecfd |
+| Setup and hold, top | no violation | on the old partition (sign-off, extracted): setup met between registers (+9.5 ps) and at the outputs (+38.1 ps); inverse-transform inputs setup -13.5 ps at SS (73 endpoints), hold -28.0 ps at FF (44 endpoints), -18.9 ps at TT, -3.3 ps at SS. On the new partition at global route (flow view): setup met (+2.2 ps), input hold -17.1 ps at FF (97 endpoints) | `top-be-10`, `signoff-top-4`, fb18365; `top-be-16`, 3d9b5f8 |
 | Flat timing, both levels | no violation | setup -28.3 ps at SS (129 endpoints inside the top), hold -16.3 ps at FF in func_on and -25.5 ps in scan_shift; crossings between the levels met (setup +6.4 ps, hold +3.5 ps) | `checks-final-4`, fb18365 |
 | Clock skew between levels | partition flops within 50 ps of the top's | +25.5 ps at SS, +30.2 ps at FF | `checks-final-4`, fb18365 |
-| Partition utilization | 54% | 53.7% routed, own check passes (within one point) | `pipe-be-7`, 3071468 |
+| Partition utilization | 54% | 54.2% routed, own check passes (within one point) | `pipe-be-8`, d21ecfd |
 | Die | 3:2, two rows of three | 517.664 x 345.205 um (178,700 um2) | floorplan of `top-be-3` |
 | Plain top channels | at most 12 um | 5.02 um (routed) | `top-be-10`, `checks-final-4` |
-| SLVT share | at most 25% of cells | partition 18.1%, top 13.3%, unit 17.9% (routed) | `pipe-be-5`, `top-be-10`, `checks-final-4` |
-| Global-route overflow | none | 0 at both levels | `pipe-be-4`, `top-be-6` |
-| Detailed route | no violation | partition 0, no net open after the ECO; top 0 after seven passes | `pipe-be-5`, `top-be-10` |
+| SLVT share | at most 25% of cells | partition 18.4% (`pipe-be-8`); top 13.3% and unit 17.9% on the old partition (`top-be-10`, `checks-final-4`); the unit's share on the new partition is not counted, the top being unrouted | `pipe-be-8`, `checks-final-4` |
+| Global-route overflow | none | 0 at both levels | `pipe-be-8`, `top-be-16` |
+| Detailed route | no violation | partition 0 after seven passes; top 0 after seven passes on the old partition, not routed on the new | `pipe-be-8`, `top-be-10` |
 | Static IR of the top grid | at most 2.1% | sign-off at the workload, fed at the bumps: VDD 1.03%, VDD_PIPE 0.49% (pipes' power from `signoff-pipe-4`), VSS 0.58% | `signoff-top-4` on `top-be-10` |
-| Static IR of the partition grid | at most 0.3% | VDD_PIPE 0.272%, VSS 0.267% at the workload's 16.6 mW (sign-off) | `signoff-pipe-4`, e3c6475 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | top 27 and 18, partition 27 and 19 | `bench-verif-3`, ce9134f |
+| Static IR of the partition grid | at most 0.3% | VDD_PIPE 0.279%, VSS 0.274% at the workload's 16.6 mW (sign-off) | `signoff-pipe-6`, d21ecfd |
+| Mutants | 26 of 30, and 14 of 20 in control logic | top 27 and 18 (`bench-verif-3`), partition 27 and 19 (`signoff-pipe-6`) | `bench-verif-3`, `signoff-pipe-6` |
 | Coverage | 90% of lines and branches | lines 100% at both levels, branches 99.88% (top) and 99.84% (partition) | `bench-verif-1`, 6884530 |
-| Scan shift flush | every chain | all 16 top chains (12 through the pipes, 5,124 flops each) through the final netlists of `top-be-10` (`scan-final-3`), and the partition's 2 chains through that of `pipe-be-5` (`scan-final-2`) | `scan-final-3`, `scan-final-2` |
+| Scan shift flush | every chain | the partition's 2 chains through the final netlist of `pipe-be-8` (`scan-final-4`); all 16 top chains (12 through the pipes, 5,124 flops each) through the final netlists of `top-be-10` on the old partition (`scan-final-3`) | `scan-final-4`, `scan-final-3` |
 | Four-state reset and power-off simulations | no unknown output | both pass (`make power-sim`) | 0dfb5c4 |
-| Sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS on the old outline (`signoff-pipe-4`), SIGNOFF FAIL on the new (`signoff-pipe-5`: one slew pin, record areas); top: SIGNOFF PARTIAL, 23 checks pass, open slack, electrical, clocks and rtl (`tool:`), drc not run (see `runs/signoff_runs.rst`) | `signoff-pipe-4`, `signoff-top-4` |
+| Sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS on the new outline (`signoff-pipe-6`, 27 checks); top: last run SIGNOFF PARTIAL on the old partition, 23 checks pass, open slack, electrical, clocks and rtl (`tool:`), drc not run; the top on the new partition is not yet signed off (see `runs/signoff_runs.rst`) | `signoff-pipe-6`, `signoff-top-4` |
 
 The SRAM timing rests on typical-only models derated by 10%, so every timing figure that involves an
 SRAM is an estimate. Run records, with the tool's own
