@@ -66,6 +66,9 @@ top-be-13           ipr_top    35fce74   stopped           not read   not read  
 top-be-14           ipr_top    d21ecfd   global route      -34.8      -92.1      -17.6 FF   0         none  178,700 die
 top-be-15           ipr_top    9114523   global route      -5.8       -5.8       -42.4 FF   0         none  178,700 die
 top-be-16           ipr_top    3d9b5f8   global route      +2.2       0          -17.1 FF   0         none  178,700 die
+top-be-16 routed    ipr_top    3d9b5f8   routed, GDS       +7.1       0          -18.3 FF   0         0     178,700 die
+signoff-top-5       ipr_top    3d9b5f8   sign-off, part    +4.8       0          -18.3 FF   ..        0     178,700 die
+signoff-top-5r      ipr_top    3d9b5f8   sign-off, record  +4.8       0          -18.3 FF   ..        0     178,700 die
 regeq-1             ipr_top    d2c18d3   own check         ..         ..         ..         ..        ..    ..
 bench-verif-2       both       60f5fc7   RTL simulation    ..         ..         ..         ..        ..    ..
 bench-verif-3       both       ce9134f   RTL simulation    ..         ..         ..         ..        ..    ..
@@ -93,7 +96,7 @@ Records
 * ``ipr_pipe_backend.rst``: the partition's scan stitch, clock tree, global route, detailed route and
   ECO (``pipe-be-1`` to ``pipe-be-8``).
 * ``ipr_top_backend.rst``: the top's scan stitch, clock trees, global and detailed route (``top-be-1`` to
-  ``top-be-16``; ``top-be-14`` and ``top-be-15`` are look-ahead runs on the partition's global-routed
+  ``top-be-16``, the last of them routed; ``top-be-14`` and ``top-be-15`` are look-ahead runs on the partition's global-routed
   views).
 * ``own_checks.rst``: flat timing, skew, SLVT share, utilization and channel widths
   (``checks-trees-1``, ``checks-placed-2``).

@@ -92,668 +92,668 @@ fails = "bench:run/test=workload"
 # by flow/top_finish.tcl into power_sources.toml beside the final database.
 [power]
 sources.VDD = [
-  ["M9", 8.540, 165.602],
-  ["M9", 8.540, 169.602],
-  ["M9", 8.540, 173.602],
-  ["M9", 8.540, 177.602],
-  ["M9", 110.940, 165.602],
-  ["M9", 110.940, 169.602],
-  ["M9", 110.940, 173.602],
-  ["M9", 110.940, 177.602],
-  ["M9", 213.340, 165.602],
-  ["M9", 213.340, 169.602],
-  ["M9", 213.340, 173.602],
-  ["M9", 213.340, 177.602],
-  ["M9", 201.286, 165.602],
-  ["M9", 201.286, 169.602],
-  ["M9", 201.286, 173.602],
-  ["M9", 201.286, 177.602],
-  ["M9", 315.686, 165.602],
-  ["M9", 315.686, 169.602],
-  ["M9", 315.686, 173.602],
-  ["M9", 315.686, 177.602],
-  ["M9", 302.940, 165.602],
-  ["M9", 302.940, 169.602],
-  ["M9", 302.940, 173.602],
-  ["M9", 302.940, 177.602],
-  ["M9", 405.340, 165.602],
-  ["M9", 405.340, 169.602],
-  ["M9", 405.340, 173.602],
-  ["M9", 405.340, 177.602],
-  ["M9", 507.740, 165.602],
-  ["M9", 507.740, 169.602],
-  ["M9", 507.740, 173.602],
-  ["M9", 507.740, 177.602],
+  ["M9", 8.540, 165.603],
+  ["M9", 8.540, 169.603],
+  ["M9", 8.540, 173.603],
+  ["M9", 8.540, 177.603],
+  ["M9", 110.940, 165.603],
+  ["M9", 110.940, 169.603],
+  ["M9", 110.940, 173.603],
+  ["M9", 110.940, 177.603],
+  ["M9", 213.340, 165.603],
+  ["M9", 213.340, 169.603],
+  ["M9", 213.340, 173.603],
+  ["M9", 213.340, 177.603],
+  ["M9", 201.286, 165.603],
+  ["M9", 201.286, 169.603],
+  ["M9", 201.286, 173.603],
+  ["M9", 201.286, 177.603],
+  ["M9", 315.686, 165.603],
+  ["M9", 315.686, 169.603],
+  ["M9", 315.686, 173.603],
+  ["M9", 315.686, 177.603],
+  ["M9", 302.940, 165.603],
+  ["M9", 302.940, 169.603],
+  ["M9", 302.940, 173.603],
+  ["M9", 302.940, 177.603],
+  ["M9", 405.340, 165.603],
+  ["M9", 405.340, 169.603],
+  ["M9", 405.340, 173.603],
+  ["M9", 405.340, 177.603],
+  ["M9", 507.740, 165.603],
+  ["M9", 507.740, 169.603],
+  ["M9", 507.740, 173.603],
+  ["M9", 507.740, 177.603],
 ]
 sources.VDD_PIPE = [
-  ["M9", 14.940, 15.602],
-  ["M9", 14.940, 19.602],
-  ["M9", 14.940, 23.602],
-  ["M9", 14.940, 27.602],
-  ["M9", 2.140, 15.602],
-  ["M9", 2.140, 19.602],
-  ["M9", 2.140, 23.602],
-  ["M9", 2.140, 27.602],
-  ["M9", 14.940, 115.602],
-  ["M9", 14.940, 119.602],
-  ["M9", 14.940, 123.602],
-  ["M9", 14.940, 127.602],
-  ["M9", 2.140, 115.602],
-  ["M9", 2.140, 119.602],
-  ["M9", 2.140, 123.602],
-  ["M9", 2.140, 127.602],
-  ["M9", 14.940, 215.602],
-  ["M9", 14.940, 219.602],
-  ["M9", 14.940, 223.602],
-  ["M9", 14.940, 227.602],
-  ["M9", 2.140, 215.602],
-  ["M9", 2.140, 219.602],
-  ["M9", 2.140, 223.602],
-  ["M9", 2.140, 227.602],
-  ["M9", 14.940, 315.602],
-  ["M9", 14.940, 319.602],
-  ["M9", 14.940, 323.602],
-  ["M9", 14.940, 327.602],
-  ["M9", 2.140, 315.602],
-  ["M9", 2.140, 319.602],
-  ["M9", 2.140, 323.602],
-  ["M9", 2.140, 327.602],
-  ["M9", 65.886, 65.602],
-  ["M9", 65.886, 69.602],
-  ["M9", 65.886, 73.602],
-  ["M9", 65.886, 77.602],
-  ["M9", 53.340, 65.602],
-  ["M9", 53.340, 69.602],
-  ["M9", 53.340, 73.602],
-  ["M9", 53.340, 77.602],
-  ["M9", 65.886, 265.602],
-  ["M9", 65.886, 269.602],
-  ["M9", 65.886, 273.602],
-  ["M9", 65.886, 277.602],
-  ["M9", 53.340, 265.602],
-  ["M9", 53.340, 269.602],
-  ["M9", 53.340, 273.602],
-  ["M9", 53.340, 277.602],
-  ["M9", 116.486, 15.602],
-  ["M9", 116.486, 19.602],
-  ["M9", 116.486, 23.602],
-  ["M9", 116.486, 27.602],
-  ["M9", 104.540, 15.602],
-  ["M9", 104.540, 19.602],
-  ["M9", 104.540, 23.602],
-  ["M9", 104.540, 27.602],
-  ["M9", 116.486, 115.602],
-  ["M9", 116.486, 119.602],
-  ["M9", 116.486, 123.602],
-  ["M9", 116.486, 127.602],
-  ["M9", 104.540, 115.602],
-  ["M9", 104.540, 119.602],
-  ["M9", 104.540, 123.602],
-  ["M9", 104.540, 127.602],
-  ["M9", 116.486, 215.602],
-  ["M9", 116.486, 219.602],
-  ["M9", 116.486, 223.602],
-  ["M9", 116.486, 227.602],
-  ["M9", 104.540, 215.602],
-  ["M9", 104.540, 219.602],
-  ["M9", 104.540, 223.602],
-  ["M9", 104.540, 227.602],
-  ["M9", 116.486, 315.602],
-  ["M9", 116.486, 319.602],
-  ["M9", 116.486, 323.602],
-  ["M9", 116.486, 327.602],
-  ["M9", 104.540, 315.602],
-  ["M9", 104.540, 319.602],
-  ["M9", 104.540, 323.602],
-  ["M9", 104.540, 327.602],
-  ["M9", 155.740, 65.602],
-  ["M9", 155.740, 69.602],
-  ["M9", 155.740, 73.602],
-  ["M9", 155.740, 77.602],
-  ["M9", 155.740, 265.602],
-  ["M9", 155.740, 269.602],
-  ["M9", 155.740, 273.602],
-  ["M9", 155.740, 277.602],
-  ["M9", 206.940, 15.602],
-  ["M9", 206.940, 19.602],
-  ["M9", 206.940, 23.602],
-  ["M9", 206.940, 27.602],
-  ["M9", 206.940, 115.602],
-  ["M9", 206.940, 119.602],
-  ["M9", 206.940, 123.602],
-  ["M9", 206.940, 127.602],
-  ["M9", 206.940, 215.602],
-  ["M9", 206.940, 219.602],
-  ["M9", 206.940, 223.602],
-  ["M9", 206.940, 227.602],
-  ["M9", 206.940, 315.602],
-  ["M9", 206.940, 319.602],
-  ["M9", 206.940, 323.602],
-  ["M9", 206.940, 327.602],
-  ["M9", 258.140, 65.602],
-  ["M9", 258.140, 69.602],
-  ["M9", 258.140, 73.602],
-  ["M9", 258.140, 77.602],
-  ["M9", 258.140, 265.602],
-  ["M9", 258.140, 269.602],
-  ["M9", 258.140, 273.602],
-  ["M9", 258.140, 277.602],
-  ["M9", 309.340, 15.602],
-  ["M9", 309.340, 19.602],
-  ["M9", 309.340, 23.602],
-  ["M9", 309.340, 27.602],
-  ["M9", 309.340, 115.602],
-  ["M9", 309.340, 119.602],
-  ["M9", 309.340, 123.602],
-  ["M9", 309.340, 127.602],
-  ["M9", 309.340, 215.602],
-  ["M9", 309.340, 219.602],
-  ["M9", 309.340, 223.602],
-  ["M9", 309.340, 227.602],
-  ["M9", 309.340, 315.602],
-  ["M9", 309.340, 319.602],
-  ["M9", 309.340, 323.602],
-  ["M9", 309.340, 327.602],
-  ["M9", 360.540, 65.602],
-  ["M9", 360.540, 69.602],
-  ["M9", 360.540, 73.602],
-  ["M9", 360.540, 77.602],
-  ["M9", 360.540, 265.602],
-  ["M9", 360.540, 269.602],
-  ["M9", 360.540, 273.602],
-  ["M9", 360.540, 277.602],
-  ["M9", 411.740, 15.602],
-  ["M9", 411.740, 19.602],
-  ["M9", 411.740, 23.602],
-  ["M9", 411.740, 27.602],
-  ["M9", 411.740, 115.602],
-  ["M9", 411.740, 119.602],
-  ["M9", 411.740, 123.602],
-  ["M9", 411.740, 127.602],
-  ["M9", 411.740, 215.602],
-  ["M9", 411.740, 219.602],
-  ["M9", 411.740, 223.602],
-  ["M9", 411.740, 227.602],
-  ["M9", 411.740, 315.602],
-  ["M9", 411.740, 319.602],
-  ["M9", 411.740, 323.602],
-  ["M9", 411.740, 327.602],
-  ["M9", 462.940, 65.602],
-  ["M9", 462.940, 69.602],
-  ["M9", 462.940, 73.602],
-  ["M9", 462.940, 77.602],
-  ["M9", 451.086, 65.602],
-  ["M9", 451.086, 69.602],
-  ["M9", 451.086, 73.602],
-  ["M9", 451.086, 77.602],
-  ["M9", 462.940, 265.602],
-  ["M9", 462.940, 269.602],
-  ["M9", 462.940, 273.602],
-  ["M9", 462.940, 277.602],
-  ["M9", 451.086, 265.602],
-  ["M9", 451.086, 269.602],
-  ["M9", 451.086, 273.602],
-  ["M9", 451.086, 277.602],
-  ["M9", 514.140, 15.602],
-  ["M9", 514.140, 19.602],
-  ["M9", 514.140, 23.602],
-  ["M9", 514.140, 27.602],
-  ["M9", 501.686, 15.602],
-  ["M9", 501.686, 19.602],
-  ["M9", 501.686, 23.602],
-  ["M9", 501.686, 27.602],
-  ["M9", 514.140, 115.602],
-  ["M9", 514.140, 119.602],
-  ["M9", 514.140, 123.602],
-  ["M9", 514.140, 127.602],
-  ["M9", 501.686, 115.602],
-  ["M9", 501.686, 119.602],
-  ["M9", 501.686, 123.602],
-  ["M9", 501.686, 127.602],
-  ["M9", 514.140, 215.602],
-  ["M9", 514.140, 219.602],
-  ["M9", 514.140, 223.602],
-  ["M9", 514.140, 227.602],
-  ["M9", 501.686, 215.602],
-  ["M9", 501.686, 219.602],
-  ["M9", 501.686, 223.602],
-  ["M9", 501.686, 227.602],
-  ["M9", 514.140, 315.602],
-  ["M9", 514.140, 319.602],
-  ["M9", 514.140, 323.602],
-  ["M9", 514.140, 327.602],
-  ["M9", 501.686, 315.602],
-  ["M9", 501.686, 319.602],
-  ["M9", 501.686, 323.602],
-  ["M9", 501.686, 327.602],
+  ["M9", 14.940, 15.603],
+  ["M9", 14.940, 19.603],
+  ["M9", 14.940, 23.603],
+  ["M9", 14.940, 27.603],
+  ["M9", 2.140, 15.603],
+  ["M9", 2.140, 19.603],
+  ["M9", 2.140, 23.603],
+  ["M9", 2.140, 27.603],
+  ["M9", 14.940, 115.603],
+  ["M9", 14.940, 119.603],
+  ["M9", 14.940, 123.603],
+  ["M9", 14.940, 127.603],
+  ["M9", 2.140, 115.603],
+  ["M9", 2.140, 119.603],
+  ["M9", 2.140, 123.603],
+  ["M9", 2.140, 127.603],
+  ["M9", 14.940, 215.603],
+  ["M9", 14.940, 219.603],
+  ["M9", 14.940, 223.603],
+  ["M9", 14.940, 227.603],
+  ["M9", 2.140, 215.603],
+  ["M9", 2.140, 219.603],
+  ["M9", 2.140, 223.603],
+  ["M9", 2.140, 227.603],
+  ["M9", 14.940, 315.603],
+  ["M9", 14.940, 319.603],
+  ["M9", 14.940, 323.603],
+  ["M9", 14.940, 327.603],
+  ["M9", 2.140, 315.603],
+  ["M9", 2.140, 319.603],
+  ["M9", 2.140, 323.603],
+  ["M9", 2.140, 327.603],
+  ["M9", 65.886, 65.603],
+  ["M9", 65.886, 69.603],
+  ["M9", 65.886, 73.603],
+  ["M9", 65.886, 77.603],
+  ["M9", 53.340, 65.603],
+  ["M9", 53.340, 69.603],
+  ["M9", 53.340, 73.603],
+  ["M9", 53.340, 77.603],
+  ["M9", 65.886, 265.603],
+  ["M9", 65.886, 269.603],
+  ["M9", 65.886, 273.603],
+  ["M9", 65.886, 277.603],
+  ["M9", 53.340, 265.603],
+  ["M9", 53.340, 269.603],
+  ["M9", 53.340, 273.603],
+  ["M9", 53.340, 277.603],
+  ["M9", 116.486, 15.603],
+  ["M9", 116.486, 19.603],
+  ["M9", 116.486, 23.603],
+  ["M9", 116.486, 27.603],
+  ["M9", 104.540, 15.603],
+  ["M9", 104.540, 19.603],
+  ["M9", 104.540, 23.603],
+  ["M9", 104.540, 27.603],
+  ["M9", 116.486, 115.603],
+  ["M9", 116.486, 119.603],
+  ["M9", 116.486, 123.603],
+  ["M9", 116.486, 127.603],
+  ["M9", 104.540, 115.603],
+  ["M9", 104.540, 119.603],
+  ["M9", 104.540, 123.603],
+  ["M9", 104.540, 127.603],
+  ["M9", 116.486, 215.603],
+  ["M9", 116.486, 219.603],
+  ["M9", 116.486, 223.603],
+  ["M9", 116.486, 227.603],
+  ["M9", 104.540, 215.603],
+  ["M9", 104.540, 219.603],
+  ["M9", 104.540, 223.603],
+  ["M9", 104.540, 227.603],
+  ["M9", 116.486, 315.603],
+  ["M9", 116.486, 319.603],
+  ["M9", 116.486, 323.603],
+  ["M9", 116.486, 327.603],
+  ["M9", 104.540, 315.603],
+  ["M9", 104.540, 319.603],
+  ["M9", 104.540, 323.603],
+  ["M9", 104.540, 327.603],
+  ["M9", 155.740, 65.603],
+  ["M9", 155.740, 69.603],
+  ["M9", 155.740, 73.603],
+  ["M9", 155.740, 77.603],
+  ["M9", 155.740, 265.603],
+  ["M9", 155.740, 269.603],
+  ["M9", 155.740, 273.603],
+  ["M9", 155.740, 277.603],
+  ["M9", 206.940, 15.603],
+  ["M9", 206.940, 19.603],
+  ["M9", 206.940, 23.603],
+  ["M9", 206.940, 27.603],
+  ["M9", 206.940, 115.603],
+  ["M9", 206.940, 119.603],
+  ["M9", 206.940, 123.603],
+  ["M9", 206.940, 127.603],
+  ["M9", 206.940, 215.603],
+  ["M9", 206.940, 219.603],
+  ["M9", 206.940, 223.603],
+  ["M9", 206.940, 227.603],
+  ["M9", 206.940, 315.603],
+  ["M9", 206.940, 319.603],
+  ["M9", 206.940, 323.603],
+  ["M9", 206.940, 327.603],
+  ["M9", 258.140, 65.603],
+  ["M9", 258.140, 69.603],
+  ["M9", 258.140, 73.603],
+  ["M9", 258.140, 77.603],
+  ["M9", 258.140, 265.603],
+  ["M9", 258.140, 269.603],
+  ["M9", 258.140, 273.603],
+  ["M9", 258.140, 277.603],
+  ["M9", 309.340, 15.603],
+  ["M9", 309.340, 19.603],
+  ["M9", 309.340, 23.603],
+  ["M9", 309.340, 27.603],
+  ["M9", 309.340, 115.603],
+  ["M9", 309.340, 119.603],
+  ["M9", 309.340, 123.603],
+  ["M9", 309.340, 127.603],
+  ["M9", 309.340, 215.603],
+  ["M9", 309.340, 219.603],
+  ["M9", 309.340, 223.603],
+  ["M9", 309.340, 227.603],
+  ["M9", 309.340, 315.603],
+  ["M9", 309.340, 319.603],
+  ["M9", 309.340, 323.603],
+  ["M9", 309.340, 327.603],
+  ["M9", 360.540, 65.603],
+  ["M9", 360.540, 69.603],
+  ["M9", 360.540, 73.603],
+  ["M9", 360.540, 77.603],
+  ["M9", 360.540, 265.603],
+  ["M9", 360.540, 269.603],
+  ["M9", 360.540, 273.603],
+  ["M9", 360.540, 277.603],
+  ["M9", 411.740, 15.603],
+  ["M9", 411.740, 19.603],
+  ["M9", 411.740, 23.603],
+  ["M9", 411.740, 27.603],
+  ["M9", 411.740, 115.603],
+  ["M9", 411.740, 119.603],
+  ["M9", 411.740, 123.603],
+  ["M9", 411.740, 127.603],
+  ["M9", 411.740, 215.603],
+  ["M9", 411.740, 219.603],
+  ["M9", 411.740, 223.603],
+  ["M9", 411.740, 227.603],
+  ["M9", 411.740, 315.603],
+  ["M9", 411.740, 319.603],
+  ["M9", 411.740, 323.603],
+  ["M9", 411.740, 327.603],
+  ["M9", 462.940, 65.603],
+  ["M9", 462.940, 69.603],
+  ["M9", 462.940, 73.603],
+  ["M9", 462.940, 77.603],
+  ["M9", 451.086, 65.603],
+  ["M9", 451.086, 69.603],
+  ["M9", 451.086, 73.603],
+  ["M9", 451.086, 77.603],
+  ["M9", 462.940, 265.603],
+  ["M9", 462.940, 269.603],
+  ["M9", 462.940, 273.603],
+  ["M9", 462.940, 277.603],
+  ["M9", 451.086, 265.603],
+  ["M9", 451.086, 269.603],
+  ["M9", 451.086, 273.603],
+  ["M9", 451.086, 277.603],
+  ["M9", 514.140, 15.603],
+  ["M9", 514.140, 19.603],
+  ["M9", 514.140, 23.603],
+  ["M9", 514.140, 27.603],
+  ["M9", 501.686, 15.603],
+  ["M9", 501.686, 19.603],
+  ["M9", 501.686, 23.603],
+  ["M9", 501.686, 27.603],
+  ["M9", 514.140, 115.603],
+  ["M9", 514.140, 119.603],
+  ["M9", 514.140, 123.603],
+  ["M9", 514.140, 127.603],
+  ["M9", 501.686, 115.603],
+  ["M9", 501.686, 119.603],
+  ["M9", 501.686, 123.603],
+  ["M9", 501.686, 127.603],
+  ["M9", 514.140, 215.603],
+  ["M9", 514.140, 219.603],
+  ["M9", 514.140, 223.603],
+  ["M9", 514.140, 227.603],
+  ["M9", 501.686, 215.603],
+  ["M9", 501.686, 219.603],
+  ["M9", 501.686, 223.603],
+  ["M9", 501.686, 227.603],
+  ["M9", 514.140, 315.603],
+  ["M9", 514.140, 319.603],
+  ["M9", 514.140, 323.603],
+  ["M9", 514.140, 327.603],
+  ["M9", 501.686, 315.603],
+  ["M9", 501.686, 319.603],
+  ["M9", 501.686, 323.603],
+  ["M9", 501.686, 327.603],
 ]
 sources.VSS = [
-  ["M9", 11.740, 65.602],
-  ["M9", 11.740, 69.602],
-  ["M9", 11.740, 73.602],
-  ["M9", 11.740, 77.602],
-  ["M9", 5.340, 65.602],
-  ["M9", 5.340, 69.602],
-  ["M9", 5.340, 73.602],
-  ["M9", 5.340, 77.602],
-  ["M9", 11.740, 265.602],
-  ["M9", 11.740, 269.602],
-  ["M9", 11.740, 273.602],
-  ["M9", 11.740, 277.602],
-  ["M9", 5.340, 265.602],
-  ["M9", 5.340, 269.602],
-  ["M9", 5.340, 273.602],
-  ["M9", 5.340, 277.602],
-  ["M9", 62.940, 15.602],
-  ["M9", 62.940, 19.602],
-  ["M9", 62.940, 23.602],
-  ["M9", 62.940, 27.602],
-  ["M9", 56.540, 15.602],
-  ["M9", 56.540, 19.602],
-  ["M9", 56.540, 23.602],
-  ["M9", 56.540, 27.602],
-  ["M9", 51.086, 15.602],
-  ["M9", 51.086, 19.602],
-  ["M9", 51.086, 23.602],
-  ["M9", 51.086, 27.602],
-  ["M9", 62.940, 115.602],
-  ["M9", 62.940, 119.602],
-  ["M9", 62.940, 123.602],
-  ["M9", 62.940, 127.602],
-  ["M9", 56.540, 115.602],
-  ["M9", 56.540, 119.602],
-  ["M9", 56.540, 123.602],
-  ["M9", 56.540, 127.602],
-  ["M9", 51.086, 115.602],
-  ["M9", 51.086, 119.602],
-  ["M9", 51.086, 123.602],
-  ["M9", 51.086, 127.602],
-  ["M9", 62.940, 165.602],
-  ["M9", 62.940, 169.602],
-  ["M9", 62.940, 173.602],
-  ["M9", 62.940, 177.602],
-  ["M9", 56.540, 165.602],
-  ["M9", 56.540, 169.602],
-  ["M9", 56.540, 173.602],
-  ["M9", 56.540, 177.602],
-  ["M9", 51.086, 165.602],
-  ["M9", 51.086, 169.602],
-  ["M9", 51.086, 173.602],
-  ["M9", 51.086, 177.602],
-  ["M9", 62.940, 215.602],
-  ["M9", 62.940, 219.602],
-  ["M9", 62.940, 223.602],
-  ["M9", 62.940, 227.602],
-  ["M9", 56.540, 215.602],
-  ["M9", 56.540, 219.602],
-  ["M9", 56.540, 223.602],
-  ["M9", 56.540, 227.602],
-  ["M9", 51.086, 215.602],
-  ["M9", 51.086, 219.602],
-  ["M9", 51.086, 223.602],
-  ["M9", 51.086, 227.602],
-  ["M9", 62.940, 315.602],
-  ["M9", 62.940, 319.602],
-  ["M9", 62.940, 323.602],
-  ["M9", 62.940, 327.602],
-  ["M9", 56.540, 315.602],
-  ["M9", 56.540, 319.602],
-  ["M9", 56.540, 323.602],
-  ["M9", 56.540, 327.602],
-  ["M9", 51.086, 315.602],
-  ["M9", 51.086, 319.602],
-  ["M9", 51.086, 323.602],
-  ["M9", 51.086, 327.602],
-  ["M9", 114.140, 65.602],
-  ["M9", 114.140, 69.602],
-  ["M9", 114.140, 73.602],
-  ["M9", 114.140, 77.602],
-  ["M9", 107.740, 65.602],
-  ["M9", 107.740, 69.602],
-  ["M9", 107.740, 73.602],
-  ["M9", 107.740, 77.602],
-  ["M9", 101.686, 65.602],
-  ["M9", 101.686, 69.602],
-  ["M9", 101.686, 73.602],
-  ["M9", 101.686, 77.602],
-  ["M9", 114.140, 265.602],
-  ["M9", 114.140, 269.602],
-  ["M9", 114.140, 273.602],
-  ["M9", 114.140, 277.602],
-  ["M9", 107.740, 265.602],
-  ["M9", 107.740, 269.602],
-  ["M9", 107.740, 273.602],
-  ["M9", 107.740, 277.602],
-  ["M9", 101.686, 265.602],
-  ["M9", 101.686, 269.602],
-  ["M9", 101.686, 273.602],
-  ["M9", 101.686, 277.602],
-  ["M9", 165.340, 15.602],
-  ["M9", 165.340, 19.602],
-  ["M9", 165.340, 23.602],
-  ["M9", 165.340, 27.602],
-  ["M9", 158.940, 15.602],
-  ["M9", 158.940, 19.602],
-  ["M9", 158.940, 23.602],
-  ["M9", 158.940, 27.602],
-  ["M9", 152.540, 15.602],
-  ["M9", 152.540, 19.602],
-  ["M9", 152.540, 23.602],
-  ["M9", 152.540, 27.602],
-  ["M9", 165.340, 115.602],
-  ["M9", 165.340, 119.602],
-  ["M9", 165.340, 123.602],
-  ["M9", 165.340, 127.602],
-  ["M9", 158.940, 115.602],
-  ["M9", 158.940, 119.602],
-  ["M9", 158.940, 123.602],
-  ["M9", 158.940, 127.602],
-  ["M9", 152.540, 115.602],
-  ["M9", 152.540, 119.602],
-  ["M9", 152.540, 123.602],
-  ["M9", 152.540, 127.602],
-  ["M9", 165.340, 165.602],
-  ["M9", 165.340, 169.602],
-  ["M9", 165.340, 173.602],
-  ["M9", 165.340, 177.602],
-  ["M9", 158.940, 165.602],
-  ["M9", 158.940, 169.602],
-  ["M9", 158.940, 173.602],
-  ["M9", 158.940, 177.602],
-  ["M9", 152.540, 165.602],
-  ["M9", 152.540, 169.602],
-  ["M9", 152.540, 173.602],
-  ["M9", 152.540, 177.602],
-  ["M9", 165.340, 215.602],
-  ["M9", 165.340, 219.602],
-  ["M9", 165.340, 223.602],
-  ["M9", 165.340, 227.602],
-  ["M9", 158.940, 215.602],
-  ["M9", 158.940, 219.602],
-  ["M9", 158.940, 223.602],
-  ["M9", 158.940, 227.602],
-  ["M9", 152.540, 215.602],
-  ["M9", 152.540, 219.602],
-  ["M9", 152.540, 223.602],
-  ["M9", 152.540, 227.602],
-  ["M9", 165.340, 315.602],
-  ["M9", 165.340, 319.602],
-  ["M9", 165.340, 323.602],
-  ["M9", 165.340, 327.602],
-  ["M9", 158.940, 315.602],
-  ["M9", 158.940, 319.602],
-  ["M9", 158.940, 323.602],
-  ["M9", 158.940, 327.602],
-  ["M9", 152.540, 315.602],
-  ["M9", 152.540, 319.602],
-  ["M9", 152.540, 323.602],
-  ["M9", 152.540, 327.602],
-  ["M9", 216.086, 65.602],
-  ["M9", 216.086, 69.602],
-  ["M9", 216.086, 73.602],
-  ["M9", 216.086, 77.602],
-  ["M9", 210.140, 65.602],
-  ["M9", 210.140, 69.602],
-  ["M9", 210.140, 73.602],
-  ["M9", 210.140, 77.602],
-  ["M9", 203.740, 65.602],
-  ["M9", 203.740, 69.602],
-  ["M9", 203.740, 73.602],
-  ["M9", 203.740, 77.602],
-  ["M9", 216.086, 265.602],
-  ["M9", 216.086, 269.602],
-  ["M9", 216.086, 273.602],
-  ["M9", 216.086, 277.602],
-  ["M9", 210.140, 265.602],
-  ["M9", 210.140, 269.602],
-  ["M9", 210.140, 273.602],
-  ["M9", 210.140, 277.602],
-  ["M9", 203.740, 265.602],
-  ["M9", 203.740, 269.602],
-  ["M9", 203.740, 273.602],
-  ["M9", 203.740, 277.602],
-  ["M9", 266.686, 15.602],
-  ["M9", 266.686, 19.602],
-  ["M9", 266.686, 23.602],
-  ["M9", 266.686, 27.602],
-  ["M9", 261.340, 15.602],
-  ["M9", 261.340, 19.602],
-  ["M9", 261.340, 23.602],
-  ["M9", 261.340, 27.602],
-  ["M9", 254.940, 15.602],
-  ["M9", 254.940, 19.602],
-  ["M9", 254.940, 23.602],
-  ["M9", 254.940, 27.602],
-  ["M9", 266.686, 115.602],
-  ["M9", 266.686, 119.602],
-  ["M9", 266.686, 123.602],
-  ["M9", 266.686, 127.602],
-  ["M9", 261.340, 115.602],
-  ["M9", 261.340, 119.602],
-  ["M9", 261.340, 123.602],
-  ["M9", 261.340, 127.602],
-  ["M9", 254.940, 115.602],
-  ["M9", 254.940, 119.602],
-  ["M9", 254.940, 123.602],
-  ["M9", 254.940, 127.602],
-  ["M9", 266.686, 165.602],
-  ["M9", 266.686, 169.602],
-  ["M9", 266.686, 173.602],
-  ["M9", 266.686, 177.602],
-  ["M9", 261.340, 165.602],
-  ["M9", 261.340, 169.602],
-  ["M9", 261.340, 173.602],
-  ["M9", 261.340, 177.602],
-  ["M9", 254.940, 165.602],
-  ["M9", 254.940, 169.602],
-  ["M9", 254.940, 173.602],
-  ["M9", 254.940, 177.602],
-  ["M9", 266.686, 215.602],
-  ["M9", 266.686, 219.602],
-  ["M9", 266.686, 223.602],
-  ["M9", 266.686, 227.602],
-  ["M9", 261.340, 215.602],
-  ["M9", 261.340, 219.602],
-  ["M9", 261.340, 223.602],
-  ["M9", 261.340, 227.602],
-  ["M9", 254.940, 215.602],
-  ["M9", 254.940, 219.602],
-  ["M9", 254.940, 223.602],
-  ["M9", 254.940, 227.602],
-  ["M9", 266.686, 315.602],
-  ["M9", 266.686, 319.602],
-  ["M9", 266.686, 323.602],
-  ["M9", 266.686, 327.602],
-  ["M9", 261.340, 315.602],
-  ["M9", 261.340, 319.602],
-  ["M9", 261.340, 323.602],
-  ["M9", 261.340, 327.602],
-  ["M9", 254.940, 315.602],
-  ["M9", 254.940, 319.602],
-  ["M9", 254.940, 323.602],
-  ["M9", 254.940, 327.602],
-  ["M9", 312.540, 65.602],
-  ["M9", 312.540, 69.602],
-  ["M9", 312.540, 73.602],
-  ["M9", 312.540, 77.602],
-  ["M9", 306.140, 65.602],
-  ["M9", 306.140, 69.602],
-  ["M9", 306.140, 73.602],
-  ["M9", 306.140, 77.602],
-  ["M9", 300.886, 65.602],
-  ["M9", 300.886, 69.602],
-  ["M9", 300.886, 73.602],
-  ["M9", 300.886, 77.602],
-  ["M9", 312.540, 265.602],
-  ["M9", 312.540, 269.602],
-  ["M9", 312.540, 273.602],
-  ["M9", 312.540, 277.602],
-  ["M9", 306.140, 265.602],
-  ["M9", 306.140, 269.602],
-  ["M9", 306.140, 273.602],
-  ["M9", 306.140, 277.602],
-  ["M9", 300.886, 265.602],
-  ["M9", 300.886, 269.602],
-  ["M9", 300.886, 273.602],
-  ["M9", 300.886, 277.602],
-  ["M9", 363.740, 15.602],
-  ["M9", 363.740, 19.602],
-  ["M9", 363.740, 23.602],
-  ["M9", 363.740, 27.602],
-  ["M9", 357.340, 15.602],
-  ["M9", 357.340, 19.602],
-  ["M9", 357.340, 23.602],
-  ["M9", 357.340, 27.602],
-  ["M9", 351.486, 15.602],
-  ["M9", 351.486, 19.602],
-  ["M9", 351.486, 23.602],
-  ["M9", 351.486, 27.602],
-  ["M9", 363.740, 115.602],
-  ["M9", 363.740, 119.602],
-  ["M9", 363.740, 123.602],
-  ["M9", 363.740, 127.602],
-  ["M9", 357.340, 115.602],
-  ["M9", 357.340, 119.602],
-  ["M9", 357.340, 123.602],
-  ["M9", 357.340, 127.602],
-  ["M9", 351.486, 115.602],
-  ["M9", 351.486, 119.602],
-  ["M9", 351.486, 123.602],
-  ["M9", 351.486, 127.602],
-  ["M9", 363.740, 165.602],
-  ["M9", 363.740, 169.602],
-  ["M9", 363.740, 173.602],
-  ["M9", 363.740, 177.602],
-  ["M9", 357.340, 165.602],
-  ["M9", 357.340, 169.602],
-  ["M9", 357.340, 173.602],
-  ["M9", 357.340, 177.602],
-  ["M9", 351.486, 165.602],
-  ["M9", 351.486, 169.602],
-  ["M9", 351.486, 173.602],
-  ["M9", 351.486, 177.602],
-  ["M9", 363.740, 215.602],
-  ["M9", 363.740, 219.602],
-  ["M9", 363.740, 223.602],
-  ["M9", 363.740, 227.602],
-  ["M9", 357.340, 215.602],
-  ["M9", 357.340, 219.602],
-  ["M9", 357.340, 223.602],
-  ["M9", 357.340, 227.602],
-  ["M9", 351.486, 215.602],
-  ["M9", 351.486, 219.602],
-  ["M9", 351.486, 223.602],
-  ["M9", 351.486, 227.602],
-  ["M9", 363.740, 315.602],
-  ["M9", 363.740, 319.602],
-  ["M9", 363.740, 323.602],
-  ["M9", 363.740, 327.602],
-  ["M9", 357.340, 315.602],
-  ["M9", 357.340, 319.602],
-  ["M9", 357.340, 323.602],
-  ["M9", 357.340, 327.602],
-  ["M9", 351.486, 315.602],
-  ["M9", 351.486, 319.602],
-  ["M9", 351.486, 323.602],
-  ["M9", 351.486, 327.602],
-  ["M9", 414.940, 65.602],
-  ["M9", 414.940, 69.602],
-  ["M9", 414.940, 73.602],
-  ["M9", 414.940, 77.602],
-  ["M9", 408.540, 65.602],
-  ["M9", 408.540, 69.602],
-  ["M9", 408.540, 73.602],
-  ["M9", 408.540, 77.602],
-  ["M9", 402.140, 65.602],
-  ["M9", 402.140, 69.602],
-  ["M9", 402.140, 73.602],
-  ["M9", 402.140, 77.602],
-  ["M9", 414.940, 265.602],
-  ["M9", 414.940, 269.602],
-  ["M9", 414.940, 273.602],
-  ["M9", 414.940, 277.602],
-  ["M9", 408.540, 265.602],
-  ["M9", 408.540, 269.602],
-  ["M9", 408.540, 273.602],
-  ["M9", 408.540, 277.602],
-  ["M9", 402.140, 265.602],
-  ["M9", 402.140, 269.602],
-  ["M9", 402.140, 273.602],
-  ["M9", 402.140, 277.602],
-  ["M9", 465.886, 15.602],
-  ["M9", 465.886, 19.602],
-  ["M9", 465.886, 23.602],
-  ["M9", 465.886, 27.602],
-  ["M9", 459.740, 15.602],
-  ["M9", 459.740, 19.602],
-  ["M9", 459.740, 23.602],
-  ["M9", 459.740, 27.602],
-  ["M9", 453.340, 15.602],
-  ["M9", 453.340, 19.602],
-  ["M9", 453.340, 23.602],
-  ["M9", 453.340, 27.602],
-  ["M9", 465.886, 115.602],
-  ["M9", 465.886, 119.602],
-  ["M9", 465.886, 123.602],
-  ["M9", 465.886, 127.602],
-  ["M9", 459.740, 115.602],
-  ["M9", 459.740, 119.602],
-  ["M9", 459.740, 123.602],
-  ["M9", 459.740, 127.602],
-  ["M9", 453.340, 115.602],
-  ["M9", 453.340, 119.602],
-  ["M9", 453.340, 123.602],
-  ["M9", 453.340, 127.602],
-  ["M9", 465.886, 165.602],
-  ["M9", 465.886, 169.602],
-  ["M9", 465.886, 173.602],
-  ["M9", 465.886, 177.602],
-  ["M9", 459.740, 165.602],
-  ["M9", 459.740, 169.602],
-  ["M9", 459.740, 173.602],
-  ["M9", 459.740, 177.602],
-  ["M9", 453.340, 165.602],
-  ["M9", 453.340, 169.602],
-  ["M9", 453.340, 173.602],
-  ["M9", 453.340, 177.602],
-  ["M9", 465.886, 215.602],
-  ["M9", 465.886, 219.602],
-  ["M9", 465.886, 223.602],
-  ["M9", 465.886, 227.602],
-  ["M9", 459.740, 215.602],
-  ["M9", 459.740, 219.602],
-  ["M9", 459.740, 223.602],
-  ["M9", 459.740, 227.602],
-  ["M9", 453.340, 215.602],
-  ["M9", 453.340, 219.602],
-  ["M9", 453.340, 223.602],
-  ["M9", 453.340, 227.602],
-  ["M9", 465.886, 315.602],
-  ["M9", 465.886, 319.602],
-  ["M9", 465.886, 323.602],
-  ["M9", 465.886, 327.602],
-  ["M9", 459.740, 315.602],
-  ["M9", 459.740, 319.602],
-  ["M9", 459.740, 323.602],
-  ["M9", 459.740, 327.602],
-  ["M9", 453.340, 315.602],
-  ["M9", 453.340, 319.602],
-  ["M9", 453.340, 323.602],
-  ["M9", 453.340, 327.602],
-  ["M9", 510.940, 65.602],
-  ["M9", 510.940, 69.602],
-  ["M9", 510.940, 73.602],
-  ["M9", 510.940, 77.602],
-  ["M9", 504.540, 65.602],
-  ["M9", 504.540, 69.602],
-  ["M9", 504.540, 73.602],
-  ["M9", 504.540, 77.602],
-  ["M9", 510.940, 265.602],
-  ["M9", 510.940, 269.602],
-  ["M9", 510.940, 273.602],
-  ["M9", 510.940, 277.602],
-  ["M9", 504.540, 265.602],
-  ["M9", 504.540, 269.602],
-  ["M9", 504.540, 273.602],
-  ["M9", 504.540, 277.602],
+  ["M9", 11.740, 65.603],
+  ["M9", 11.740, 69.603],
+  ["M9", 11.740, 73.603],
+  ["M9", 11.740, 77.603],
+  ["M9", 5.340, 65.603],
+  ["M9", 5.340, 69.603],
+  ["M9", 5.340, 73.603],
+  ["M9", 5.340, 77.603],
+  ["M9", 11.740, 265.603],
+  ["M9", 11.740, 269.603],
+  ["M9", 11.740, 273.603],
+  ["M9", 11.740, 277.603],
+  ["M9", 5.340, 265.603],
+  ["M9", 5.340, 269.603],
+  ["M9", 5.340, 273.603],
+  ["M9", 5.340, 277.603],
+  ["M9", 62.940, 15.603],
+  ["M9", 62.940, 19.603],
+  ["M9", 62.940, 23.603],
+  ["M9", 62.940, 27.603],
+  ["M9", 56.540, 15.603],
+  ["M9", 56.540, 19.603],
+  ["M9", 56.540, 23.603],
+  ["M9", 56.540, 27.603],
+  ["M9", 51.086, 15.603],
+  ["M9", 51.086, 19.603],
+  ["M9", 51.086, 23.603],
+  ["M9", 51.086, 27.603],
+  ["M9", 62.940, 115.603],
+  ["M9", 62.940, 119.603],
+  ["M9", 62.940, 123.603],
+  ["M9", 62.940, 127.603],
+  ["M9", 56.540, 115.603],
+  ["M9", 56.540, 119.603],
+  ["M9", 56.540, 123.603],
+  ["M9", 56.540, 127.603],
+  ["M9", 51.086, 115.603],
+  ["M9", 51.086, 119.603],
+  ["M9", 51.086, 123.603],
+  ["M9", 51.086, 127.603],
+  ["M9", 62.940, 165.603],
+  ["M9", 62.940, 169.603],
+  ["M9", 62.940, 173.603],
+  ["M9", 62.940, 177.603],
+  ["M9", 56.540, 165.603],
+  ["M9", 56.540, 169.603],
+  ["M9", 56.540, 173.603],
+  ["M9", 56.540, 177.603],
+  ["M9", 51.086, 165.603],
+  ["M9", 51.086, 169.603],
+  ["M9", 51.086, 173.603],
+  ["M9", 51.086, 177.603],
+  ["M9", 62.940, 215.603],
+  ["M9", 62.940, 219.603],
+  ["M9", 62.940, 223.603],
+  ["M9", 62.940, 227.603],
+  ["M9", 56.540, 215.603],
+  ["M9", 56.540, 219.603],
+  ["M9", 56.540, 223.603],
+  ["M9", 56.540, 227.603],
+  ["M9", 51.086, 215.603],
+  ["M9", 51.086, 219.603],
+  ["M9", 51.086, 223.603],
+  ["M9", 51.086, 227.603],
+  ["M9", 62.940, 315.603],
+  ["M9", 62.940, 319.603],
+  ["M9", 62.940, 323.603],
+  ["M9", 62.940, 327.603],
+  ["M9", 56.540, 315.603],
+  ["M9", 56.540, 319.603],
+  ["M9", 56.540, 323.603],
+  ["M9", 56.540, 327.603],
+  ["M9", 51.086, 315.603],
+  ["M9", 51.086, 319.603],
+  ["M9", 51.086, 323.603],
+  ["M9", 51.086, 327.603],
+  ["M9", 114.140, 65.603],
+  ["M9", 114.140, 69.603],
+  ["M9", 114.140, 73.603],
+  ["M9", 114.140, 77.603],
+  ["M9", 107.740, 65.603],
+  ["M9", 107.740, 69.603],
+  ["M9", 107.740, 73.603],
+  ["M9", 107.740, 77.603],
+  ["M9", 101.686, 65.603],
+  ["M9", 101.686, 69.603],
+  ["M9", 101.686, 73.603],
+  ["M9", 101.686, 77.603],
+  ["M9", 114.140, 265.603],
+  ["M9", 114.140, 269.603],
+  ["M9", 114.140, 273.603],
+  ["M9", 114.140, 277.603],
+  ["M9", 107.740, 265.603],
+  ["M9", 107.740, 269.603],
+  ["M9", 107.740, 273.603],
+  ["M9", 107.740, 277.603],
+  ["M9", 101.686, 265.603],
+  ["M9", 101.686, 269.603],
+  ["M9", 101.686, 273.603],
+  ["M9", 101.686, 277.603],
+  ["M9", 165.340, 15.603],
+  ["M9", 165.340, 19.603],
+  ["M9", 165.340, 23.603],
+  ["M9", 165.340, 27.603],
+  ["M9", 158.940, 15.603],
+  ["M9", 158.940, 19.603],
+  ["M9", 158.940, 23.603],
+  ["M9", 158.940, 27.603],
+  ["M9", 152.540, 15.603],
+  ["M9", 152.540, 19.603],
+  ["M9", 152.540, 23.603],
+  ["M9", 152.540, 27.603],
+  ["M9", 165.340, 115.603],
+  ["M9", 165.340, 119.603],
+  ["M9", 165.340, 123.603],
+  ["M9", 165.340, 127.603],
+  ["M9", 158.940, 115.603],
+  ["M9", 158.940, 119.603],
+  ["M9", 158.940, 123.603],
+  ["M9", 158.940, 127.603],
+  ["M9", 152.540, 115.603],
+  ["M9", 152.540, 119.603],
+  ["M9", 152.540, 123.603],
+  ["M9", 152.540, 127.603],
+  ["M9", 165.340, 165.603],
+  ["M9", 165.340, 169.603],
+  ["M9", 165.340, 173.603],
+  ["M9", 165.340, 177.603],
+  ["M9", 158.940, 165.603],
+  ["M9", 158.940, 169.603],
+  ["M9", 158.940, 173.603],
+  ["M9", 158.940, 177.603],
+  ["M9", 152.540, 165.603],
+  ["M9", 152.540, 169.603],
+  ["M9", 152.540, 173.603],
+  ["M9", 152.540, 177.603],
+  ["M9", 165.340, 215.603],
+  ["M9", 165.340, 219.603],
+  ["M9", 165.340, 223.603],
+  ["M9", 165.340, 227.603],
+  ["M9", 158.940, 215.603],
+  ["M9", 158.940, 219.603],
+  ["M9", 158.940, 223.603],
+  ["M9", 158.940, 227.603],
+  ["M9", 152.540, 215.603],
+  ["M9", 152.540, 219.603],
+  ["M9", 152.540, 223.603],
+  ["M9", 152.540, 227.603],
+  ["M9", 165.340, 315.603],
+  ["M9", 165.340, 319.603],
+  ["M9", 165.340, 323.603],
+  ["M9", 165.340, 327.603],
+  ["M9", 158.940, 315.603],
+  ["M9", 158.940, 319.603],
+  ["M9", 158.940, 323.603],
+  ["M9", 158.940, 327.603],
+  ["M9", 152.540, 315.603],
+  ["M9", 152.540, 319.603],
+  ["M9", 152.540, 323.603],
+  ["M9", 152.540, 327.603],
+  ["M9", 216.086, 65.603],
+  ["M9", 216.086, 69.603],
+  ["M9", 216.086, 73.603],
+  ["M9", 216.086, 77.603],
+  ["M9", 210.140, 65.603],
+  ["M9", 210.140, 69.603],
+  ["M9", 210.140, 73.603],
+  ["M9", 210.140, 77.603],
+  ["M9", 203.740, 65.603],
+  ["M9", 203.740, 69.603],
+  ["M9", 203.740, 73.603],
+  ["M9", 203.740, 77.603],
+  ["M9", 216.086, 265.603],
+  ["M9", 216.086, 269.603],
+  ["M9", 216.086, 273.603],
+  ["M9", 216.086, 277.603],
+  ["M9", 210.140, 265.603],
+  ["M9", 210.140, 269.603],
+  ["M9", 210.140, 273.603],
+  ["M9", 210.140, 277.603],
+  ["M9", 203.740, 265.603],
+  ["M9", 203.740, 269.603],
+  ["M9", 203.740, 273.603],
+  ["M9", 203.740, 277.603],
+  ["M9", 266.686, 15.603],
+  ["M9", 266.686, 19.603],
+  ["M9", 266.686, 23.603],
+  ["M9", 266.686, 27.603],
+  ["M9", 261.340, 15.603],
+  ["M9", 261.340, 19.603],
+  ["M9", 261.340, 23.603],
+  ["M9", 261.340, 27.603],
+  ["M9", 254.940, 15.603],
+  ["M9", 254.940, 19.603],
+  ["M9", 254.940, 23.603],
+  ["M9", 254.940, 27.603],
+  ["M9", 266.686, 115.603],
+  ["M9", 266.686, 119.603],
+  ["M9", 266.686, 123.603],
+  ["M9", 266.686, 127.603],
+  ["M9", 261.340, 115.603],
+  ["M9", 261.340, 119.603],
+  ["M9", 261.340, 123.603],
+  ["M9", 261.340, 127.603],
+  ["M9", 254.940, 115.603],
+  ["M9", 254.940, 119.603],
+  ["M9", 254.940, 123.603],
+  ["M9", 254.940, 127.603],
+  ["M9", 266.686, 165.603],
+  ["M9", 266.686, 169.603],
+  ["M9", 266.686, 173.603],
+  ["M9", 266.686, 177.603],
+  ["M9", 261.340, 165.603],
+  ["M9", 261.340, 169.603],
+  ["M9", 261.340, 173.603],
+  ["M9", 261.340, 177.603],
+  ["M9", 254.940, 165.603],
+  ["M9", 254.940, 169.603],
+  ["M9", 254.940, 173.603],
+  ["M9", 254.940, 177.603],
+  ["M9", 266.686, 215.603],
+  ["M9", 266.686, 219.603],
+  ["M9", 266.686, 223.603],
+  ["M9", 266.686, 227.603],
+  ["M9", 261.340, 215.603],
+  ["M9", 261.340, 219.603],
+  ["M9", 261.340, 223.603],
+  ["M9", 261.340, 227.603],
+  ["M9", 254.940, 215.603],
+  ["M9", 254.940, 219.603],
+  ["M9", 254.940, 223.603],
+  ["M9", 254.940, 227.603],
+  ["M9", 266.686, 315.603],
+  ["M9", 266.686, 319.603],
+  ["M9", 266.686, 323.603],
+  ["M9", 266.686, 327.603],
+  ["M9", 261.340, 315.603],
+  ["M9", 261.340, 319.603],
+  ["M9", 261.340, 323.603],
+  ["M9", 261.340, 327.603],
+  ["M9", 254.940, 315.603],
+  ["M9", 254.940, 319.603],
+  ["M9", 254.940, 323.603],
+  ["M9", 254.940, 327.603],
+  ["M9", 312.540, 65.603],
+  ["M9", 312.540, 69.603],
+  ["M9", 312.540, 73.603],
+  ["M9", 312.540, 77.603],
+  ["M9", 306.140, 65.603],
+  ["M9", 306.140, 69.603],
+  ["M9", 306.140, 73.603],
+  ["M9", 306.140, 77.603],
+  ["M9", 300.886, 65.603],
+  ["M9", 300.886, 69.603],
+  ["M9", 300.886, 73.603],
+  ["M9", 300.886, 77.603],
+  ["M9", 312.540, 265.603],
+  ["M9", 312.540, 269.603],
+  ["M9", 312.540, 273.603],
+  ["M9", 312.540, 277.603],
+  ["M9", 306.140, 265.603],
+  ["M9", 306.140, 269.603],
+  ["M9", 306.140, 273.603],
+  ["M9", 306.140, 277.603],
+  ["M9", 300.886, 265.603],
+  ["M9", 300.886, 269.603],
+  ["M9", 300.886, 273.603],
+  ["M9", 300.886, 277.603],
+  ["M9", 363.740, 15.603],
+  ["M9", 363.740, 19.603],
+  ["M9", 363.740, 23.603],
+  ["M9", 363.740, 27.603],
+  ["M9", 357.340, 15.603],
+  ["M9", 357.340, 19.603],
+  ["M9", 357.340, 23.603],
+  ["M9", 357.340, 27.603],
+  ["M9", 351.486, 15.603],
+  ["M9", 351.486, 19.603],
+  ["M9", 351.486, 23.603],
+  ["M9", 351.486, 27.603],
+  ["M9", 363.740, 115.603],
+  ["M9", 363.740, 119.603],
+  ["M9", 363.740, 123.603],
+  ["M9", 363.740, 127.603],
+  ["M9", 357.340, 115.603],
+  ["M9", 357.340, 119.603],
+  ["M9", 357.340, 123.603],
+  ["M9", 357.340, 127.603],
+  ["M9", 351.486, 115.603],
+  ["M9", 351.486, 119.603],
+  ["M9", 351.486, 123.603],
+  ["M9", 351.486, 127.603],
+  ["M9", 363.740, 165.603],
+  ["M9", 363.740, 169.603],
+  ["M9", 363.740, 173.603],
+  ["M9", 363.740, 177.603],
+  ["M9", 357.340, 165.603],
+  ["M9", 357.340, 169.603],
+  ["M9", 357.340, 173.603],
+  ["M9", 357.340, 177.603],
+  ["M9", 351.486, 165.603],
+  ["M9", 351.486, 169.603],
+  ["M9", 351.486, 173.603],
+  ["M9", 351.486, 177.603],
+  ["M9", 363.740, 215.603],
+  ["M9", 363.740, 219.603],
+  ["M9", 363.740, 223.603],
+  ["M9", 363.740, 227.603],
+  ["M9", 357.340, 215.603],
+  ["M9", 357.340, 219.603],
+  ["M9", 357.340, 223.603],
+  ["M9", 357.340, 227.603],
+  ["M9", 351.486, 215.603],
+  ["M9", 351.486, 219.603],
+  ["M9", 351.486, 223.603],
+  ["M9", 351.486, 227.603],
+  ["M9", 363.740, 315.603],
+  ["M9", 363.740, 319.603],
+  ["M9", 363.740, 323.603],
+  ["M9", 363.740, 327.603],
+  ["M9", 357.340, 315.603],
+  ["M9", 357.340, 319.603],
+  ["M9", 357.340, 323.603],
+  ["M9", 357.340, 327.603],
+  ["M9", 351.486, 315.603],
+  ["M9", 351.486, 319.603],
+  ["M9", 351.486, 323.603],
+  ["M9", 351.486, 327.603],
+  ["M9", 414.940, 65.603],
+  ["M9", 414.940, 69.603],
+  ["M9", 414.940, 73.603],
+  ["M9", 414.940, 77.603],
+  ["M9", 408.540, 65.603],
+  ["M9", 408.540, 69.603],
+  ["M9", 408.540, 73.603],
+  ["M9", 408.540, 77.603],
+  ["M9", 402.140, 65.603],
+  ["M9", 402.140, 69.603],
+  ["M9", 402.140, 73.603],
+  ["M9", 402.140, 77.603],
+  ["M9", 414.940, 265.603],
+  ["M9", 414.940, 269.603],
+  ["M9", 414.940, 273.603],
+  ["M9", 414.940, 277.603],
+  ["M9", 408.540, 265.603],
+  ["M9", 408.540, 269.603],
+  ["M9", 408.540, 273.603],
+  ["M9", 408.540, 277.603],
+  ["M9", 402.140, 265.603],
+  ["M9", 402.140, 269.603],
+  ["M9", 402.140, 273.603],
+  ["M9", 402.140, 277.603],
+  ["M9", 465.886, 15.603],
+  ["M9", 465.886, 19.603],
+  ["M9", 465.886, 23.603],
+  ["M9", 465.886, 27.603],
+  ["M9", 459.740, 15.603],
+  ["M9", 459.740, 19.603],
+  ["M9", 459.740, 23.603],
+  ["M9", 459.740, 27.603],
+  ["M9", 453.340, 15.603],
+  ["M9", 453.340, 19.603],
+  ["M9", 453.340, 23.603],
+  ["M9", 453.340, 27.603],
+  ["M9", 465.886, 115.603],
+  ["M9", 465.886, 119.603],
+  ["M9", 465.886, 123.603],
+  ["M9", 465.886, 127.603],
+  ["M9", 459.740, 115.603],
+  ["M9", 459.740, 119.603],
+  ["M9", 459.740, 123.603],
+  ["M9", 459.740, 127.603],
+  ["M9", 453.340, 115.603],
+  ["M9", 453.340, 119.603],
+  ["M9", 453.340, 123.603],
+  ["M9", 453.340, 127.603],
+  ["M9", 465.886, 165.603],
+  ["M9", 465.886, 169.603],
+  ["M9", 465.886, 173.603],
+  ["M9", 465.886, 177.603],
+  ["M9", 459.740, 165.603],
+  ["M9", 459.740, 169.603],
+  ["M9", 459.740, 173.603],
+  ["M9", 459.740, 177.603],
+  ["M9", 453.340, 165.603],
+  ["M9", 453.340, 169.603],
+  ["M9", 453.340, 173.603],
+  ["M9", 453.340, 177.603],
+  ["M9", 465.886, 215.603],
+  ["M9", 465.886, 219.603],
+  ["M9", 465.886, 223.603],
+  ["M9", 465.886, 227.603],
+  ["M9", 459.740, 215.603],
+  ["M9", 459.740, 219.603],
+  ["M9", 459.740, 223.603],
+  ["M9", 459.740, 227.603],
+  ["M9", 453.340, 215.603],
+  ["M9", 453.340, 219.603],
+  ["M9", 453.340, 223.603],
+  ["M9", 453.340, 227.603],
+  ["M9", 465.886, 315.603],
+  ["M9", 465.886, 319.603],
+  ["M9", 465.886, 323.603],
+  ["M9", 465.886, 327.603],
+  ["M9", 459.740, 315.603],
+  ["M9", 459.740, 319.603],
+  ["M9", 459.740, 323.603],
+  ["M9", 459.740, 327.603],
+  ["M9", 453.340, 315.603],
+  ["M9", 453.340, 319.603],
+  ["M9", 453.340, 323.603],
+  ["M9", 453.340, 327.603],
+  ["M9", 510.940, 65.603],
+  ["M9", 510.940, 69.603],
+  ["M9", 510.940, 73.603],
+  ["M9", 510.940, 77.603],
+  ["M9", 504.540, 65.603],
+  ["M9", 504.540, 69.603],
+  ["M9", 504.540, 73.603],
+  ["M9", 504.540, 77.603],
+  ["M9", 510.940, 265.603],
+  ["M9", 510.940, 269.603],
+  ["M9", 510.940, 273.603],
+  ["M9", 510.940, 277.603],
+  ["M9", 504.540, 265.603],
+  ["M9", 504.540, 269.603],
+  ["M9", 504.540, 273.603],
+  ["M9", 504.540, 277.603],
 ]
