@@ -214,9 +214,10 @@ test-check-channels:
 
 test-own-checks: test-check-flat-timing test-check-clock-skew test-check-slvt test-check-utilization test-check-channels
 
-# Dispatcher register merge, proved on the RTL. Synthesis keeps one flop
-# for current_pipe_q[0] and above_last_q[1], and sign-off's rtl check
-# cannot pair them, so this proof stands in for it on that pair.
+# Dispatcher register merge, proved on the RTL: current_pipe_q[0] and
+# above_last_q[1] are equal in every reachable state. Synthesis once kept
+# one flop for both, which sign-off's rtl check could not pair; it now
+# keeps both, and the rtl check passes on its own.
 REGISTER_MERGE_DIR = $(CHECKS_DIR)/register_merge
 REGISTER_MERGE_RTL = $(filter %/ipr_dispatch.sv %/dispatch_matrix.sv %/dispatch_overlap.sv,$(RTL_FILES))
 # $(1) output name, $(2) RTL files, $(3) result file

@@ -47,6 +47,31 @@ the gate. Timed alone in shift, only 1,283 of the partition's 10,265 flops had a
 the first flat run found no path across a partition's ports in shift. The flat timing session therefore holds SE at 0 with ENA free in shift
 mode, which clocks every register as the silicon does, and drops ENA's gating check, which SE masks.
 
+Run ``checks-final-5``
+----------------------
+
+``make own-checks CHECK_THREADS=2`` on the final databases of ``pipe-be-8`` and the routed
+``top-be-16`` (layouts of commits d21ecfd and 3d9b5f8), extracted parasitics and propagated clocks.
+The scan-shift flat sessions ran beside it (``make -j2 CHECK_THREADS=1`` on their two logs), and the
+whole took about 90 minutes beside two sign-off runs:
+
+.. code-block:: text
+
+   FAIL flat_timing: setup worst -6.9 ps TNS -131.9 ps (func_on slow), hold worst -10.8 ps TNS -17.6 ps (func_off fast); setup -6.9 ps in func_on slow; hold -10.5 ps in func_on fast; setup -6.8 ps in func_off slow; hold -10.8 ps in func_off fast; hold -9.4 ps in scan_shift fast
+   PASS clock_skew: partition flops against the top's slow +25.0 ps, fast +23.1 ps (at most 50 ps), hold across the ports met in flat timing
+   PASS slvt: 18.4% at worst (ipr_pipe), limit 25%; ipr_pipe 18.4%, ipr_top 11.6%, unit 18.1%
+   PASS utilization: routed 54.2% in build/ipr_pipe/final.odb, placed 51.8% (target 54% within 1 point)
+   PASS channels: widest plain channel 5.02 um (at most 12 um) in build/ipr_top/final.odb
+
+In every failing mode and corner the worst path is ``itx_valid`` to ``itx_ready``'s flop: the input
+window of the ``ipr_top:slack`` row. Flat timing measures the port budgets against the mean of all
+registers of both levels (688.7 ps at SS, 428.2 ps at FF), some 10 ps later than the top's own
+(678.1 and 418.7 ps), so setup reads worse and hold better than in ``signoff-top-5``. The 43
+failing setup endpoints at SS have not been sorted by path. Every path across the partitions' ports
+is met: setup +4.8 ps at SS (``u_pipe5``'s ``edge_out_valid`` into ``broadcast_data``) and hold
++8.3 ps at FF (``scan_in[1]`` into ``u_pipe0``). Against ``checks-final-4`` on the old partition,
+flat setup went from -28.3 to -6.9 ps and hold from -25.5 to -10.8 ps.
+
 Run ``checks-final-4``
 ----------------------
 
@@ -306,7 +331,9 @@ are reset to 0 in the same block and loaded under the same enable, the first wit
 second with bit 1 of ``~((pick << 1) - 1)``, which equals ``pick[0]`` for every ``pick``. Sign-off's rtl
 check on ``ipr_top`` does not pair the two registers, so it starts from states in which they differ
 and reports the 1,225 registers in their fan-out. That limit of the sign-off command stays open as a
-pending row, and ``make check-register-merge`` stands in for it on the pair.
+pending row, and ``make check-register-merge`` stood in for it on the pair. Since commit d21ecfd
+synthesis keeps the two registers as flops of their own, and the rtl check passes on the top of
+``top-be-16`` (``signoff-top-5``), so the row is removed. The proof stays as a check of the RTL.
 
 The check proves on the RTL that the pair is equal in every state the dispatcher reaches after reset.
 ``checks/register_merge.py`` reads ``ipr_dispatch`` with ``dispatch_matrix`` and ``dispatch_overlap``

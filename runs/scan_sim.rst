@@ -44,7 +44,24 @@ Run ``scan-final-4`` flushed the partition's two chains through the final netlis
        1         5124          5124              no               no                  0
    SCAN-SIM PASS: 2 chains flushed
 
-The top's chains were not flushed on the new partition, since the top has not been routed on it.
+Run ``scan-final-5`` flushed the top's sixteen chains through the final netlist of the routed
+``top-be-16`` (commit 3d9b5f8) with the partition's netlist of ``pipe-be-8`` in all six pipes
+(``make scan-sim-ipr_top``). The model took 473 s to build and the shift 33 s:
+
+.. code-block:: text
+
+   scan shift: 16 chains, longest 5124 flops, 15548 cycles at 10 ns
+   chain  file length  found length  inverts (file)  inverts (found)  mismatched cycles
+       0         5124          5124              no               no                  0
+      11         5124          5124              no               no                  0
+      12          690           690              no               no                  0
+      13          691           691             yes              yes                  0
+      14          691           691             yes              yes                  0
+      15           97            97             yes              yes                  0
+   SCAN-SIM PASS: 16 chains flushed
+
+(Chains 1 to 10 are cut from the excerpt; each has 0 mismatched cycles.) With the flops that
+synthesis now keeps apart, the top's clk chains hold 690 and 691 flops against 687 before.
 
 Run ``scan-final-3`` flushed the top's sixteen chains through the final netlist of run ``top-be-10``
 (commit fb18365, scan pins on the west and east edges) with the partition's netlist of ``pipe-be-5``

@@ -11,6 +11,8 @@ and the clamps.
 
 ![Routed partition on its 165.888 x 132.84 um outline (run pipe-be-8)](runs/ipr_pipe_routed.png)
 
+![Routed top, six partitions around the spine (run top-be-16)](runs/ipr_top_routed.png)
+
 The specification is `doc/spec.rst`, the port and register description `doc/interface.rst`, and the
 design review table `doc/design_review.rst`.
 
@@ -24,47 +26,36 @@ passed (drc, LVS, IR, rtl, gatesim, mutants, slack and electrical among them). S
 (own check passes), and the ECO stage's new slew step mended the clock-gate enable that failed
 `signoff-pipe-5`. `runs/signoff.csv` now holds the new outline's figures.
 
-The top is not signed off, and has not been routed on the new partition. Run `top-be-16` (commit
-3d9b5f8, on the final views of `pipe-be-8`) reached global route with no overflow, setup met on
-every group and no pin over the slew limit; input hold at FF misses by 17.1 ps on 97 endpoints
-(`itx_valid` and the inverse-transform bits into the input skid). Two causes read in look-ahead
-runs were mended for it: synthesis now keeps the power controller's six clock-enable and six reset
-flops apart (one flop for all six gates had missed setup by 51.2 ps on pipe 5's gate), and the
-ring's pins stand over the channels between the upper pipes, since the global router takes no M7
-over a pipe and ran the ring wires down those channels and back along the spine (up to 663 ps of
-slew). A third try, skid buffers without clock gates, made input hold worse and was undone
-(`runs/ipr_top_backend.rst`, `top-be-14` to `top-be-16`).
+The top is not signed off. Run `top-be-16` (layout from commit 3d9b5f8, on the final views of
+`pipe-be-8`) is routed to GDS on the new partition: detailed route ended with no violation after
+eight passes, and the routed ECO's Vt moves met setup in every mode. Sign-off on it
+(`signoff-top-5`, every check but drc) passes 26 checks, among them rtl (the proof that the old
+layout's merged register had blocked), electrical (no pin over a limit), clocks (41.6 ps of
+clock-pin slew at TT against 60), LVS, routing, IR (VDD 0.889%, VDD_PIPE 0.51%, VSS 0.617% against
+2.1%), gatesim, mutants, faults, crossings and equivalence. Setup is met by 4.8 ps at SS. One item is
+open: input hold, -18.3 ps at FF on 12 endpoints and -8.7 ps at TT on 2, from `itx_valid` through
+six levels of logic to `itx_ready` and the flops beside it. A path from a port gets no
+reconvergence credit on the clock trunk, so the 5% derates on the top's 418.7 ps (FF) and 678.1 ps
+(SS) of latency take about 42 and 68 ps from its window, which is then narrower than the path's own
+spread between SS and FF (`runs/ipr_top_backend.rst`, "Run top-be-16 routed"). The figures were
+recorded again (`signoff-top-5r`). The drc deck ran on this layout as `top-drc-3` (see
+`runs/signoff_runs.rst` and `signoff/pending`).
 
-Everything below about the top's sign-off comes from `top-be-10`, built on the old partition.
-
-The top was rebuilt as run `top-be-10` (commit fb18365) on that partition, after three runs judged
-at global route. Its scan, `scan_en` and `test_mode` pins moved to the west and east edges, beside
-the ends of their chains, so only the ring's pins still cross a row of pipes from the north edge.
-Setup repair no longer removes buffers, the flow times `rst_n` into its synchronizer as scan shift
-does, and the nets behind the pipes' constant record bits now get slew buffers (the resizer skipped
-them under case analysis). Detailed route ended with no violation. Sign-off on it (`signoff-top-4`,
-every check but lock and drc) passes 23 checks, among them LVS, routing, IR (VDD 1.03%, VDD_PIPE 0.49%, VSS
-0.58% against 2.1%), gatesim, mutants, faults, crossings and equivalence. Setup between registers,
-the outputs and the reset synchronizer's hold are now met. Open are the inverse-transform inputs
-(setup -13.5 ps at SS, hold -28.0 ps at FF), 33 ring inputs over the slew limit where their wire
-crosses a pipe row, one clock leaf at 128.5 ps of slew at TT, one port without a buffer, and the RTL
-proof, which sign-off cannot make on a register that synthesis merged (a `tool:` row, with the own
-check `check-register-merge` standing in). The drc deck has not run on this layout, since it needs
-hours on the merged die; its last verdict is from `top-drc-1` on `top-be-5`.
+Own checks on the routed pair (`checks-final-5`): clock skew between the levels +25.0 ps at SS
+and +23.1 ps at FF (limit 50), SLVT share 18.4% in the partition, 11.6% at the top and 18.1% over
+the unit, plain channels 5.02 um, and partition utilization 54.2% all pass. Flat timing fails on the
+same input path (setup -6.9 ps at SS, hold -10.8 ps at FF), with every crossing between the levels
+met. The top's sixteen scan chains flush through the routed netlists (`scan-final-5`).
 
 Closed: the specification, interface and review table; the reference model with its cases; the RTL
 (frozen); the testbench with its runs, mutants and coverage in CI; constraints for every mode; the
 flow from synthesis to GDS at both levels, with scan stitching, clock trees, global and detailed
 route to a clean end, a routed ECO stage that keeps every wire, fill, extraction and the hand-off
-views; the partition's sign-off on its outline at 54% (SIGNOFF PASS, `signoff-pipe-6`); the scan flush of every chain through the final
-netlists (the top's on the old partition); the four-state reset and power-off simulations; the UPF of both rails; the own checks with
-their failing inputs. Open: the top's sign-off (the inverse-transform input window, the ring inputs'
-slew, one clock leaf, one port buffer, the RTL proof as a fault of the check, and a drc run on the
-final layout), the top's detailed route, ECO and sign-off on the new partition (input hold at FF
-open at global route), the own flat-timing, skew, SLVT and channel checks on the new partition, and
-the items in `signoff/pending` and the run records.
-The global-route stage now also mends hold on the late branch of a fork (commit ce6b6c5); that change
-came after `top-be-10` and is not in its layout.
+views; the partition's sign-off on its outline at 54% (SIGNOFF PASS, `signoff-pipe-6`); the top on
+the new partition to GDS, with sign-off run on it (`signoff-top-5`); the scan flush of every chain
+through the final netlists of both levels; the four-state reset and power-off simulations; the UPF
+of both rails; the own checks with their failing inputs. Open: the inverse-transform input window
+at the top (hold at FF and TT, and flat timing), and the items in `signoff/pending`.
 
 ### RTL freeze
 
@@ -89,22 +80,22 @@ The outline at the 54% utilization target, from the routed area of `pipe-be-5`, 
 | Reconstruct-to-predict loop | plan: 8 cycles to the predictor | 6 cycles from A's last output beat to B's first | bench `test=loop`, `bench-verif-1`, 6884530 |
 | Setup at SS, partition | no violation | met by 6.8 ps at every mode and corner (sign-off, extracted) | `pipe-be-8`, `signoff-pipe-6`, d21ecfd |
 | Hold at SS and FF, partition | no violation | met by 6.0 ps (sign-off, extracted) | `pipe-be-8`, `signoff-pipe-6`, d21ecfd |
-| Setup and hold, top | no violation | on the old partition (sign-off, extracted): setup met between registers (+9.5 ps) and at the outputs (+38.1 ps); inverse-transform inputs setup -13.5 ps at SS (73 endpoints), hold -28.0 ps at FF (44 endpoints), -18.9 ps at TT, -3.3 ps at SS. On the new partition at global route (flow view): setup met (+2.2 ps), input hold -17.1 ps at FF (97 endpoints) | `top-be-10`, `signoff-top-4`, fb18365; `top-be-16`, 3d9b5f8 |
-| Flat timing, both levels | no violation | setup -28.3 ps at SS (129 endpoints inside the top), hold -16.3 ps at FF in func_on and -25.5 ps in scan_shift; crossings between the levels met (setup +6.4 ps, hold +3.5 ps) | `checks-final-4`, fb18365 |
-| Clock skew between levels | partition flops within 50 ps of the top's | +25.5 ps at SS, +30.2 ps at FF | `checks-final-4`, fb18365 |
+| Setup and hold, top | no violation | setup met by 4.8 ps at SS in every mode; hold met at SS (+10.2 ps); inverse-transform inputs miss hold by 18.3 ps at FF (12 endpoints) and 8.7 ps at TT (2), in every mode (sign-off, extracted) | `top-be-16`, `signoff-top-5`, 3d9b5f8 |
+| Flat timing, both levels | no violation | setup -6.9 ps at SS (43 endpoints), hold -10.8 ps at FF (2), worst path `itx_valid` to `itx_ready` in each; crossings between the levels met (setup +4.8 ps, hold +8.3 ps) | `checks-final-5`, 3d9b5f8 |
+| Clock skew between levels | partition flops within 50 ps of the top's | +25.0 ps at SS, +23.1 ps at FF | `checks-final-5`, 3d9b5f8 |
 | Partition utilization | 54% | 54.2% routed, own check passes (within one point) | `pipe-be-8`, d21ecfd |
 | Die | 3:2, two rows of three | 517.664 x 345.205 um (178,700 um2) | floorplan of `top-be-3` |
-| Plain top channels | at most 12 um | 5.02 um (routed) | `top-be-10`, `checks-final-4` |
-| SLVT share | at most 25% of cells | partition 18.4% (`pipe-be-8`); top 13.3% and unit 17.9% on the old partition (`top-be-10`, `checks-final-4`); the unit's share on the new partition is not counted, the top being unrouted | `pipe-be-8`, `checks-final-4` |
+| Plain top channels | at most 12 um | 5.02 um (routed) | `top-be-16`, `checks-final-5` |
+| SLVT share | at most 25% of cells | partition 18.4%, top 11.6%, unit 18.1% | `pipe-be-8`, `top-be-16`, `checks-final-5` |
 | Global-route overflow | none | 0 at both levels | `pipe-be-8`, `top-be-16` |
-| Detailed route | no violation | partition 0 after seven passes; top 0 after seven passes on the old partition, not routed on the new | `pipe-be-8`, `top-be-10` |
-| Static IR of the top grid | at most 2.1% | sign-off at the workload, fed at the bumps: VDD 1.03%, VDD_PIPE 0.49% (pipes' power from `signoff-pipe-4`), VSS 0.58% | `signoff-top-4` on `top-be-10` |
+| Detailed route | no violation | partition 0 after seven passes; top 0 after eight passes | `pipe-be-8`, `top-be-16` |
+| Static IR of the top grid | at most 2.1% | sign-off at the workload, fed at the bumps: VDD 0.889%, VDD_PIPE 0.51% (pipes' power from `signoff-pipe-6`), VSS 0.617% | `signoff-top-5` on `top-be-16` |
 | Static IR of the partition grid | at most 0.3% | VDD_PIPE 0.279%, VSS 0.274% at the workload's 16.6 mW (sign-off) | `signoff-pipe-6`, d21ecfd |
-| Mutants | 26 of 30, and 14 of 20 in control logic | top 27 and 18 (`bench-verif-3`), partition 27 and 19 (`signoff-pipe-6`) | `bench-verif-3`, `signoff-pipe-6` |
+| Mutants | 26 of 30, and 14 of 20 in control logic | top 27 and 18 (`signoff-top-5`), partition 27 and 19 (`signoff-pipe-6`) | `signoff-top-5`, `signoff-pipe-6` |
 | Coverage | 90% of lines and branches | lines 100% at both levels, branches 99.88% (top) and 99.84% (partition) | `bench-verif-1`, 6884530 |
-| Scan shift flush | every chain | the partition's 2 chains through the final netlist of `pipe-be-8` (`scan-final-4`); all 16 top chains (12 through the pipes, 5,124 flops each) through the final netlists of `top-be-10` on the old partition (`scan-final-3`) | `scan-final-4`, `scan-final-3` |
+| Scan shift flush | every chain | the partition's 2 chains through the final netlist of `pipe-be-8` (`scan-final-4`); all 16 top chains (12 through the pipes, 5,124 flops each) through the final netlists of `top-be-16` and `pipe-be-8` (`scan-final-5`) | `scan-final-4`, `scan-final-5` |
 | Four-state reset and power-off simulations | no unknown output | both pass (`make power-sim`) | 0dfb5c4 |
-| Sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS on the new outline (`signoff-pipe-6`, 27 checks); top: last run SIGNOFF PARTIAL on the old partition, 23 checks pass, open slack, electrical, clocks and rtl (`tool:`), drc not run; the top on the new partition is not yet signed off (see `runs/signoff_runs.rst`) | `signoff-pipe-6`, `signoff-top-4` |
+| Sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS (`signoff-pipe-6`, 27 checks); top: 26 checks pass, open slack (input hold), drc run apart (`signoff-top-5`, `top-drc-3`; see `runs/signoff_runs.rst`) | `signoff-pipe-6`, `signoff-top-5` |
 
 The SRAM timing rests on typical-only models derated by 10%, so every timing figure that involves an
 SRAM is an estimate. Run records, with the tool's own
