@@ -66,8 +66,11 @@ whole took about 90 minutes beside two sign-off runs:
 In every failing mode and corner the worst path is ``itx_valid`` to ``itx_ready``'s flop: the input
 window of the ``ipr_top:slack`` row. Flat timing measures the port budgets against the mean of all
 registers of both levels (688.7 ps at SS, 428.2 ps at FF), some 10 ps later than the top's own
-(678.1 and 418.7 ps), so setup reads worse and hold better than in ``signoff-top-5``. The 43
-failing setup endpoints at SS have not been sorted by path. Every path across the partitions' ports
+(678.1 and 418.7 ps), so setup reads worse and hold better than in ``signoff-top-5``. A separate
+``sta`` session on the same inputs (func_on, SS) listed the 43 failing setup endpoints: all start at
+the inverse-transform inputs, ``itx_valid`` into ``itx_ready``, ``u_power.port_open_q`` and
+``u_input_skid.skid_valid_q``, and ``itx_data`` bits into 21 ``dispatch_in_data`` and 19
+``input_taken_data`` flops. Every path across the partitions' ports
 is met: setup +4.8 ps at SS (``u_pipe5``'s ``edge_out_valid`` into ``broadcast_data``) and hold
 +8.3 ps at FF (``scan_in[1]`` into ``u_pipe0``). Against ``checks-final-4`` on the old partition,
 flat setup went from -28.3 to -6.9 ps and hold from -25.5 to -10.8 ps.
