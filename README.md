@@ -30,9 +30,11 @@ The top is not signed off. Run `top-be-16` (layout from commit 3d9b5f8, on the f
 `pipe-be-8`) is routed to GDS on the new partition: detailed route ended with no violation after
 eight passes, and the routed ECO's Vt moves met setup in every mode. Sign-off on it
 (`signoff-top-5`, every check but drc) passes 26 checks, among them rtl (the proof that the old
-layout's merged register had blocked), electrical (no pin over a limit), clocks (41.6 ps of
-clock-pin slew at TT against 60), LVS, routing, IR (VDD 0.889%, VDD_PIPE 0.51%, VSS 0.617% against
-2.1%), gatesim, mutants, faults, crossings and equivalence. Setup is met by 4.8 ps at SS. One item is
+layout's merged register had blocked), LVS, routing, IR (VDD 0.889%, VDD_PIPE 0.51%, VSS 0.617%
+against 2.1%), gatesim, mutants, faults, crossings and equivalence. Electrical and clocks failed
+there only on their pending rows, which had nothing left under them; with the rows removed they
+pass in `signoff-top-5r` (no pin over a limit, 41.6 ps of clock-pin slew at TT against 60). Setup is
+met by 4.8 ps at SS. One item is
 open: input hold, -18.3 ps at FF on 12 endpoints and -8.7 ps at TT on 2, from `itx_valid` through
 six levels of logic to `itx_ready` and the flops beside it. A path from a port gets no
 reconvergence credit on the clock trunk, so the 5% derates on the top's 418.7 ps (FF) and 678.1 ps
