@@ -41,6 +41,12 @@ set pipe_clock_tolerance 15
 # 0.66 for BUFx12 at 60, and at 110 um the slew at the gate stays near 60 ps.
 set pipe_clock_feed_buffer BUFx16f_ASAP7_75t_L
 set pipe_clock_feed_spacing 110.0
+# At global route and in the routed ECO the pipes' flops are balanced to
+# the registers' mean within this many ps at SS and FF, where stages or
+# Vt allow. A head stage is a feed buffer whose next buffer stands within
+# this many um of the root.
+set pipe_clock_route_tolerance 8
+set pipe_clock_head_radius 15.0
 # Sign-off read the inverse-transform inputs' hold 6 ps worse at FF than
 # the flow's estimate did (run top-be-6), and flat timing reads hold a few
 # ps worse again, so the flow keeps 8 ps.
@@ -73,7 +79,11 @@ set hold_buffer_percent 40
 # routing
 # Signals stay below M8, which carries only supplies. The clock roots come
 # from the north edge over the upper pipes, where only M7 is open.
-set clock_routing_layers {M4 M7}
+# Clock nets that drive no register (the trunk, the tree's upper levels and
+# the pipes' feeds) keep to M5 and above: in top-be-17 two of u_pipe2's
+# feed nets ran 87 um each on M4, whose extracted wire read 10 to 18 ps
+# slower a hop than the global route's estimate.
+set clock_routing_layers {M5 M7}
 set route_layer_adjustments {M2 0.5 M3 0.3 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
 set pipe_blocked_layers {M1 M2 M3 M4 M5 M6}
 set route_end_iteration 64

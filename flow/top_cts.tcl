@@ -169,6 +169,55 @@ foreach net [$block getNets] {
 }
 puts "cts: $moved_leaves leaf buffers moved to their flops"
 
+# flops on a branch net get a leaf buffer of their own
+# The tree can hang a flop on a net that drives the next level's buffers:
+# u_core_reset_sync's first stage stood 94.9 um from its driver so, and
+# read 84 ps of clock slew at TT against 60 (signoff-top-6). A flop further
+# than the leaf distance from such a net's driver gets a leaf buffer
+# beside it, one level down like its neighbours.
+set leaf_master [$db findMaster [lindex $cts_buffers 0]]
+set own_leaves 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  set buffers 0
+  set flops {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      lappend flops $iterm
+    } else {
+      incr buffers
+    }
+  }
+  if {$driver eq "" || $buffers == 0 || ![string match BUF* [[$driver getMaster] getName]]} {
+    continue
+  }
+  lassign [$driver getLocation] driver_x driver_y
+  foreach iterm $flops {
+    lassign [[$iterm getInst] getLocation] x y
+    if {(abs($x - $driver_x) + abs($y - $driver_y)) / $dbu <= $cts_leaf_distance} {
+      continue
+    }
+    set leaf [odb::dbInst_create $block $leaf_master "clkbuf_own_leaf_$own_leaves"]
+    set leaf_net [odb::dbNet_create $block "clknet_own_leaf_$own_leaves"]
+    $leaf_net setSigType CLOCK
+    $iterm disconnect
+    [$leaf findITerm A] connect $net
+    [$leaf findITerm Y] connect $leaf_net
+    $iterm connect $leaf_net
+    $leaf setLocation $x $y
+    $leaf setPlacementStatus PLACED
+    puts [format "cts: %s, %.1f um from %s, takes leaf buffer %s" [[$iterm getInst] getName] \
+      [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / $dbu}] [$driver getName] [$leaf getName]]
+    incr own_leaves
+  }
+}
+puts "cts: $own_leaves flops on branch nets given a leaf buffer"
+
 foreach entry $pipe_clocks {
   lassign $entry pipe pin net gate
   $pin connect $net

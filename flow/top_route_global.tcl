@@ -75,6 +75,22 @@ estimate_parasitics -global_routing
 # sign-off takes it on its parasitics.
 read_constraints $::env(SDC_FILE)
 
+# pipe clocks balanced again on the routed estimate
+# The tree balances the pipes on its M5 estimate of the feeds' wires. In
+# top-be-17 the routed feeds ran on M4 and M6 as the router chose, and the
+# pipes' clock pins came 3 to 65 ps later than the tree had them while the
+# registers' mean came 19 ps earlier; u_pipe2's flops then stood 64.6 ps
+# after the registers at SS. Here the balance is measured on the global
+# route at SS and FF, and moved by head stages on each feed and by trunk
+# stages ahead of the registers, each change rerouted and measured again.
+source $::env(FLOW_DIR)/pipe_clock.tcl
+set pipe_latency [read_pipe_latency $pipe_abstract]
+balance_pipe_clocks_by_stages "global route" $block $pipe_latency $pipe_clock_route_tolerance \
+  $pipe_clock_feed_buffer [lindex $cts_buffers 0] $pipe_clock_head_radius \
+  {global_route -start_incremental} \
+  {detailed_placement; global_route -end_incremental; estimate_parasitics -global_routing}
+read_constraints $::env(SDC_FILE)
+
 # The north pins' wires cross a pipe row on M7, where no buffer can stand,
 # so repair leaves them whole. With repair free to buffer them, the first
 # attempt of top-be-11 stopped in the reroute after repair_design with

@@ -26,7 +26,8 @@ $(TOP_DIR)/7_cts.odb: $(TOP_DIR)/stamps/cts
 ipr_top-cts: $(TOP_DIR)/7_cts.odb
 
 $(TOP_DIR)/stamps/groute: $(TOP_DIR)/7_cts.odb FORCE
-	@$(STAMP) $@ $< $(FLOW)/top_route_global.tcl $(FLOW)/hold_branch.tcl $(TOP_TIMING_INPUTS)
+	@$(STAMP) $@ $< $(FLOW)/top_route_global.tcl $(FLOW)/hold_branch.tcl $(FLOW)/pipe_clock.tcl $(TOP_TIMING_INPUTS) \
+	  $(PIPE_ABSTRACT)/ipr_pipe_latency_SS.tcl $(PIPE_ABSTRACT)/ipr_pipe_latency_FF.tcl
 $(TOP_DIR)/8_groute.odb: $(TOP_DIR)/stamps/groute
 	$(TOP_CLOSING_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(TOP_DIR)/route_global.log $(FLOW)/top_route_global.tcl
 	grep -A12 "Final congestion report" $(TOP_DIR)/route_global.log | tail -13
@@ -44,12 +45,17 @@ ipr_top-route: $(TOP_DIR)/9_route.odb
 
 # timing repair on the routed top: Vt swaps found in one session, made in another
 $(TOP_DIR)/stamps/eco: $(TOP_DIR)/9_route.odb FORCE
-	@$(STAMP) $@ $< $(FLOW)/eco.tcl $(FLOW)/eco_apply.tcl $(FLOW)/eco_checks.tcl $(FLOW)/extract.tcl $(TOP_TIMING_INPUTS) "=$(ROUTE_END_ITERATION)$(if $(ECO_SKIP), skip)"
+	@$(STAMP) $@ $< $(FLOW)/eco.tcl $(FLOW)/eco_apply.tcl $(FLOW)/eco_checks.tcl $(FLOW)/extract.tcl \
+	  $(FLOW)/top_eco_clock.tcl $(FLOW)/pipe_clock.tcl $(PIPE_ABSTRACT)/ipr_pipe_latency_SS.tcl $(PIPE_ABSTRACT)/ipr_pipe_latency_FF.tcl \
+	  $(TOP_TIMING_INPUTS) "=$(ROUTE_END_ITERATION)$(if $(ECO_SKIP), skip)"
 $(TOP_DIR)/9_eco.odb: $(TOP_DIR)/stamps/eco
 	$(if $(ECO_SKIP),,EXTRACT_ODB=$(TOP_DIR)/9_route.odb EXTRACT_SPEF=$(TOP_DIR)/9_route.spef $(OPENROAD) -log $(TOP_DIR)/extract.log $(FLOW)/extract.tcl)
-	$(TOP_CLOSING_ENV) ECO_SPEF=$(TOP_DIR)/9_route.spef THREADS=$(ROUTE_THREADS) ROUTE_END_ITERATION=$(ROUTE_END_ITERATION) ECO_SKIP=$(ECO_SKIP) openroad -exit -no_init -threads $(ROUTE_THREADS) \
+	$(TOP_CLOSING_ENV) ECO_SPEF=$(TOP_DIR)/9_route.spef ECO_CLOCK_OUTPUT=$(TOP_DIR)/9_clock.odb ECO_SKIP=$(ECO_SKIP) $(OPENROAD) \
+	  -log $(TOP_DIR)/eco_clock.log $(FLOW)/top_eco_clock.tcl
+	grep "^pipe clock: eco clock after\|^eco clock:" $(TOP_DIR)/eco_clock.log
+	$(TOP_CLOSING_ENV) ECO_INPUT=$(TOP_DIR)/9_clock.odb ECO_SPEF=$(TOP_DIR)/9_route.spef THREADS=$(ROUTE_THREADS) ROUTE_END_ITERATION=$(ROUTE_END_ITERATION) ECO_SKIP=$(ECO_SKIP) openroad -exit -no_init -threads $(ROUTE_THREADS) \
 	  -log $(TOP_DIR)/eco.log $(FLOW)/eco.tcl
-	$(TOP_CLOSING_ENV) ECO_SPEF=$(TOP_DIR)/9_route.spef ECO_SKIP=$(ECO_SKIP) $(OPENROAD) -log $(TOP_DIR)/eco_apply.log $(FLOW)/eco_apply.tcl
+	$(TOP_CLOSING_ENV) ECO_INPUT=$(TOP_DIR)/9_clock.odb ECO_SPEF=$(TOP_DIR)/9_route.spef ECO_SKIP=$(ECO_SKIP) $(OPENROAD) -log $(TOP_DIR)/eco_apply.log $(FLOW)/eco_apply.tcl
 .PHONY: ipr_top-eco
 ipr_top-eco: $(TOP_DIR)/9_eco.odb
 
