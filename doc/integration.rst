@@ -34,7 +34,9 @@ File                                            Contents
 ``ipr_top.spef``, ``ipr_pipe.spef``             extracted parasitics of both levels
 ``ipr_top_func_on.sdc``, ``_func_off.sdc``,     constraints of each mode as plain SDC, as sign-off
 ``_scan_shift.sdc``                             reads them
-``ipr_top.upf``, ``ipr_pipe.upf``               power intent of both levels
+``ipr_top.upf``, ``ipr_pipe.upf``               power intent of both levels, on the RTL's names
+``ipr_top_netlist.upf``                         power intent of ``ipr_top`` on the final netlist's
+                                                names
 ``manifest.txt``                                size, SHA-256 digest, commit and run of every file
 =============================================== ==================================================
 
@@ -276,6 +278,11 @@ gate a bit that clamps every partition output to 0, on ``VDD``). The flow insert
 cell, and the design holds no switch and no retention. ``ipr_pipe.upf`` gives the partition alone
 on ``VDD_PIPE`` and ``VSS``.
 
+``ipr_top.upf`` names the isolation signal by its RTL name, ``u_power/release_q[N]``. Synthesis
+leaves that register as ``u_clampN.release_clamp`` in the flat netlist, on a scan flop with only a
+``QN`` output, so ``make handoff`` writes ``ipr_top_netlist.upf`` with the signal on that ``QN`` pin
+and the sense high. The netlist power-off run's self-test ties the same pins to open the clamps.
+
 Scan
 ----
 
@@ -339,7 +346,4 @@ passes every check but ``slack``. These items are open:
 * The drc deck ran on 364 of the top's 1,820 windows and found no marker in the judged rules
   (``top-drc-3``). The other 1,456 windows have not been checked.
 * ``make handoff`` and its read-back have not yet run on a recorded layout.
-* The UPF names the clamps' isolation signal by its RTL name (``u_power/release_q[N]``). In the final
-  netlist the registers are ``u_clamp0.release_clamp`` to ``u_clamp5.release_clamp``, so a UPF read
-  against the netlist needs those names.
 * Scan capture has not been simulated, and no test patterns are delivered.

@@ -35,6 +35,15 @@ HANDOFF_COPIES = ipr_pipe.gds:$(PIPE_DIR)/final.gds ipr_top.v:$(HANDOFF_TOP)/fin
   ipr_pipe.v:$(PIPE_DIR)/final.v ipr_pipe.spef:$(PIPE_DIR)/final.spef ipr_top.upf:upf/ipr_top.upf ipr_pipe.upf:upf/ipr_pipe.upf
 $(foreach copy,$(HANDOFF_COPIES),$(eval $(call handoff_copy,$(HANDOFF_DIR)/$(call pair_first,$(copy)),$(call pair_second,$(copy)))))
 
+# UPF for the netlist: the clamps' isolation signals on the release
+# registers that synthesis left (QN, the inverse of release_q). The
+# netlist power-off run's open-clamp self-test ties the same pins.
+$(HANDOFF_DIR)/ipr_top_netlist.upf: upf/ipr_top.upf $(HANDOFF_TOP)/final.v $(FLOW)/handoff_upf.py
+	mkdir -p $(HANDOFF_DIR)
+	python3 $(FLOW)/handoff_upf.py --upf upf/ipr_top.upf --netlist $(HANDOFF_TOP)/final.v --output $@.new
+	mv $@.new $@
+	$(handoff_origin)
+
 # The finish stage writes the bump feed points beside the final database.
 $(HANDOFF_TOP)/power_sources.toml: $(HANDOFF_TOP)/final.odb
 	test -s $@
@@ -81,7 +90,7 @@ $(HANDOFF_DIR)/ipr_top_$(1).sdc: $(HANDOFF_TIMING_INPUTS) $(PIPE_ABSTRACT)/ipr_p
 endef
 $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,$(mode))))
 
-HANDOFF_FILES = $(addprefix $(HANDOFF_DIR)/,ipr_top.gds ipr_top.lef $(foreach copy,$(HANDOFF_COPIES),$(call pair_first,$(copy))) \
+HANDOFF_FILES = $(addprefix $(HANDOFF_DIR)/,ipr_top.gds ipr_top.lef ipr_top_netlist.upf $(foreach copy,$(HANDOFF_COPIES),$(call pair_first,$(copy))) \
   $(foreach corner,$(HANDOFF_CORNERS),ipr_top_$(call pair_second,$(corner)).lib) $(foreach mode,$(HANDOFF_MODES),ipr_top_$(mode).sdc))
 
 $(HANDOFF_DIR)/manifest.txt: $(HANDOFF_FILES) $(FLOW)/handoff_manifest.py
