@@ -125,6 +125,9 @@ rec beat through the queue                      idle, and no stated latency to h
 pair at the last CTU column        control
 ``ipr_clock_gate.sv:9``, test      top          no difference at the ports
 enable of pipe 5's gate inverted
+``ipr_input_stage.sv:108``, the    top          no difference at the ports from any stream that
+head register's term of ``empty``               keeps the interface's beat rules
+stuck at 1
 ================================== ============ ===================================================
 
 The reasons follow, one survivor at a time. Each is argued from the specification's rules for the
@@ -196,6 +199,30 @@ while the matrix, the spine and the input are empty and idle by the drain condit
 at the ports. The sign-off's bench rules keep the testbench outside the design, so an assertion on
 the gate's output would have to go into the RTL, which is frozen. The partition's draw of a gate pin
 (``SE`` stuck at 0) is set aside by the sign-off's clock-gate rule.
+
+**Head register in the input stage's empty flag.** This one came with the input stage and is not in
+the draws above. With the present testbench the top's draw at the RTL of ``signoff-top-6`` catches
+26 of 30, which is the bar, and 18 of 20 in control logic. With the head register's term stuck at 1,
+``empty`` is also high while the stage holds one beat in its head register alone, so the drain
+condition could be met with that beat still waiting. That needs a cycle in which the port's picture
+is closed, the dispatcher has no picture open, and the matrix, the pipes and the spine are empty. An
+empty matrix means that the dispatcher's first stage took no beat at the edge before while it was
+open to one, so the head was empty then. The beat in the head therefore left the capture register at
+that edge, and the port's picture count already includes it. With the port's picture closed, that
+beat is the last residual of the end-of-picture TU. The dispatcher has taken that TU's descriptor
+but not this residual, so its picture is still open and the drain condition is false, in the mutant
+as in the design. A probe in a copy of the RTL saw 38 cycles over the twelve runs in which the head
+held the only beat with the port's picture closed, and none of them with the dispatcher's picture
+closed as well. A copy of the RTL with the term stuck passes all twelve runs.
+
+The argument needs the port and the dispatcher to count the same pictures, which the beat rules of
+*Siberut-IPR interface* ensure (bit 127 marks a descriptor, and S*S/8 residual beats follow it). The
+proof considers every input, so it cannot close. In a copy of the testbench we sent a 4x4
+end-of-picture TU whose first residual beat had bit 127 set, so the dispatcher closed the picture
+one beat before the port did, and held the beat after it until the unit stood idle in ``DRAIN``.
+When that beat was taken, the mutant went ``OFF`` with the beat in the dispatcher as a new
+descriptor, while the design stayed in ``DRAIN``. The interface allows no such stream, so no test of
+the bench can catch the mutant.
 
 The queue picture
 -----------------
