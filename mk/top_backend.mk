@@ -43,10 +43,11 @@ $(TOP_DIR)/9_route.odb: $(TOP_DIR)/stamps/droute
 .PHONY: ipr_top-route
 ipr_top-route: $(TOP_DIR)/9_route.odb
 
-# timing repair on the routed top: Vt swaps found in one session, made in another
+# timing repair on the routed top: Vt swaps found in one session, made in another,
+# then the capture side of the setup endpoints left under the margin
 $(TOP_DIR)/stamps/eco: $(TOP_DIR)/9_route.odb FORCE
 	@$(STAMP) $@ $< $(FLOW)/eco.tcl $(FLOW)/eco_apply.tcl $(FLOW)/eco_checks.tcl $(FLOW)/extract.tcl \
-	  $(FLOW)/top_eco_clock.tcl $(FLOW)/pipe_clock.tcl $(PIPE_ABSTRACT)/ipr_pipe_latency_SS.tcl $(PIPE_ABSTRACT)/ipr_pipe_latency_FF.tcl \
+	  $(FLOW)/top_eco_clock.tcl $(FLOW)/top_eco_skew.tcl $(FLOW)/pipe_clock.tcl $(PIPE_ABSTRACT)/ipr_pipe_latency_SS.tcl $(PIPE_ABSTRACT)/ipr_pipe_latency_FF.tcl \
 	  $(TOP_TIMING_INPUTS) "=$(ROUTE_END_ITERATION)$(if $(ECO_SKIP), skip)"
 $(TOP_DIR)/9_eco.odb: $(TOP_DIR)/stamps/eco
 	$(if $(ECO_SKIP),,EXTRACT_ODB=$(TOP_DIR)/9_route.odb EXTRACT_SPEF=$(TOP_DIR)/9_route.spef $(OPENROAD) -log $(TOP_DIR)/extract.log $(FLOW)/extract.tcl)
@@ -55,7 +56,11 @@ $(TOP_DIR)/9_eco.odb: $(TOP_DIR)/stamps/eco
 	grep "^pipe clock: eco clock after\|^eco clock:" $(TOP_DIR)/eco_clock.log
 	$(TOP_CLOSING_ENV) ECO_INPUT=$(TOP_DIR)/9_clock.odb ECO_SPEF=$(TOP_DIR)/9_route.spef THREADS=$(ROUTE_THREADS) ROUTE_END_ITERATION=$(ROUTE_END_ITERATION) ECO_SKIP=$(ECO_SKIP) openroad -exit -no_init -threads $(ROUTE_THREADS) \
 	  -log $(TOP_DIR)/eco.log $(FLOW)/eco.tcl
-	$(TOP_CLOSING_ENV) ECO_INPUT=$(TOP_DIR)/9_clock.odb ECO_SPEF=$(TOP_DIR)/9_route.spef ECO_SKIP=$(ECO_SKIP) $(OPENROAD) -log $(TOP_DIR)/eco_apply.log $(FLOW)/eco_apply.tcl
+	$(TOP_CLOSING_ENV) ECO_INPUT=$(TOP_DIR)/9_clock.odb ECO_OUTPUT=$(TOP_DIR)/9_apply.odb ECO_SPEF=$(TOP_DIR)/9_route.spef ECO_SKIP=$(ECO_SKIP) $(OPENROAD) \
+	  -log $(TOP_DIR)/eco_apply.log $(FLOW)/eco_apply.tcl
+	$(TOP_CLOSING_ENV) ECO_SKEW_INPUT=$(TOP_DIR)/9_apply.odb ECO_SKEW_OUTPUT=$(TOP_DIR)/9_eco.odb ECO_SPEF=$(TOP_DIR)/9_route.spef ECO_SKIP=$(ECO_SKIP) $(OPENROAD) \
+	  -log $(TOP_DIR)/eco_skew.log $(FLOW)/top_eco_skew.tcl
+	grep "^eco skew:" $(TOP_DIR)/eco_skew.log
 .PHONY: ipr_top-eco
 ipr_top-eco: $(TOP_DIR)/9_eco.odb
 
