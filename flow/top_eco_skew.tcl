@@ -74,7 +74,7 @@ proc worst_slack_of {delay scene args} {
   return $worst
 }
 
-# hold at FF into each register's data and scan pins, setup and hold out of it
+# hold and setup into each register's data and scan pins, and out of it
 proc register_margins {registers} {
   set margins {}
   foreach register $registers {
@@ -86,9 +86,10 @@ proc register_margins {registers} {
     }
     set outputs [get_pins -quiet -of_objects $register -filter "direction==output"]
     set hold [expr {$data eq "" ? "" : [worst_slack_of min fast -to $data]}]
+    set setup [expr {$data eq "" ? "" : [worst_slack_of max slow -to $data]}]
     set launch_setup [expr {$outputs eq "" ? "" : [worst_slack_of max slow -through $outputs]}]
     set launch_hold [expr {$outputs eq "" ? "" : [worst_slack_of min fast -through $outputs]}]
-    lappend margins [list $hold $launch_setup $launch_hold]
+    lappend margins [list $hold $setup $launch_setup $launch_hold]
   }
   return $margins
 }
@@ -96,7 +97,7 @@ proc register_margins {registers} {
 proc margins_kept {before after} {
   global skew_hold_guard setup_margin
   foreach old $before new $after {
-    foreach old_slack $old new_slack $new limit [list $skew_hold_guard $setup_margin $skew_hold_guard] {
+    foreach old_slack $old new_slack $new limit [list $skew_hold_guard $setup_margin $setup_margin $skew_hold_guard] {
       if {$new_slack eq "" || $old_slack eq ""} {
         continue
       }
@@ -154,6 +155,50 @@ proc try_swap {cell master endpoint registers} {
 }
 
 set skew_swaps {}
+
+# clock pins over the slew guard
+# Sign-off holds clock pins to 60 ps at TT, which the flow does not load.
+# A routed leaf net read 68.2 ps at SS and 60.3 ps at TT on its farthest
+# flop in top-be-18, so a leaf whose pins pass 64 ps at SS moves its
+# buffer to a faster Vt, kept where its registers keep their margins.
+set clock_slew_guard 64
+set slow_leaves [dict create]
+foreach pin [get_pins -hierarchical */CLK] {
+  set slew [get_property $pin slew_max]
+  if {$slew eq "" || $slew <= $clock_slew_guard} {
+    continue
+  }
+  set leaf [clock_leaf [$pin instance]]
+  if {$leaf ne ""} {
+    dict set slow_leaves [get_full_name [lindex $leaf 0]] $slew
+  }
+}
+foreach name [dict keys $slow_leaves] {
+  lassign [clock_leaf [[lindex [get_pins -of_objects [get_nets -of_objects [get_pins $name/Y]] -filter "direction==input"] 0] instance]] \
+    leaf_buffer sinks
+  set master [get_property $leaf_buffer ref_name]
+  set faster [vt_step $master faster]
+  if {$faster eq ""} {
+    puts [format "eco skew: %s (%s) drives %.1f ps of clock slew and has no faster Vt" $name $master [dict get $slow_leaves $name]]
+    continue
+  }
+  set before_margins [register_margins $sinks]
+  replace_cell $leaf_buffer [lindex [get_lib_cells */$faster] 0]
+  set slew_after 0
+  foreach sink $sinks {
+    set slew_after [expr {max($slew_after, [get_property [get_pins -of_objects $sink -filter "lib_pin_name==CLK"] slew_max])}]
+  }
+  if {![margins_kept $before_margins [register_margins $sinks]]} {
+    replace_cell $leaf_buffer [lindex [get_lib_cells */$master] 0]
+    puts [format "eco skew: %s to %s would take its registers' margins, kept at %.1f ps of clock slew" $name $faster \
+      [dict get $slow_leaves $name]]
+    continue
+  }
+  puts [format "eco skew: %s to %s, clock slew %.1f to %.1f ps" $name $faster [dict get $slow_leaves $name] $slew_after]
+  lappend skew_swaps [list $name $master $faster]
+}
+puts "eco skew: [dict size $slow_leaves] leaves over the clock slew guard"
+
 for {set round 1} {$round <= $skew_rounds} {incr round} {
   set endpoints {}
   foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 1000 -endpoint_path_count 1 \
