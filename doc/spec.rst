@@ -494,8 +494,11 @@ the routed partition's registers at each corner (323.3 ps at SS and 201.7 ps at 
 of run ``top-be-16``), and the top balances to that mean at SS. The midpoint of the abstract's clock
 tree paths (318.6 ps) is not used. The spine's registers are delayed on their trunk until their mean
 arrival meets the latest pipe pin plus the partition's mean, and pipes with shorter feeds get buffers
-at the head of their feed until each is within 15 ps. Flat timing needs the two levels' flops within
-50 ps of each other at every corner.
+at the head of their feed until each is within 15 ps. The tree's estimate of a feed can miss its
+routed delay by tens of ps, so the balance is measured again on the global route at SS and FF, where
+head or trunk stages can still be added or taken off, and once more on the extracted route, where a
+feed's buffers and gate can only change their threshold voltage. Flat timing needs the two levels'
+flops within 50 ps of each other at every corner.
 
 The derates take 10% of the reference register's latency from every port window, since a path from a
 port gets no reconvergence credit, so the latency is kept as low as the floorplan allows. That bound

@@ -1,6 +1,30 @@
 Partition back end: scan, clock tree and routing
 ================================================
 
+Run ``pipe-be-9``
+-----------------
+
+The partition rebuilt from synthesis on a new, empty build folder at commit dd265ba, with ``make
+THREADS=8 ROUTE_THREADS=12 ipr_pipe-final ipr_pipe-final_report`` and then ``make THREADS=4
+ipr_pipe-abstract``. Its inputs have the content of ``pipe-be-8``'s, and at the same thread counts every
+stage came out as in ``pipe-be-8``: global route at -18.3 ps on the inputs and +6.0 ps of hold, the
+same seven detailed-route passes to 0 violations, the same 32 ECO swaps, and the same final figures.
+The abstract's register means are again 323.3 ps at SS, 245.8 ps at TT and 201.7 ps at FF. The whole
+run took 1 h 25 min, of which detailed routing took 54 min (peak 24.8 GB).
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 17602.
+   ...
+   [INFO DRT-0199]   Number of violations = 0.
+   eco_apply: 32 swaps made
+   func_on slow: final func_on slow clk setup: worst 6.8 ps
+   func_on slow: final func_on slow inputs setup: worst 8.1 ps
+   func_on fast: final func_on fast clk hold: worst 6.0 ps
+   func_on slow: final utilization 54.2% (cells 66679, 9638 um2, macros 2127 um2, core 21715 um2)
+
+Sign-off on it is ``signoff-pipe-8`` (``runs/signoff_runs.rst``).
+
 Run ``pipe-be-8``
 -----------------
 

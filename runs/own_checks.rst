@@ -47,6 +47,37 @@ the gate. Timed alone in shift, only 1,283 of the partition's 10,265 flops had a
 the first flat run found no path across a partition's ports in shift. The flat timing session therefore holds SE at 0 with ENA free in shift
 mode, which clocks every register as the silicon does, and drops ENA's gating check, which SE masks.
 
+Run ``checks-final-7``
+----------------------
+
+``make -j2 CHECK_THREADS=1 own-checks`` at commit b34719c on the final databases of ``pipe-be-9``
+and ``top-be-18``, extracted parasitics and propagated clocks, beside sign-off runs (about 45
+minutes). Every check passes:
+
+.. code-block:: text
+
+   PASS flat_timing: setup worst 0.4 ps TNS 0.0 ps (func_on slow), hold worst 6.0 ps TNS 0.0 ps (func_on fast)
+   PASS clock_skew: partition flops against the top's slow -11.6 ps, fast +23.3 ps (at most 50 ps), hold across the ports met in flat timing
+   PASS slvt: 24.3% at worst (ipr_top), limit 25%; ipr_pipe 18.4%, ipr_top 24.3%, unit 18.7%
+   PASS utilization: routed 54.2% in build/ipr_pipe/final.odb, placed 51.8% (target 54% within 1 point)
+   PASS channels: widest plain channel 5.02 um (at most 12 um) in build/ipr_top/final.odb
+
+============ ========================== ========================== ==========================
+Mode         Setup at SS, worst (ps)    Hold at SS, worst (ps)     Hold at FF, worst (ps)
+============ ========================== ========================== ==========================
+func_on      +0.4                       +15.3                      +6.0
+func_off     +6.8                       +15.3                      +6.0
+scan_shift   +646.8                     +15.3                      +6.0
+============ ========================== ========================== ==========================
+
+Flat setup in ``func_on`` is thin. Its worst paths run from ``u_pipe3``'s ``rec_valid`` register into
+the merge chain (``merge_data[10]``, +0.4 ps, clock skew -25.1 ps). That register sits late in the
+partition's own tree, and ``u_pipe3``'s pin a little late against the registers' mean, so the path
+loses some 25 ps of skew that the top alone, timed with the abstract, does not see. The worst
+crossing in hold at FF is ``u_pipe4``'s ``edge_out_data[121]`` into ``broadcast_data[121]`` (+17.2 ps),
+and in scan shift ``scan_in[7]`` into ``u_pipe3`` (+12.2 ps). Against ``checks-final-6`` the clock
+skew of ``u_pipe2`` (+64.6 ps at SS) is gone, and flat setup went from -19.2 to +0.4 ps.
+
 Run ``checks-final-5``
 ----------------------
 

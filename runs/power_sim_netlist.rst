@@ -82,6 +82,16 @@ which every pin driven by a clamp-release register (``u_clamp0.release_clamp`` t
 Runs
 ----
 
+The latest run took the final netlist of ``top-be-18`` (commit b34719c, ``make power-sim-netlist
+power-sim-netlist-selftest``). It covers 1,161 ``clk`` cycles and passes, and its self-test with the
+clamps opened fails as it must:
+
+.. code-block:: text
+
+   power_netlist_tb: power states read OFF RESTORE ON DRAIN OFF RESTORE ON
+   POWER-NETLIST PASS: OFF RESTORE ON DRAIN OFF RESTORE ON on the netlist, pipe outputs unknown with VDD_PIPE off, no unknown at the ports or on the ring
+   power-sim-netlist-selftest: the open clamps were caught with VDD_PIPE off
+
 The first run took the final netlist of ``top-be-16`` (17,918 instances, 2,169 flops, 36 clock gates)
 on the working tree of commit 517e24a, whose RTL already holds a changed input stage that this
 netlist does not. The run covers 1,161 ``clk`` cycles. Building the cell models took 3 s, compiling

@@ -33,6 +33,19 @@ Target                      Run
 Runs
 ----
 
+Run ``scan-final-7`` flushed the partition's two chains through the final netlist of ``pipe-be-9``
+(model built in 69 s, shift 1 s) and the top's sixteen chains through the final netlist of
+``top-be-18`` with the partition's netlist in all six pipes (``make scan-sim-ipr_pipe
+scan-sim-ipr_top``, commit b34719c). Every chain was found at its listed length and inversion with
+no mismatched cycle:
+
+.. code-block:: text
+
+   scan shift: 16 chains, longest 5124 flops, 15548 cycles at 10 ns
+      15           97            97             yes              yes                  0
+   SCAN-SIM PASS: 16 chains flushed
+   scan-sim: shift run took 9 s
+
 Run ``scan-final-4`` flushed the partition's two chains through the final netlist of run
 ``pipe-be-8`` (``make scan-sim-ipr_pipe``, commit 3d9b5f8), 2 min 31 s in all:
 
