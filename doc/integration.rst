@@ -11,8 +11,8 @@ and registers are described in *Siberut-IPR interface*, and the design in *Siber
 specification*.
 
 These notes give what the chip needs to place, route, time and power the block. The figures are
-those of the routed top of run ``top-be-16`` (commit 3d9b5f8) on the partition of run ``pipe-be-8``,
-with their sign-off runs ``signoff-top-5``, ``signoff-top-5r`` and ``signoff-pipe-6``.
+those of the routed top of run ``top-be-18`` (commit b34719c) on the partition of run ``pipe-be-9``,
+with their sign-off runs ``signoff-top-8`` and ``signoff-pipe-8``, both SIGNOFF PASS.
 
 Hand-off views
 --------------
@@ -54,7 +54,7 @@ The west and east pins are on M4 within the spine's height (137.84 to 207.365 um
 edge) and the north pins on M7. Every input but the clocks has a buffer beside its pin. The ring's
 pins stand over the two channels between the upper partitions, and each ring wire runs down its
 channel on M7 to the spine with no buffer, which is why the ring has half its period outside. The
-positions below are those of ``top-be-16``.
+positions below are those of ``top-be-18``, whose pin script is unchanged since ``top-be-16``.
 
 ========== ====== ============================================== ===================================
 Edge       Layer  Pins                                           Position
@@ -93,34 +93,33 @@ Clocks
 registers, not from the pin. When the chip's tree is built, each clock pin is therefore a sink whose
 registers lie the mean latency behind it (its insertion delay, as for a float pin), so that the
 unit's registers and the chip's flops at the other end of a port are clocked together. At TT, for
-example, the edge must reach the ``clk`` pin 511.1 ps before it reaches those flops.
+example, the edge must reach the ``clk`` pin 429.5 ps before it reaches those flops.
 
 The unit's own port registers lie within 50 ps of its mean for ``clk`` and within 250 ps for
 ``ring_clk`` (limits of sign-off's clocks check). Skew between the chip's interface flops and the
-unit's mean comes out of the chip's share of each budget. Until the input hold item below is
-closed, the inverse-transform port has no hold margin, so a flop that launches ``itx_valid`` or
-``itx_data`` must change its data no earlier than 18.3 ps after the unit's mean arrival at FF and
-8.7 ps at TT, skew included (``signoff-top-5``).
+unit's mean comes out of the chip's share of each budget. The inverse-transform port keeps 9.3 ps of
+hold at FF and 8.1 ps of setup at SS on the unit's side (final report of ``top-be-18``), so skew
+between the chip's launching flops and the unit's mean must stay inside those margins.
 
 ========== ====== ================ ==================== ============================ =================
 Clock      Corner Mean latency     Registers, min to    Port registers from the      Run
                   (ps)             max (ps)             mean, worst (limit)
 ========== ====== ================ ==================== ============================ =================
-clk        SS     678.1            654.5 to 739.9       30.8 ps (50)                 ``top-be-16``,
-                                                                                     ``signoff-top-5r``
-clk        TT     511.1            ..                   26.0 ps (50)                 ``signoff-top-5r``
-clk        FF     418.7            401.8 to 470.3       23.7 ps (50)                 ``top-be-16``,
-                                                                                     ``signoff-top-5r``
-ring_clk   SS     178.9            171.8 to 199.9       21.0 ps (250)                ``top-be-16``,
-                                                                                     ``signoff-top-5r``
-ring_clk   TT     137.2            ..                   14.1 ps (250)                ``signoff-top-5r``
-ring_clk   FF     115.3            110.8 to 125.2       9.9 ps (250)                 ``top-be-16``,
-                                                                                     ``signoff-top-5r``
+clk        SS     568.7            547.9 to 613.1       26.5 ps (50)                 ``top-be-18``,
+                                                                                     ``signoff-top-8``
+clk        TT     429.5            ..                   22.8 ps (50)                 ``signoff-top-8``
+clk        FF     351.8            337.1 to 388.6       20.4 ps (50)                 ``top-be-18``,
+                                                                                     ``signoff-top-8``
+ring_clk   SS     167.0            160.4 to 191.7       24.7 ps (250)                ``top-be-18``,
+                                                                                     ``signoff-top-8``
+ring_clk   TT     125.4            ..                   17.3 ps (250)                ``signoff-top-8``
+ring_clk   FF     103.2            99.2 to 116.3        13.2 ps (250)                ``top-be-18``,
+                                                                                     ``signoff-top-8``
 ========== ====== ================ ==================== ============================ =================
 
 The latencies are those of ``func_on``, extracted. The flow's final report gives SS and FF only, so
-the TT row comes from the clocks check of ``signoff-top-5r`` alone. The worst clock-pin slew inside
-the unit is 41.6 ps at TT (limit 60, ``signoff-top-5r``).
+the TT row comes from the clocks check of ``signoff-top-8`` alone. The worst clock-pin slew inside
+the unit is 58.9 ps at TT (limit 60, ``signoff-top-8``).
 
 Port budgets
 ------------
@@ -150,17 +149,17 @@ every port                                      its own   5 ns of 10 ns        `
 =============================================== ========= ==================== =====================
 
 On the routed top the unit's side of these budgets has the following slack (extracted, worst of the
-mode's ports). The input hold misses are the open item of the top.
+mode's ports).
 
 =============================== ============================ ======================================
 Check                           Slack                        Run
 =============================== ============================ ======================================
-input setup at SS               +6.0 ps (``func_on``),       final report of ``top-be-16``
-                                +4.8 ps (``func_off``)
-output setup at SS              +30.8 ps (``func_on``)       final report of ``top-be-16``
-input hold at FF                -18.3 ps on 12 endpoints     ``signoff-top-5``
-input hold at TT                -8.7 ps on 2 endpoints       ``signoff-top-5``
-output hold at FF               +69.7 ps                     final report of ``top-be-16``
+input setup at SS               +8.1 ps (``func_on``),       final report of ``top-be-18``
+                                +8.3 ps (``func_off``)
+output setup at SS              +34.7 ps (``func_on``)       final report of ``top-be-18``
+input hold at FF                +9.3 ps (``func_on``),       final report of ``top-be-18``
+                                +8.5 ps (``func_off``)
+output hold at FF               +63.2 ps                     ``signoff-top-8``
 =============================== ============================ ======================================
 
 Resets
@@ -178,7 +177,7 @@ At power-up both resets are asserted together and held for at least eight ``ring
 (40 ns) with both clocks running, and then released. The ring's reset must have crossed into the
 core before the core leaves its own reset. With only eight ``clk`` cycles the ring bridge's unknown
 write toggle reaches the power state in the netlist, which the RTL simulation does not show (the
-power sequence run on the final netlist of ``top-be-16``, recorded in *Power sequence on the top's
+power sequence run on the final netlist of ``top-be-18``, recorded in *Power sequence on the top's
 netlist*). A reset of either side alone later should be held for the same eight ``ring_clk``
 cycles.
 
@@ -234,21 +233,21 @@ Rail       Power at the workload        Partition grid    Top grid from     Both
                                         (limit 0.3%)      the bumps         the power (limit 3%)
                                                           (limit 2.1%)
 ========== ============================ ================= ================= ===========================
-VDD        7.79 mW                      ..                0.889%            1.11%
-VDD_PIPE   99.38 mW, 16.56 mW a         0.279%            0.51%             0.99%
+VDD        8.08 mW                      ..                1.374%            1.72%
+VDD_PIPE   99.37 mW, 16.56 mW a         0.279%            0.51%             0.99%
            partition (estimate)         (estimate)        (estimate)        (estimate)
-VSS        107.17 mW in all (estimate)  0.274%            0.617%            1.11%
+VSS        107.45 mW in all (estimate)  0.274%            1.045%            1.65%
                                         (estimate)        (estimate)        (estimate)
 ========== ============================ ================= ================= ===========================
 
-The power is that of ``signoff-top-5`` (107.17 mW, of which the pipes take 99.38 mW with the power of
-``signoff-pipe-6``), and ``VDD``'s share is the rest. The partition grid's figures are from
-``signoff-pipe-6`` and the top grid's from ``signoff-top-5``. At 1.25 times the power the unit draws
+The power is that of ``signoff-top-8`` (107.45 mW, of which the pipes take 99.37 mW with the power of
+``signoff-pipe-8``), and ``VDD``'s share is the rest. The partition grid's figures are from
+``signoff-pipe-8`` and the top grid's from ``signoff-top-8``. At 1.25 times the power the unit draws
 about 134 mW, 124 mW of it on ``VDD_PIPE``.
 
 The bumps stand on a 50 um pitch in 11 columns and 7 rows, with one row on the spine's centerline.
 Each is modelled as a 16 um pad. Over the partitions ``VDD_PIPE`` (P) and ``VSS`` (G) alternate in
-a checkerboard, and along the spine ``VDD`` (D) and ``VSS`` alternate. The map of ``top-be-16``,
+a checkerboard, and along the spine ``VDD`` (D) and ``VSS`` alternate. The map of ``top-be-18``,
 north at the top, with bump centres at x = 8.832 + 50k um:
 
 .. code-block:: text
@@ -309,16 +308,16 @@ Chains   Through        Clock      Flops    Inverts  scan_in    scan_out
 15       ring node      ring_clk   97       yes      west       west
 ======== ============== ========== ======== ======== ========== ==========
 
-The lengths and inversions are those that run ``scan-final-5`` found when it flushed every chain
-through the final netlists of ``top-be-16`` and ``pipe-be-8``. Each chain through a partition is one
-of the partition's own two chains. The edges are those of ``top-be-16``.
+The lengths and inversions are those that run ``scan-final-7`` found when it flushed every chain
+through the final netlists of ``top-be-18`` and ``pipe-be-9``. Each chain through a partition is one
+of the partition's own two chains. The edges are those of ``top-be-18``.
 
 Estimates
 ---------
 
 The SRAMs have typical-only timing models, which the constraints derate by 10% each way. Every
 timing figure that involves an SRAM is therefore an estimate. These are the partition's internal
-figures (setup +6.8 ps at SS and hold +6.0 ps, ``signoff-pipe-6``) and flat timing across both
+figures (setup +6.8 ps at SS and hold +6.0 ps, ``signoff-pipe-8``) and flat timing across both
 levels. The unit's port arcs and the port slack above are not estimates, because no SRAM sits on a
 path from or to a port of the unit. The SRAMs' power comes from their typical-only views, with a
 figure added for each SRAM in the partition's sign-off configuration (3.0 mW for the 256x128 and 1.5
@@ -330,20 +329,16 @@ notes.
 Open items
 ----------
 
-The unit is not signed off. The partition is (SIGNOFF PASS, ``signoff-pipe-6``), and the top
-passes every check but ``slack``. These items are open:
+Both levels are signed off on the layouts these notes describe: SIGNOFF PASS ``ipr_pipe``
+(``signoff-pipe-8``) and SIGNOFF PASS ``ipr_top`` (``signoff-top-8``). Flat timing across both levels
+passes in every mode (setup +0.4 ps at SS in ``func_on``, hold +6.0 ps at FF, ``checks-final-7``).
+These items are open:
 
-* Input hold at the inverse-transform port misses by 18.3 ps at FF on 12 endpoints and by 8.7 ps at
-  TT on 2, from ``itx_valid`` to ``itx_ready`` and the flops beside it, in every mode
-  (``signoff-top-5``). A path from a port gets no reconvergence credit on the clock trunk, so the 5%
-  derates on the top's latency narrow the window.
-* Flat timing across both levels fails on the same path, setup -6.9 ps at SS on 43 endpoints and
-  hold -10.8 ps at FF on 2 (``checks-final-5``). Every crossing between the levels is met.
-* The RTL now holds a new input stage (commit 9759aae) that registers every inverse-transform bit at
-  the pin and computes ``itx_ready`` a cycle ahead (*Siberut-IPR specification*, section "Input
-  stage"). The routed top of ``top-be-16`` predates it, so the unit must be taken through the back
-  end and sign-off again, and the views rebuilt, before they are final.
+* Flat setup in ``func_on`` is only 0.4 ps, on ``u_pipe3``'s ``rec_valid`` into the merge chain,
+  where the pipe's register stands some 25 ps after the merge flops. The top alone reads +5.5 ps.
 * The drc deck ran on 364 of the top's 1,820 windows and found no marker in the judged rules
-  (``top-drc-3``). The other 1,456 windows have not been checked.
-* ``make handoff`` and its read-back have not yet run on a recorded layout.
+  (``signoff-top-8``). The other 1,456 windows have not been checked.
+* The unit's sign-off comes from two runs of ``signoff`` on layouts built step by step in one build
+  folder. A ``make signoff`` from a clean checkout, which rebuilds both levels and runs every
+  check in one go, has not been run.
 * Scan capture has not been simulated, and no test patterns are delivered.

@@ -76,6 +76,29 @@ view, on any path from these ports to the other clock, on a TT view with an arc 
 LEF finding. ``make test-handoff-readback`` shows it rejecting four bad copies made by
 ``tests/handoff/spoil.py``.
 
+Run on ``top-be-18``
+--------------------
+
+Taken on the final databases of ``top-be-18`` and ``pipe-be-9`` in the build folder itself, with
+``make THREADS=2 handoff`` and then ``make THREADS=2 handoff-readback`` at commit b34719c. The run
+name was left unset, so the manifest says ``unnamed run``, and it records b34719c with uncommitted
+changes in the work tree, which were run records only. The views hold the netlist UPF
+(``ipr_top_netlist.upf``) as well. The abstract read back clean, with the same pins, obstructions
+and bumps as before, and every one of the 2,040 port arcs at SS and FF matches flat timing of the
+routed design:
+
+.. code-block:: text
+
+   lef check: 378 signal pins, one for each port bit of build/handoff/ipr_top.v
+   lef check: VDD has 6 bump ports, 32 feed points on 8 M9 shapes
+   FF     itx_data   setup                    256 itx_data[18] fall      -229.2     -229.2     +0.0            0.001
+   FF     itx_data   hold                     256 itx_data[76] fall       285.7      285.7     +0.0            0.001
+   PASS handoff_readback: 2040 arcs at SS and FF within 3 ps of the routed design (largest difference 0.002 ps)
+
+The check's failing cases (``make test-handoff-readback``) were run again on these views and each was
+rejected: the late hold arc, the missing setup arc, the arc to the other clock and the pin off the
+edge.
+
 Run on ``top-be-16``
 --------------------
 

@@ -9,7 +9,7 @@ with one 256x128 and two 128x64 SRAMs) are hardened once and placed six times on
 the edge crossbar, the input stage, the output skid buffer, the output merge, the register-ring node, the power controller
 and the clamps.
 
-![Routed unit: six partitions around the spine (run top-be-17)](runs/ipr_top_routed.png)
+![Routed unit: six partitions around the spine (run top-be-18)](runs/ipr_top_routed.png)
 
 The specification is `doc/spec.rst`, the port and register description `doc/interface.rst`, and the
 design review table `doc/design_review.rst`, and the integration notes for the hand-off
@@ -17,40 +17,33 @@ design review table `doc/design_review.rst`, and the integration notes for the h
 
 ## Status
 
-The unit is **not signed off**, and release 1.0 is not marked. Figures below name their run; the
-records are in `runs/` (`runs/README.rst` has the table of runs).
+Both levels are **signed off** on the layouts of runs `pipe-be-9` and `top-be-18`: **SIGNOFF PASS
+ipr_pipe** (`signoff-pipe-8`, commit dd265ba) and **SIGNOFF PASS ipr_top** (`signoff-top-8`, commit
+b34719c, a whole run with drc and the partition's verdict read by the levels check). Every own check
+passes on the same databases (`checks-final-7`), `signoff/pending` holds no row, and the hand-off
+views were built and read back from them. Release 1.0 is not marked, because the sign-off comes from
+runs made stage by stage in one build folder, and the one `make signoff` from a clean checkout that
+the release needs has not been run. Figures below name their run; the records are in `runs/`
+(`runs/README.rst` has the table of runs).
 
-The partition is signed off: `signoff-pipe-6` on run `pipe-be-8` (commit d21ecfd) ends **SIGNOFF
-PASS ipr_pipe** (setup +6.8 ps, hold +6.0 ps, IR 0.279% on `VDD_PIPE`, utilization 54.2%). Sign-off
-of the top now reads that verdict as stale, because top-only RTL files changed after it; the
-partition's own inputs did not change and its sign-off was not run again.
+The top of `top-be-18` balances the pipes' clocks three times: at the tree on its M5 estimate, at
+global route on the routed estimate at SS and FF (head and trunk stages), and on the extracted route
+by the feeds' Vt. In `top-be-17` `u_pipe2`'s flops had stood 64.6 ps late after routing. Now every
+pipe's flops stand within 13.6 ps of the registers' mean at SS and 23.2 ps at FF. A last scripted ECO step
+moves the capture side of the setup endpoints left under the margin by Vt, which took the
+inverse-transform inputs from -2.3 to +8.1 ps of setup at SS with +9.3 ps of hold at FF, and one
+clock leaf's slew from 60.3 to 58.9 ps at TT. Sign-off reads setup +5.5 ps at SS and hold +7.4 ps at
+FF in `func_on`, and the registers' mean latency is 568.7 ps at SS and 351.8 ps at FF (678.1 and
+418.7 ps in `top-be-16`).
 
-The top was rebuilt as run `top-be-17` (flow at commit 561bf61) with two changes read off the open
-inverse-transform window of `signoff-top-5`. The input stage (commit 9759aae, specification "Input
-stage", reviewed first) registers `itx_valid` through one gate and `itx_data` straight into flops,
-and computes `itx_ready` a cycle ahead from registered state. The clock tree is built to the
-floorplan's lower bound and balances to the routed partition's register mean, which brought the
-registers' mean latency from 678.1 to 572.5 ps at SS and from 418.7 to 356.4 ps at FF. The
-inverse-transform window is now met at both corners (+8.4 ps setup at SS, +8.9 ps hold at FF, flow
-report), where `signoff-top-5` read -18.3 ps of hold.
-
-Sign-off on it, `signoff-top-6` (every check but drc, commit 1ef4245), passes 26 checks and fails
-four, all listed in `signoff/pending`. The slack misses come from one cause: `u_pipe2`'s routed clock
-feed arrives some 60 ps after the tree's estimate, so setup from `u_pipe2` into the merge chain misses
-by 5.5 ps at SS and hold from `scan_in[4]` and `[5]` into `u_pipe2` by up to 14.1 ps at FF. The same
-pipe fails the own clock-skew check (+64.6 ps against 50) and flat timing (-19.2 ps setup at SS). A
-clock-pin slew of 84 ps at TT on one synchronizer flop, the stale partition verdict and the
-unrenewed record are the other failures; drc was not run on this layout. The fix the reports point
-to, a second balance of the pipe feeds at global route, was not tried.
-
-Closed this round: the input stage with its review, testbench checks, coverage (100% lines, 99.88%
-branches) and mutants (26 of 30, 18 of 20); the lower clock tree and the per-corner pipe latency from
-the abstract; the power-off simulation on the top's netlist (`make power-sim-netlist`, passes on
-`top-be-17`, fails with the clamps opened); the scan flush of all 16 chains through the new netlist
-(`scan-final-6`); the hand-off views and their read-back check (`make handoff`, `make
-handoff-readback`, taken on `top-be-16`'s databases in `runs/handoff_readback.rst`); the integration
-notes; the planned size restated in the specification. Open: the items in `signoff/pending`, the
-hand-off views of `top-be-17`, a `make signoff` from a clean checkout, and release 1.0.
+Closed this round: the pipe clock balance after the tree, the routed ECO's skew step, the
+partition's record with the input stage (loop residual 37 cycles), the input stage's mutant survivor
+(argued in `runs/bench.rst`), the netlist UPF among the hand-off views, the hand-off views and
+read-back on the signed-off layouts, the scan flush (`scan-final-7`) and the netlist power-off run.
+Open: a `make signoff` from a clean checkout and release 1.0; flat setup in `func_on` is met by only
+0.4 ps (`u_pipe3` into the merge chain, where the top alone reads +5.5 ps); the drc deck ran on 364
+of the top's 1,820 windows, as sign-off draws them, and the rest were not checked; scan capture is
+not simulated.
 
 ### RTL freeze
 
@@ -74,26 +67,27 @@ The outline at the 54% utilization target, from the routed area of `pipe-be-5`, 
 
 | Target | Required | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Throughput, all-intra 8x8 4:2:0 | at least 3.0 samples a cycle | 3.484 | bench `test=workload`, `bench-verif-1`, 6884530 |
-| Reconstruct-to-predict loop | plan: 8 cycles to the predictor | 6 cycles from A's last output beat to B's first | bench `test=loop`, `bench-verif-1`, 6884530 |
-| Setup at SS, partition | no violation | met by 6.8 ps at every mode and corner (sign-off, extracted) | `pipe-be-8`, `signoff-pipe-6`, d21ecfd |
-| Hold at SS and FF, partition | no violation | met by 6.0 ps (sign-off, extracted) | `pipe-be-8`, `signoff-pipe-6`, d21ecfd |
-| Setup and hold, top | no violation | inverse-transform inputs met (+8.4 ps setup SS, +8.9 ps hold FF, flow report); setup -5.5 ps at SS (`u_pipe2` to merge, 2 endpoints), hold -14.1 ps at FF (`scan_in` into `u_pipe2`, 2 endpoints) (sign-off, extracted) | `top-be-17`, `signoff-top-6`, 1ef4245 |
-| Flat timing, both levels | no violation | setup -19.2 ps at SS (34 endpoints, `itx_data[83]` and `u_pipe2` into the merge chain), hold -11.4 ps at FF in scan shift (`scan_in[4]` into `u_pipe2`), functional hold met (+6.0 ps) | `checks-final-6`, 561bf61 |
-| Clock skew between levels | partition flops within 50 ps of the top's | `u_pipe2` +64.6 ps at SS, +61.8 ps at FF (fails); other pipes within 31 ps | `checks-final-6`, 561bf61 |
-| Partition utilization | 54% | 54.2% routed, own check passes (within one point) | `pipe-be-8`, d21ecfd |
+| Throughput, all-intra 8x8 4:2:0 | at least 3.0 samples a cycle | 3.483 | bench `test=workload`, `signoff-top-8`, b34719c |
+| Reconstruct-to-predict loop | plan: 8 cycles to the predictor | 6 cycles from A's last output beat to B's first | bench `test=loop`, `signoff-top-8`, b34719c |
+| Setup at SS, partition | no violation | met by 6.8 ps at every mode and corner (sign-off, extracted) | `pipe-be-9`, `signoff-pipe-8`, dd265ba |
+| Hold at SS and FF, partition | no violation | met by 6.0 ps (sign-off, extracted) | `pipe-be-9`, `signoff-pipe-8`, dd265ba |
+| Setup and hold, top | no violation | setup +5.5 ps at SS (`func_on`), +8.3 ps (`func_off`); hold +7.4 ps at FF, +10.6 ps at TT; TNS 0 everywhere (sign-off, extracted) | `top-be-18`, `signoff-top-8`, b34719c |
+| Flat timing, both levels | no violation | setup +0.4 ps at SS (`func_on`, `u_pipe3` into the merge chain), +6.8 ps (`func_off`); hold +6.0 ps at FF in every mode | `checks-final-7`, b34719c |
+| Clock skew between levels | partition flops within 50 ps of the top's | -11.6 ps at SS, +23.3 ps at FF | `checks-final-7`, b34719c |
+| Partition utilization | 54% | 54.2% routed, own check passes (within one point) | `pipe-be-9`, dd265ba |
 | Die | 3:2, two rows of three | 517.664 x 345.205 um (178,700 um2) | floorplan of `top-be-3` |
-| Plain top channels | at most 12 um | 5.02 um (routed) | `top-be-17`, `checks-final-6` |
-| SLVT share | at most 25% of cells | partition 18.4%, top 24.1%, unit 18.6% | `pipe-be-8`, `top-be-17`, `checks-final-6` |
-| Global-route overflow | none | 0 at both levels | `pipe-be-8`, `top-be-17` |
-| Detailed route | no violation | partition 0 after seven passes; top 0 after five passes | `pipe-be-8`, `top-be-17` |
-| Static IR of the top grid | at most 2.1% | sign-off at the workload, fed at the bumps: passes (`signoff-top-6`, 107.36 mW); the figures per rail of `top-be-16` were VDD 0.889%, VDD_PIPE 0.51%, VSS 0.617% (`signoff-top-5`) | `signoff-top-6` |
-| Static IR of the partition grid | at most 0.3% | VDD_PIPE 0.279%, VSS 0.274% at the workload's 16.6 mW (sign-off) | `signoff-pipe-6`, d21ecfd |
-| Mutants | 26 of 30, and 14 of 20 in control logic | top 26 and 18 with the new input stage (`signoff-top-6`; survivors in `runs/signoff_runs.rst`), partition 27 and 19 (`signoff-pipe-6`) | `signoff-top-6`, `signoff-pipe-6` |
-| Coverage | 90% of lines and branches | lines 100% at both levels, branches 99.88% (top) and 99.84% (partition) | `bench-verif-1`, 6884530 |
-| Scan shift flush | every chain | the partition's 2 chains through the final netlist of `pipe-be-8` (`scan-final-4`); all 16 top chains (12 through the pipes, 5,124 flops each) through the final netlists of `top-be-17` and `pipe-be-8` (`scan-final-6`) | `scan-final-4`, `scan-final-6` |
-| Four-state reset and power-off simulations | no unknown output | RTL runs pass (`make power-sim`); netlist run passes on `top-be-17` (`make power-sim-netlist`) | 0dfb5c4, 561bf61 |
-| Sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS (`signoff-pipe-6`, 27 checks), now read as stale at the top; top: SIGNOFF FAIL, 26 checks pass, open slack, failed clocks, levels and record, drc not run (`signoff-top-6`; see `runs/signoff_runs.rst`) | `signoff-pipe-6`, `signoff-top-6` |
+| Plain top channels | at most 12 um | 5.02 um (routed) | `top-be-18`, `checks-final-7` |
+| SLVT share | at most 25% of cells | partition 18.4%, top 24.3%, unit 18.7% | `pipe-be-9`, `top-be-18`, `checks-final-7` |
+| Global-route overflow | none | 0 at both levels | `pipe-be-9`, `top-be-18` |
+| Detailed route | no violation | partition 0 after seven passes; top 0 after seven passes | `pipe-be-9`, `top-be-18` |
+| Static IR of the top grid | at most 2.1% | VDD 1.374%, VDD_PIPE 0.51%, VSS 1.045% at the workload's 107.4 mW, fed at the bumps (sign-off) | `signoff-top-8`, b34719c |
+| Static IR of the partition grid | at most 0.3% | VDD_PIPE 0.279%, VSS 0.274% at the workload's 16.6 mW (sign-off) | `signoff-pipe-8`, dd265ba |
+| Mutants | 26 of 30, and 14 of 20 in control logic | top 26 and 18, partition 27 and 18 (survivors in `runs/bench.rst`) | `signoff-top-8`, `signoff-pipe-8` |
+| Coverage | 90% of lines and branches | lines 100% at both levels, branches 99.88% (top) and 99.84% (partition) | `bench-verif-1`, 6884530; passed again in `signoff-top-8` and `signoff-pipe-8` |
+| Scan shift flush | every chain | the partition's 2 chains and all 16 top chains (12 through the pipes, 5,124 flops each) through the final netlists of `top-be-18` and `pipe-be-9` | `scan-final-7`, b34719c |
+| Four-state reset and power-off simulations | no unknown output | RTL runs pass (`make power-sim`); netlist run passes on `top-be-18` and fails with the clamps opened (`make power-sim-netlist`) | b34719c |
+| Hand-off views | built and read back | 2,040 port arcs at SS and FF within 3 ps of flat timing (largest 0.002 ps); the LEF reads back; the four spoiled copies are rejected | `top-be-18`, b34719c |
+| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS ipr_pipe (28 checks) and SIGNOFF PASS ipr_top (30 checks, drc on 364 of 1,820 windows) | `signoff-pipe-8`, `signoff-top-8` |
 
 The SRAM timing rests on typical-only models derated by 10%, so every timing figure that involves an
 SRAM is an estimate. Run records, with the tool's own
