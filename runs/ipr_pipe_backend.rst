@@ -182,16 +182,19 @@ earlier), so setup is now repaired to a 5 ps margin.
 ================================ ================ ============ ====================================
 Stage                            Setup WNS        Hold         Other
 ================================ ================ ============ ====================================
-ECO, before repair (extracted)   -54.1 ps on      -4.0 ps FF   
+ECO, before repair (extracted)   -54.1 ps on      -4.0 ps FF
                                  inputs, -2.2 ps
-                                 between registers
+                                 between
+                                 registers
 ECO, after 39 setup swaps        +5.0 ps on       -4.0 ps FF   35 RVT to SLVT, 4 LVT to SLVT
                                  inputs, +9.0 ps
-                                 between registers
+                                 between
+                                 registers
 ECO, after 31 hold swaps         unchanged        +5.7 ps FF   31 LVT to RVT, every net's wire kept
 final report (one session a      +1.2 ps on       +5.7 ps FF   utilization 51.6%
 mode and corner)                 inputs, +9.0 ps
-                                 between registers
+                                 between
+                                 registers
 ================================ ================ ============ ====================================
 
 .. code-block:: text
@@ -229,12 +232,14 @@ global route, after repair       -1.6 ps between  +6.0 ps FF   overflow 0 (M2 65
 detailed route, to its end       ..               ..           17,348, 2,019, 1,160, 12 and 0
                                                                violations after passes 0 to 4
                                                                (2 h 29 min at 10 threads)
-ECO, before repair (extracted)   -54.1 ps on      -4.0 ps FF   
+ECO, before repair (extracted)   -54.1 ps on      -4.0 ps FF
                                  inputs, -2.2 ps
-                                 between registers
+                                 between
+                                 registers
 ECO, after 25 Vt swaps           +0.5 ps on       -4.0 ps FF   no cell moved, no wire changed
                                  inputs, +9.0 ps
-                                 between registers
+                                 between
+                                 registers
 ================================ ================ ============ ====================================
 
 The router's passes:
@@ -407,7 +412,7 @@ clock tree, after repair         +1.2 ps          -3.3 ps      2,301 hold buffer
 global route, before repair      -42.1 ps         -5.6 ps
 global route, after repair       -1.7 ps          +6.0 ps      overflow 0 (M2 51% with half held
                                                                back, M3 42%), 66,092 cells, 52%
-detailed route, 8 threads       not reached      not reached  22,066 violations after the first
+detailed route, 8 threads        not reached      not reached  22,066 violations after the first
                                                                pass (58 min), 3,703 after the
                                                                second, 2,620 after the third;
                                                                killed in the fourth (memory)
