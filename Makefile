@@ -330,28 +330,44 @@ ipr_pipe-final_report: $(PIPE_DIR)/final_report.txt
 # further flow and check targets, one file per area
 -include $(sort $(wildcard mk/*.mk))
 
-# Full sign-off from a clean checkout: both levels to GDS, the hand-off
-# views, `signoff run` on each level, and the project's own scripts.
-# Every step runs even when an earlier one fails; the summary lists each.
+# Full sign-off from a clean checkout: both levels to GDS, `signoff run` on
+# each level, and the project's own scripts (the hand-off views are built by
+# handoff-readback). Every step runs even when an earlier one fails; the
+# summary lists each. The placers and routers give the same layout only at
+# the same thread count, so each stage's count is pinned here: these are the
+# counts of the signed-off layouts (partition pipe-be-9, top top-be-18).
+# The partition's sign-off run and scan flush go on beside the top's build,
+# and the top's sign-off run beside the remaining own scripts.
 SIGNOFF_JOBS ?= 8
+SIGNOFF_PIPE_JOBS ?= 4
 SIGNOFF_OUT = $(BUILD)/signoff
-SIGNOFF_STEPS = ipr_pipe-final ipr_pipe-final_report ipr_pipe-abstract ipr_top-final ipr_top-final_report
-SIGNOFF_SCRIPTS = own-checks scan-sim-ipr_pipe scan-sim-ipr_top power-sim power-sim-netlist handoff-readback
+SIGNOFF_PIPE_STEPS = "THREADS=8 ROUTE_THREADS=12 ipr_pipe-final ipr_pipe-final_report" "THREADS=4 ipr_pipe-abstract"
+SIGNOFF_TOP_STEPS = "THREADS=4 ipr_top-pdn" "THREADS=8 ipr_top-groute" "THREADS=4 ROUTE_THREADS=11 ipr_top-route" \
+  "THREADS=6 ROUTE_THREADS=6 ipr_top-final ipr_top-final_report"
+SIGNOFF_PIPE_SCRIPTS = scan-sim-ipr_pipe power-sim
+SIGNOFF_TOP_SCRIPTS = own-checks scan-sim-ipr_top power-sim-netlist handoff-readback
+SIGNOFF_LINES = $(SIGNOFF_OUT)/lines
+# $(1) line file, $(2) make arguments: one summary line for one make step
+signoff_step = if $(MAKE) $(2); then echo "pass $(2)" >> $(1); else echo "FAIL $(2)" >> $(1); fi
+# $(1) line file, $(2) level: one `signoff run` and its verdict line
+signoff_level = signoff run signoff/$(2).toml -j $(3) --out $(SIGNOFF_OUT)/$(2) > $(SIGNOFF_OUT)/$(2).txt 2>&1; \
+  echo "$$(tail -1 $(SIGNOFF_OUT)/$(2).txt) signoff $(2)" >> $(1)
 .PHONY: signoff
 signoff:
 	@mkdir -p $(SIGNOFF_OUT)
-	@rm -f $(SIGNOFF_OUT)/summary.txt
-	@for step in $(SIGNOFF_STEPS); do \
-	  if $(MAKE) $$step; then echo "pass $$step" >> $(SIGNOFF_OUT)/summary.txt; \
-	  else echo "FAIL $$step" >> $(SIGNOFF_OUT)/summary.txt; fi; \
-	done
-	@for level in ipr_pipe ipr_top; do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$$level > $(SIGNOFF_OUT)/$$level.txt 2>&1; \
-	  echo "$$(tail -1 $(SIGNOFF_OUT)/$$level.txt) signoff $$level" >> $(SIGNOFF_OUT)/summary.txt; \
-	done
-	@for step in $(SIGNOFF_SCRIPTS); do \
-	  if $(MAKE) $$step; then echo "pass $$step" >> $(SIGNOFF_OUT)/summary.txt; \
-	  else echo "FAIL $$step" >> $(SIGNOFF_OUT)/summary.txt; fi; \
-	done
-	@cat $(SIGNOFF_OUT)/summary.txt
+	@rm -rf $(SIGNOFF_OUT)/summary.txt $(SIGNOFF_LINES) && mkdir -p $(SIGNOFF_LINES)
+	@date -u "+start %F %T UTC" > $(SIGNOFF_OUT)/times.txt
+	@for step in $(SIGNOFF_PIPE_STEPS); do $(call signoff_step,$(SIGNOFF_LINES)/1_pipe_build,$$step); done
+	@( $(call signoff_level,$(SIGNOFF_LINES)/3_pipe_signoff,ipr_pipe,$(SIGNOFF_PIPE_JOBS)); \
+	   for step in $(SIGNOFF_PIPE_SCRIPTS); do $(call signoff_step,$(SIGNOFF_LINES)/5_pipe_scripts,$$step); done ) & \
+	for step in $(SIGNOFF_TOP_STEPS); do $(call signoff_step,$(SIGNOFF_LINES)/2_top_build,$$step); done; \
+	wait
+	@date -u "+levels built and partition signed %F %T UTC" >> $(SIGNOFF_OUT)/times.txt
+	@( $(call signoff_level,$(SIGNOFF_LINES)/4_top_signoff,ipr_top,$(SIGNOFF_JOBS)) ) & \
+	for step in $(SIGNOFF_TOP_SCRIPTS); do $(call signoff_step,$(SIGNOFF_LINES)/6_top_scripts,$$step); done; \
+	wait
+	@date -u "+end %F %T UTC" >> $(SIGNOFF_OUT)/times.txt
+	@cat $(SIGNOFF_LINES)/* > $(SIGNOFF_OUT)/summary.txt
+	@cat $(SIGNOFF_OUT)/summary.txt $(SIGNOFF_OUT)/times.txt
+	@test $$(grep -c . $(SIGNOFF_OUT)/summary.txt) -eq 14
 	@! grep -qv "^pass\|^SIGNOFF PASS" $(SIGNOFF_OUT)/summary.txt
