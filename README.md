@@ -131,14 +131,16 @@ line `N passed, N failed`. CI runs it through `.ci/run`.
 | `make power-sim` | the four-state reset run and the power-off and restore run (Icarus) |
 | `make power-sim-netlist` | the power-off and restore run on the top's final netlist, pipes as stubs (`power-sim-netlist-selftest` opens the clamps) |
 | `make handoff` | the hand-off views in `build/handoff` with their manifest (`HANDOFF_RUN` names the run); `make handoff-readback` compares the Liberty's port arcs with flat timing, `make test-handoff-readback` shows it failing on spoiled views |
-| `make signoff` | both levels to GDS, `signoff run` on each, and every own script, with a summary |
+| `make signoff` | both levels to GDS at pinned thread counts, `signoff run` on each, and every own script (the hand-off views with their read-back among them), with a summary in `build/signoff/summary.txt` |
 | `make pictures` | the layout pictures in `runs/` |
 
 `THREADS` sets the thread count of every OpenROAD run (4 by default), `ROUTE_THREADS` that of
 detailed routing and the ECO's first session (8), and `ROUTE_END_ITERATION` can stop the router early. A stage
 reruns only when the content of its inputs changes. `ROUTE_END_ITERATION` counts as an input of the
 detailed route and the ECO, so a later make on a level routed with another value must repeat it or it
-routes again. The thread count does not count, since the router gives the same result at any count.
+routes again. The thread count is not an input, but the placers and routers repeat a layout exactly
+only at the same count, so `make signoff` pins each stage's count to that of the signed-off layouts
+(`SIGNOFF_PIPE_STEPS` and `SIGNOFF_TOP_STEPS` in the Makefile).
 `ECO_SKIP=1` passes a routed database on to the finish stage without the ECO's swaps, and
 counts as an input of the ECO stage.
 `build/` may be a link to a folder elsewhere.
