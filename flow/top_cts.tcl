@@ -169,6 +169,62 @@ foreach net [$block getNets] {
 }
 puts "cts: $moved_leaves leaf buffers moved to their flops"
 
+# flops far from their leaf buffer get a leaf buffer of their own
+# The clustering can hang flops that stand apart on one leaf: in the first
+# make signoff run (rc-1) clkbuf_leaf_29_clk_regs held seven flops over
+# 115 um, and pipe_reset_n[5] read 65.7 ps of clock slew at TT against 60,
+# of which a faster Vt on the leaf buffer took back 3 ps. Once the leaf
+# buffer stands at its flops' centre, a flop further than the leaf distance
+# from it takes a leaf buffer beside it, driven from the leaf buffer's own
+# input net, so that it stays at the leaf's level of the tree.
+set split_master [$db findMaster [lindex $cts_buffers 0]]
+set split_leaves 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  set flops {}
+  set others 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      lappend flops $iterm
+    } else {
+      incr others
+    }
+  }
+  if {$driver eq "" || $others > 0 || [llength $flops] < 2 || ![string match BUF* [[$driver getMaster] getName]]} {
+    continue
+  }
+  set input_net [[$driver findITerm A] getNet]
+  if {$input_net eq "NULL"} {
+    continue
+  }
+  lassign [$driver getLocation] driver_x driver_y
+  foreach iterm $flops {
+    lassign [[$iterm getInst] getLocation] x y
+    set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}]
+    if {$distance <= $cts_leaf_distance} {
+      continue
+    }
+    set leaf [odb::dbInst_create $block $split_master "clkbuf_split_leaf_$split_leaves"]
+    set leaf_net [odb::dbNet_create $block "clknet_split_leaf_$split_leaves"]
+    $leaf_net setSigType CLOCK
+    $iterm disconnect
+    [$leaf findITerm A] connect $input_net
+    [$leaf findITerm Y] connect $leaf_net
+    $iterm connect $leaf_net
+    $leaf setLocation $x $y
+    $leaf setPlacementStatus PLACED
+    puts [format "cts: %s, %.1f um from its leaf buffer %s, takes leaf buffer %s" [[$iterm getInst] getName] \
+      $distance [$driver getName] [$leaf getName]]
+    incr split_leaves
+  }
+}
+puts "cts: $split_leaves flops far from their leaf buffer given a leaf buffer"
+
 # flops on a branch net get a leaf buffer of their own
 # The tree can hang a flop on a net that drives the next level's buffers:
 # u_core_reset_sync's first stage stood 94.9 um from its driver so, and
