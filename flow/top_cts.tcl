@@ -203,9 +203,15 @@ foreach net [$block getNets] {
     continue
   }
   lassign [$driver getLocation] driver_x driver_y
+  set by_distance {}
   foreach iterm $flops {
     lassign [[$iterm getInst] getLocation] x y
-    set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}]
+    lappend by_distance [list [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}] $iterm]
+  }
+  # the nearest flop stays, so that no leaf buffer is left without a load
+  foreach entry [lrange [lsort -real -index 0 $by_distance] 1 end] {
+    lassign $entry distance iterm
+    lassign [[$iterm getInst] getLocation] x y
     if {$distance <= $cts_leaf_distance} {
       continue
     }
