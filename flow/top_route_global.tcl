@@ -89,6 +89,12 @@ balance_pipe_clocks_by_stages "global route" $block $pipe_latency $pipe_clock_ro
   $pipe_clock_feed_buffer [lindex $cts_buffers 0] $pipe_clock_head_radius \
   {global_route -start_incremental} \
   {detailed_placement; global_route -end_incremental; estimate_parasitics -global_routing}
+# Once a round has changed a stage, repair_design stopped with EST-0104
+# (inconsistent parasitics state) in the second make signoff run (rc-2), so
+# the design is routed again from scratch before repair.
+global_route -congestion_iterations 30 -verbose \
+  -congestion_report_file $results/groute_congestion.rpt
+estimate_parasitics -global_routing
 read_constraints $::env(SDC_FILE)
 
 # The north pins' wires cross a pipe row on M7, where no buffer can stand,
