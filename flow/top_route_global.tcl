@@ -8,7 +8,20 @@ set results $::env(RESULTS)
 source $::env(SETTINGS)
 source $::env(CLOSING_SETTINGS)
 
-read_db $results/7_cts.odb
+# Two sessions: the first routes and balances the pipe clocks and writes
+# 8_balance.odb (GROUTE_PHASE=balance); the second reads that, routes again
+# and repairs (GROUTE_PHASE=repair). Once a balance round had changed a
+# stage, repair_design in the same session stopped with EST-0104
+# (inconsistent parasitics state) in the second make signoff run (rc-2),
+# and a fresh global route in that session did not clear it.
+set groute_phase $::env(GROUTE_PHASE)
+if {$groute_phase eq "balance"} {
+  read_db $results/7_cts.odb
+} elseif {$groute_phase eq "repair"} {
+  read_db $results/8_balance.odb
+} else {
+  error "global route: GROUTE_PHASE is $groute_phase, not balance or repair"
+}
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
@@ -22,6 +35,9 @@ foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# The obstructions below are written into the database, so the repair
+# session finds them there.
+if {$groute_phase eq "balance"} {
 # pipes open on M7 only
 # The abstract blocks M1 to M6 over the pipe's core, but leaves its margin
 # free. The whole outline is blocked on those layers apart from a strip at
@@ -65,6 +81,7 @@ foreach layer_name $pipe_blocked_layers {
   odb::dbObstruction_create $block $layer [$die xMin] [expr {$spine_top + $pin_strip}] \
     [$die xMax] [expr {$spine_top + $row_height_dbu}]
 }
+}
 
 # Without -allow_congestion any overflow stops the stage.
 global_route -congestion_iterations 30 -verbose \
@@ -85,17 +102,18 @@ read_constraints $::env(SDC_FILE)
 # stages ahead of the registers, each change rerouted and measured again.
 source $::env(FLOW_DIR)/pipe_clock.tcl
 set pipe_latency [read_pipe_latency $pipe_abstract]
+if {$groute_phase eq "repair"} {
+  report_pipe_balance "global route repair session" [pipe_balance $block $pipe_latency $pipe_clock_head_radius]
+} else {
 balance_pipe_clocks_by_stages "global route" $block $pipe_latency $pipe_clock_route_tolerance \
   $pipe_clock_feed_buffer [lindex $cts_buffers 0] $pipe_clock_head_radius \
   {global_route -start_incremental} \
   {detailed_placement; global_route -end_incremental; estimate_parasitics -global_routing}
-# Once a round has changed a stage, repair_design stopped with EST-0104
-# (inconsistent parasitics state) in the second make signoff run (rc-2), so
-# the design is routed again from scratch before repair.
-global_route -congestion_iterations 30 -verbose \
-  -congestion_report_file $results/groute_congestion.rpt
-estimate_parasitics -global_routing
-read_constraints $::env(SDC_FILE)
+}
+if {$groute_phase eq "balance"} {
+  write_db $results/8_balance.odb
+  exit
+}
 
 # The north pins' wires cross a pipe row on M7, where no buffer can stand,
 # so repair leaves them whole. With repair free to buffer them, the first

@@ -29,7 +29,9 @@ $(TOP_DIR)/stamps/groute: $(TOP_DIR)/7_cts.odb FORCE
 	@$(STAMP) $@ $< $(FLOW)/top_route_global.tcl $(FLOW)/hold_branch.tcl $(FLOW)/pipe_clock.tcl $(TOP_TIMING_INPUTS) \
 	  $(PIPE_ABSTRACT)/ipr_pipe_latency_SS.tcl $(PIPE_ABSTRACT)/ipr_pipe_latency_FF.tcl
 $(TOP_DIR)/8_groute.odb: $(TOP_DIR)/stamps/groute
-	$(TOP_CLOSING_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(TOP_DIR)/route_global.log $(FLOW)/top_route_global.tcl
+	$(TOP_CLOSING_ENV) GROUTE_PHASE=balance $(OPENROAD) -log $(TOP_DIR)/route_global_balance.log $(FLOW)/top_route_global.tcl
+	grep "^pipe clock: global route" $(TOP_DIR)/route_global_balance.log | tail -7
+	$(TOP_CLOSING_ENV) GROUTE_PHASE=repair QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(TOP_DIR)/route_global.log $(FLOW)/top_route_global.tcl
 	grep -A12 "Final congestion report" $(TOP_DIR)/route_global.log | tail -13
 .PHONY: ipr_top-groute
 ipr_top-groute: $(TOP_DIR)/8_groute.odb
