@@ -1,6 +1,15 @@
 Partition back end: scan, clock tree and routing
 ================================================
 
+Run ``pipe-be-10``
+------------------
+
+The partition that ``make signoff`` built from an empty folder at commit fea243d (run ``rc-1``,
+``runs/release_candidate.rst``), at ``THREADS=8 ROUTE_THREADS=12`` and the abstract at 4. It came out
+as ``pipe-be-9`` in every figure: global route -18.3 ps on the inputs and +6.0 ps of hold, seven
+detailed-route passes (17,602 to 0), 32 ECO swaps, final setup +6.8 ps at SS and hold +6.0 ps at FF,
+66,679 cells at 54.2%, register means 323.3 / 245.8 / 201.7 ps. It took 1 h 19 min to its final database and 1 h 26 min with its abstract.
+
 Run ``pipe-be-9``
 -----------------
 

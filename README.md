@@ -21,10 +21,22 @@ Both levels are **signed off** on the layouts of runs `pipe-be-9` and `top-be-18
 ipr_pipe** (`signoff-pipe-8`, commit dd265ba) and **SIGNOFF PASS ipr_top** (`signoff-top-8`, commit
 b34719c, a whole run with drc and the partition's verdict read by the levels check). Every own check
 passes on the same databases (`checks-final-7`), `signoff/pending` holds no row, and the hand-off
-views were built and read back from them. Release 1.0 is not marked, because the sign-off comes from
-runs made stage by stage in one build folder, and the one `make signoff` from a clean checkout that
-the release needs has not been run. Figures below name their run; the records are in `runs/`
-(`runs/README.rst` has the table of runs).
+views were built and read back from them. Those runs were made stage by stage in one build folder.
+
+Release 1.0 is **not marked**. The `make signoff` from a clean checkout that it needs has not yet
+ended with every line passing (`runs/release_candidate.rst`):
+
+* `rc-1` (commit fea243d, empty build folder): the partition came out as `pipe-be-9` in every figure
+  and passed sign-off (SIGNOFF PASS ipr_pipe, 29 checks with drc and record), and so did a `signoff run
+  --release` of it. The top did not come out as `top-be-18` at the same thread counts, and its sign-off
+  run failed `clocks`: 65.66 ps of clock-pin slew at TT on `pipe_reset_n[5]` against 60, on a leaf
+  whose seven flops the tree had spread over 115 um.
+* `rc-2` (resumed from the stamps at later commits): the tree now gives a flop that stands further
+  than the leaf distance from its leaf buffer a buffer of its own, and global route runs in two
+  sessions, since the pipe clock balance, once it changed a stage, left repair in the same session
+  stopping with `EST-0104`. Its result is in `runs/release_candidate.rst`.
+
+Figures below name their run; the records are in `runs/` (`runs/README.rst` has the table of runs).
 
 The top of `top-be-18` balances the pipes' clocks three times: at the tree on its M5 estimate, at
 global route on the routed estimate at SS and FF (head and trunk stages), and on the extracted route
@@ -36,14 +48,18 @@ clock leaf's slew from 60.3 to 58.9 ps at TT. Sign-off reads setup +5.5 ps at SS
 FF in `func_on`, and the registers' mean latency is 568.7 ps at SS and 351.8 ps at FF (678.1 and
 418.7 ps in `top-be-16`).
 
-Closed this round: the pipe clock balance after the tree, the routed ECO's skew step, the
+Closed earlier: the pipe clock balance after the tree, the routed ECO's skew step, the
 partition's record with the input stage (loop residual 37 cycles), the input stage's mutant survivor
 (argued in `runs/bench.rst`), the netlist UPF among the hand-off views, the hand-off views and
 read-back on the signed-off layouts, the scan flush (`scan-final-7`) and the netlist power-off run.
-Open: a `make signoff` from a clean checkout and release 1.0; flat setup in `func_on` is met by only
-0.4 ps (`u_pipe3` into the merge chain, where the top alone reads +5.5 ps); the drc deck ran on 364
-of the top's 1,820 windows, as sign-off draws them, and the rest were not checked; scan capture is
-not simulated.
+Closed this round: `make signoff` pins each stage's thread count and runs the partition's sign-off
+beside the top's build; the partition rebuilds exactly from an empty folder and passes sign-off in
+that run, also with `--release`.
+Open: a `make signoff` with every line passing, and release 1.0; the top does not rebuild exactly as
+`top-be-18` at the same thread counts (cause not found); flat setup in `func_on` is met by only
+0.4 ps on `top-be-18` (`u_pipe3` into the merge chain, where the top alone reads +5.5 ps); the drc
+deck ran on 364 of the top's 1,820 windows, as sign-off draws them, and the rest were not checked;
+scan capture is not simulated.
 
 ### RTL freeze
 
@@ -92,6 +108,14 @@ The outline at the 54% utilization target, from the routed area of `pipe-be-5`, 
 The SRAM timing rests on typical-only models derated by 10%, so every timing figure that involves an
 SRAM is an estimate. Run records, with the tool's own
 lines, are in `runs/`; `runs/README.rst` has the table of runs. Misses stand in `signoff/pending`.
+
+### Release 1.0
+
+Not marked. The release names its commit, the `make signoff` run whose figures it gives, and the
+verdict of `signoff run signoff/NAME.toml --release` at each level (a release run compares its
+figures with `runs/signoff.csv` and does not write it). So far the partition's release run, on the
+partition of `rc-1` (commit fea243d), ended SIGNOFF PASS ipr_pipe with 29 checks; the top's has not
+been run, since no plain sign-off run of the rebuilt top has passed yet.
 
 ## Tools
 
