@@ -339,6 +339,8 @@ These items are open:
 * The drc deck ran on 364 of the top's 1,820 windows and found no marker in the judged rules
   (``signoff-top-8``). The other 1,456 windows have not been checked.
 * The unit's sign-off comes from two runs of ``signoff`` on layouts built step by step in one build
-  folder. A ``make signoff`` from a clean checkout, which rebuilds both levels and runs every
-  check in one go, has not been run.
+  folder. The ``make signoff`` runs from a clean checkout so far rebuilt the partition exactly and
+  signed it off, but their tops missed: on clock-pin slew in the first, and by 3.8 ps of setup at
+  one inverse-transform input in the second (``runs/release_candidate.rst``). These views come from
+  ``top-be-18``, not from those runs.
 * Scan capture has not been simulated, and no test patterns are delivered.

@@ -95,6 +95,8 @@ rc-1 ipr_top        ipr_top    fea243d   sign-off, FAIL    not read   not read  
 rc-1 release pipe   ipr_pipe   fea243d   release, PASS     +6.8       0          +6.0 FF    ..        0     22,037 die
 rc-1 checks         both       fea243d   own checks, part  ..         ..         ..         ..        ..    ..
 top-be-20           ipr_top    2ee9823   global route      -21.1      ..         +8.0 FF    0         none  178,700 die
+top-be-20 routed    ipr_top    2ee9823   routed, GDS       +8.6       0          +6.6 FF    0         0     178,700 die
+top20-timing        ipr_top    2ee9823   sign-off, part    -3.8       -3.8       +6.6 FF    ..        ..    178,700 die
 regeq-1             ipr_top    d2c18d3   own check         ..         ..         ..         ..        ..    ..
 bench-verif-2       both       60f5fc7   RTL simulation    ..         ..         ..         ..        ..    ..
 bench-verif-3       both       ce9134f   RTL simulation    ..         ..         ..         ..        ..    ..

@@ -117,4 +117,65 @@ unchanged since fea243d. The top was rebuilt from its clock tree (``top-be-20``)
   hold +8.0 ps at FF, the pipes' flops within 15.3 ps of the registers' mean (591.3 ps at SS, 364.6 ps
   at FF). ``make signoff`` was then started again at that commit.
 
-RC2_RESULTS
+The third pass of ``make signoff`` at 2ee9823 passed the stamps of the partition and of the top up to
+global route, and started the partition's sign-off run beside the top's detailed route. A CI run of
+the repository was started on the same machine at the same time, and at 03:11 the three together
+reached the 47 GB of the machine: the kernel's out-of-memory killer stopped the detailed router (10 GB).
+``make signoff`` then went on with its next step, whose recipe routes again when the routed database
+is missing, at that step's 6 threads; it was stopped there, since a route at another thread count is
+not the pinned one. The top's detailed route was started again alone at 11 threads (``make THREADS=4
+ROUTE_THREADS=11 ipr_top-route``, 03:24). It ended with no violation after seven passes (5,497, 913, 583,
+14, 2, 2 and 0) in 27 min (peak 13.8 GB), and the ECO and finish followed at ``THREADS=6
+ROUTE_THREADS=6`` (``make ipr_top-final ipr_top-final_report``), outside ``make signoff``.
+
+On ``top-be-20`` the tree's split did what it was for: the ECO's skew step found no clock leaf over
+its 64 ps guard at SS (``top-be-19``: one, at 72.4 ps after its swap). The Vt balance of the feeds
+made 35 swaps and left the pipes' flops within 33.4 ps of the registers' mean (562.2 ps at SS, 346.7 ps
+at FF); the timing ECO made 93 swaps. But one inverse-transform input stayed under setup:
+``itx_data[9]`` into ``input_captured_data[9]``, which the skew step took from -11.9 to -3.9 ps by an
+SLVT capture register, with every cell of its path already SLVT. Its path runs through the input
+buffer and six SLVT hold buffers from the tree stage (about 200 ps), which the hold at FF of the same
+input (+8.0 ps, the margin) needs. The flow's final report reads:
+
+.. code-block:: text
+
+   final func_on slow clk setup: worst 8.6 ps
+   final func_on slow inputs setup: worst -3.3 ps
+   final func_off slow inputs setup: worst -3.8 ps
+   final func_on fast clk hold: worst 6.6 ps
+   final func_on fast inputs hold: worst 8.0 ps
+
+So ``top-be-20`` would fail sign-off's ``slack`` check at SS by about 3 ps, and ``make signoff`` was not
+run on it. A ``signoff run --only clocks,slack,electrical`` on it is recorded below.
+
+``signoff run signoff/ipr_top.toml --only clocks,slack,electrical -j 8`` on ``top-be-20`` (commit
+2ee9823, 4 min 44 s), so no sign-off:
+
+.. code-block:: text
+
+   FAIL  slack        43 of 45 items passed, 218 s
+           fail setup/func_on/SS: -0.003329 ns (at least 0), itx_data[9] to input_captured_data[9]$_DFFE_PP_/D; 1 of 6536 endpoints miss, by 0.003329 ns in all
+           fail setup/func_off/SS: -0.003843 ns (at least 0), itx_data[9] to input_captured_data[9]$_DFFE_PP_/D; 1 of 5092 endpoints miss, by 0.003843 ns in all
+   PASS  electrical   19 of 19 items passed, 218 s
+   PASS  clocks       24 of 24 items passed, 283 s
+   figures: period_ns=1 setup_slack_ns=-0.003843 hold_slack_ns=0.00664
+   SIGNOFF FAIL ipr_top (not signed off): 2 passed; failed: slack; not run: ...
+
+The clock-pin slew is now 36.78 ps at TT at worst (``u_dispatch/u_matrix/plane_q[10][0]``; 65.66 ps
+in ``top-be-19``, 58.9 ps in ``top-be-18``), and hold at FF +6.64 ps. The input window is the item
+that ``top-be-18`` met by 8.1 ps and its rebuilds miss: in ``top-be-19`` ``itx_data[18]`` kept only
++1.8 ps, in ``top-be-20`` ``itx_data[9]`` misses by 3.8 ps. Each time one or two inputs carry six
+hold buffers from the tree stage, sized for a hold window that the routed ECO then finds wider than
+needed, and the Vt-only ECO cannot take a buffer out.
+
+What ``rc-2`` leaves open:
+
+* ``make signoff`` has not run through with every line passing at one commit; a run from an empty
+  folder at the latest commit is still to be made, with nothing else on the machine (the partition
+  alone took 1 h 26 min, the top about 55 min, the top's sign-off run about 66 min).
+* The top's layout is not repeated exactly at the pinned thread counts (``top-be-19`` against
+  ``top-be-18``), so a clean run can land on figures other than those recorded.
+* Memory: the top's sign-off run (11.6 GB in its own process), its detailed route (up to 13.7 GB), the
+  partition's sign-off run and the flat timing sessions do not all fit beside one another with a
+  further run; ``make signoff`` runs only its own steps side by side, and nothing else should run
+  beside it.

@@ -34,7 +34,10 @@ ended with every line passing (`runs/release_candidate.rst`):
 * `rc-2` (resumed from the stamps at later commits): the tree now gives a flop that stands further
   than the leaf distance from its leaf buffer a buffer of its own, and global route runs in two
   sessions, since the pipe clock balance, once it changed a stage, left repair in the same session
-  stopping with `EST-0104`. Its result is in `runs/release_candidate.rst`.
+  stopping with `EST-0104`. On the rebuilt top (`top-be-20`) the clock-pin slew is 36.78 ps at TT
+  and `clocks` passes, but one inverse-transform input, `itx_data[9]`, misses setup at SS by 3.8 ps
+  (`signoff run --only clocks,slack,electrical`), so `make signoff` was not run through on it. The
+  input window, met by 8.1 ps on `top-be-18`, is what the rebuilds miss.
 
 Figures below name their run; the records are in `runs/` (`runs/README.rst` has the table of runs).
 
@@ -55,8 +58,10 @@ read-back on the signed-off layouts, the scan flush (`scan-final-7`) and the net
 Closed this round: `make signoff` pins each stage's thread count and runs the partition's sign-off
 beside the top's build; the partition rebuilds exactly from an empty folder and passes sign-off in
 that run, also with `--release`.
-Open: a `make signoff` with every line passing, and release 1.0; the top does not rebuild exactly as
-`top-be-18` at the same thread counts (cause not found); flat setup in `func_on` is met by only
+Open: a `make signoff` with every line passing, and release 1.0; the inverse-transform input window
+on a rebuilt top (`itx_data[9]` at -3.8 ps on `top-be-20`, behind six hold buffers from the tree
+stage that the Vt-only ECO cannot take out); the top does not rebuild exactly as `top-be-18` at the
+same thread counts (cause not found); flat setup in `func_on` is met by only
 0.4 ps on `top-be-18` (`u_pipe3` into the merge chain, where the top alone reads +5.5 ps); the drc
 deck ran on 364 of the top's 1,820 windows, as sign-off draws them, and the rest were not checked;
 scan capture is not simulated.
