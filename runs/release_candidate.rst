@@ -18,7 +18,7 @@ since no stage's inputs had changed.
 Pass 1 built the partition in 1 h 19 min and its abstract by 1 h 26 min, and the top from synthesis to its final
 report in 53 min (levels built at 01:03). The partition's sign-off run ended SIGNOFF PASS beside the
 top's build. The top's sign-off run was then killed by the kernel's out-of-memory killer 60 s in
-(its own process at 11.6 GB), while a ``signoff run --release`` of the partition, started outside
+(its own process at 11.6 GB), while a ``signoff run --release`` of the partition, started outside ``make signoff``
 beside it at ``-j 3``, and the flat timing sessions of ``own-checks`` shared the 47 GB of the
 machine. Pass 1 was stopped in ``own-checks``.
 
