@@ -343,7 +343,7 @@ SIGNOFF_PIPE_JOBS ?= 4
 SIGNOFF_OUT = $(BUILD)/signoff
 SIGNOFF_PIPE_STEPS = "THREADS=8 ROUTE_THREADS=12 ipr_pipe-final ipr_pipe-final_report" "THREADS=4 ipr_pipe-abstract"
 SIGNOFF_TOP_STEPS = "THREADS=4 ipr_top-pdn" "THREADS=8 ipr_top-groute" "THREADS=4 ROUTE_THREADS=11 ipr_top-route" \
-  "THREADS=6 ROUTE_THREADS=6 ipr_top-final ipr_top-final_report"
+  "THREADS=6 ROUTE_THREADS=6 TOP_ROUTE_BUILT=1 ipr_top-final ipr_top-final_report"
 SIGNOFF_PIPE_SCRIPTS = scan-sim-ipr_pipe power-sim
 SIGNOFF_TOP_SCRIPTS = own-checks scan-sim-ipr_top power-sim-netlist handoff-readback
 SIGNOFF_LINES = $(SIGNOFF_OUT)/lines

@@ -66,6 +66,14 @@ set setup_margin 5
 set branch_hold_buffer BUFx2_ASAP7_75t_SL
 set branch_hold_rounds 6
 set branch_hold_setup_cost 35
+# At global route, after repair, a path with less setup at SS than this (ps)
+# gives up one of the hold buffers named below, where the buffer's paths
+# keep the hold margin, the buffer's delay at FF and this guard (ps) of hold
+# at FF; at most this many rounds (flow/hold_unbuffer.tcl).
+set unbuffer_setup_below 20
+set unbuffer_hold_guard 12
+set unbuffer_rounds 3
+set unbuffer_patterns {cts_hold_* groute_branch_* groute_hold_* hold*}
 # Setup repair in the routed ECO stops after this many moves.
 set eco_setup_iterations 200
 # Setup repair stops after this many moves. Paths out of a pipe whose clock

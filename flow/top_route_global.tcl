@@ -3,25 +3,33 @@
 source $::env(FLOW_DIR)/asap7.tcl
 source $::env(FLOW_DIR)/flow_checks.tcl
 source $::env(FLOW_DIR)/hold_branch.tcl
+source $::env(FLOW_DIR)/hold_unbuffer.tcl
 set design $::env(DESIGN)
 set results $::env(RESULTS)
 source $::env(SETTINGS)
 source $::env(CLOSING_SETTINGS)
 
-# Two sessions: the first routes and balances the pipe clocks and writes
-# 8_balance.odb (GROUTE_PHASE=balance); the second reads that, routes again
-# and repairs (GROUTE_PHASE=repair). Once a balance round had changed a
-# stage, repair_design in the same session stopped with EST-0104
-# (inconsistent parasitics state) in the second make signoff run (rc-2),
-# and a fresh global route in that session did not clear it.
+# Four sessions, each reading the database that the one before wrote:
+#   balance   7_cts.odb to 8_balance.odb: route, balance the pipe clocks
+#   repair    to 8_repair.odb: route again, repair slew, setup and hold
+#   unbuffer  to 8_unbuffer.odb: route again, take out hold buffers that
+#             the route left without need (flow/hold_unbuffer.tcl)
+#   hold      to 8_groute.odb: route again, mend hold left under the
+#             margin, antenna check and reports
+# Once a balance round had changed a stage, repair_design in the same
+# session stopped with EST-0104 (inconsistent parasitics state) in the
+# second make signoff run (rc-2), and a fresh global route in that session
+# did not clear it. After buffers taken out on the database, insert_buffer
+# stopped with EST-0104 in the same way (on top-be-20's global route), so
+# the unbuffer session makes no resizer call. Hold buffers taken out ahead
+# of repair missed the inputs, whose window the repair session's own hold
+# buffers move (top-be-20 again).
 set groute_phase $::env(GROUTE_PHASE)
-if {$groute_phase eq "balance"} {
-  read_db $results/7_cts.odb
-} elseif {$groute_phase eq "repair"} {
-  read_db $results/8_balance.odb
-} else {
-  error "global route: GROUTE_PHASE is $groute_phase, not balance or repair"
+set phase_inputs {balance 7_cts repair 8_balance unbuffer 8_repair hold 8_unbuffer}
+if {![dict exists $phase_inputs $groute_phase]} {
+  error "global route: GROUTE_PHASE is $groute_phase, not one of [dict keys $phase_inputs]"
 }
+read_db $results/[dict get $phase_inputs $groute_phase].odb
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
@@ -102,8 +110,8 @@ read_constraints $::env(SDC_FILE)
 # stages ahead of the registers, each change rerouted and measured again.
 source $::env(FLOW_DIR)/pipe_clock.tcl
 set pipe_latency [read_pipe_latency $pipe_abstract]
-if {$groute_phase eq "repair"} {
-  report_pipe_balance "global route repair session" [pipe_balance $block $pipe_latency $pipe_clock_head_radius]
+if {$groute_phase ne "balance"} {
+  report_pipe_balance "global route $groute_phase session" [pipe_balance $block $pipe_latency $pipe_clock_head_radius]
 } else {
 balance_pipe_clocks_by_stages "global route" $block $pipe_latency $pipe_clock_route_tolerance \
   $pipe_clock_feed_buffer [lindex $cts_buffers 0] $pipe_clock_head_radius \
@@ -115,6 +123,24 @@ if {$groute_phase eq "balance"} {
   exit
 }
 
+if {$groute_phase eq "unbuffer"} {
+# hold buffers from the tree taken out where the route moved the window
+puts "global route: before unbuffering"
+report_worst_slack -max
+report_worst_slack -min
+# The nets are changed outside the router's incremental mode, so the
+# design is routed again from the start after each round, as at the start
+# of this session.
+set unbuffered [unbuffer_over_held groute_unbuffer {
+  global_route -congestion_iterations 30 -verbose
+  estimate_parasitics -global_routing
+  read_constraints $::env(SDC_FILE)
+}]
+puts "global route: [llength $unbuffered] hold buffers taken out"
+write_db $results/8_unbuffer.odb
+exit
+}
+
 # The north pins' wires cross a pipe row on M7, where no buffer can stand,
 # so repair leaves them whole. With repair free to buffer them, the first
 # attempt of top-be-11 stopped in the reroute after repair_design with
@@ -122,10 +148,11 @@ if {$groute_phase eq "balance"} {
 foreach port [get_ports {ring_in* ring_out*}] {
   set_dont_touch [get_nets [get_full_name $port]]
 }
-puts "global route: before repair"
+puts "global route: before $groute_phase"
 report_worst_slack -max
 report_worst_slack -min
 
+if {$groute_phase eq "repair"} {
 # repair on the routed estimate, each followed by legal placement and a
 # reroute of the nets it moved
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
@@ -148,14 +175,29 @@ global_route -end_incremental -congestion_report_file $results/groute_congestion
 
 estimate_parasitics -global_routing
 read_constraints $::env(SDC_FILE)
+write_db $results/8_repair.odb
+exit
+}
 
-# hold left after repair, on the branch that has setup to spare
+# hold left after repair and unbuffering, first on the branch that has
+# setup to spare, then by generic repair within the setup margin. The
+# detailed placer is set up first: insert_buffer legalizes each buffer
+# through it, and in a session where it had not run yet that stopped with
+# SIGFPE in Opendp::pointOffMacro (on top-be-20's global route).
+detailed_placement
+check_placement -verbose
 mend_hold_on_branches groute_hold {
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental
   estimate_parasitics -global_routing
 }
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+read_constraints $::env(SDC_FILE)
 check_placement -verbose
 global_connect
 check_supply_pins $block

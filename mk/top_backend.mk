@@ -26,12 +26,17 @@ $(TOP_DIR)/7_cts.odb: $(TOP_DIR)/stamps/cts
 ipr_top-cts: $(TOP_DIR)/7_cts.odb
 
 $(TOP_DIR)/stamps/groute: $(TOP_DIR)/7_cts.odb FORCE
-	@$(STAMP) $@ $< $(FLOW)/top_route_global.tcl $(FLOW)/hold_branch.tcl $(FLOW)/pipe_clock.tcl $(TOP_TIMING_INPUTS) \
+	@$(STAMP) $@ $< $(FLOW)/top_route_global.tcl $(FLOW)/hold_branch.tcl $(FLOW)/hold_unbuffer.tcl $(FLOW)/pipe_clock.tcl $(TOP_TIMING_INPUTS) \
 	  $(PIPE_ABSTRACT)/ipr_pipe_latency_SS.tcl $(PIPE_ABSTRACT)/ipr_pipe_latency_FF.tcl
 $(TOP_DIR)/8_groute.odb: $(TOP_DIR)/stamps/groute
 	$(TOP_CLOSING_ENV) GROUTE_PHASE=balance $(OPENROAD) -log $(TOP_DIR)/route_global_balance.log $(FLOW)/top_route_global.tcl
 	grep "^pipe clock: global route" $(TOP_DIR)/route_global_balance.log | tail -7
-	$(TOP_CLOSING_ENV) GROUTE_PHASE=repair QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(TOP_DIR)/route_global.log $(FLOW)/top_route_global.tcl
+	$(TOP_CLOSING_ENV) GROUTE_PHASE=repair $(OPENROAD) -log $(TOP_DIR)/route_global_repair.log $(FLOW)/top_route_global.tcl
+	grep "^groute_branch: round\|^groute_hold: round" $(TOP_DIR)/route_global_repair.log
+	$(TOP_CLOSING_ENV) GROUTE_PHASE=unbuffer $(OPENROAD) -log $(TOP_DIR)/route_global_unbuffer.log $(FLOW)/top_route_global.tcl
+	grep "^groute_unbuffer: round [0-9]*, [0-9]* setup\|^global route: [0-9]* hold buffers" $(TOP_DIR)/route_global_unbuffer.log
+	$(TOP_CLOSING_ENV) GROUTE_PHASE=hold QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(TOP_DIR)/route_global.log $(FLOW)/top_route_global.tcl
+	grep "^groute_hold: round" $(TOP_DIR)/route_global.log
 	grep -A12 "Final congestion report" $(TOP_DIR)/route_global.log | tail -13
 .PHONY: ipr_top-groute
 ipr_top-groute: $(TOP_DIR)/8_groute.odb
@@ -39,7 +44,12 @@ ipr_top-groute: $(TOP_DIR)/8_groute.odb
 ROUTE_END_ITERATION ?=
 $(TOP_DIR)/stamps/droute: $(TOP_DIR)/8_groute.odb FORCE
 	@$(STAMP) $@ $< $(FLOW)/top_route_detail.tcl $(TOP_CLOSING_INPUTS) "=$(ROUTE_END_ITERATION)"
+# make signoff routes in a step of its own at its pinned thread count, and
+# sets TOP_ROUTE_BUILT for the steps after it: a routed database that is
+# missing or out of date there stops the step instead of routing again at
+# another count (seen after an out-of-memory kill in run rc-2).
 $(TOP_DIR)/9_route.odb: $(TOP_DIR)/stamps/droute
+	$(if $(TOP_ROUTE_BUILT),@echo "ipr_top: $@ is missing or out of date after the route step"; exit 1)
 	$(TOP_CLOSING_ENV) THREADS=$(ROUTE_THREADS) ROUTE_END_ITERATION=$(ROUTE_END_ITERATION) openroad -exit -no_init -threads $(ROUTE_THREADS) \
 	  -log $(TOP_DIR)/route_detail.log $(FLOW)/top_route_detail.tcl
 .PHONY: ipr_top-route
