@@ -11,8 +11,9 @@ and registers are described in *Siberut-IPR interface*, and the design in *Siber
 specification*.
 
 These notes give what the chip needs to place, route, time and power the block. The figures are
-those of the routed top of run ``top-be-18`` (commit b34719c) on the partition of run ``pipe-be-9``,
-with their sign-off runs ``signoff-top-8`` and ``signoff-pipe-8``, both SIGNOFF PASS.
+those of run ``rc-3``, one ``make signoff`` from a clean checkout at commit 7727dfd: the routed top
+``top-be-24`` on the partition ``pipe-be-11``, both SIGNOFF PASS in that run, and the hand-off views
+built from those databases.
 
 Hand-off views
 --------------
@@ -54,7 +55,8 @@ The west and east pins are on M4 within the spine's height (137.84 to 207.365 um
 edge) and the north pins on M7. Every input but the clocks has a buffer beside its pin. The ring's
 pins stand over the two channels between the upper partitions, and each ring wire runs down its
 channel on M7 to the spine with no buffer, which is why the ring has half its period outside. The
-positions below are those of ``top-be-18``, whose pin script is unchanged since ``top-be-16``.
+positions below are those of ``top-be-24``; the pin script is unchanged since ``top-be-16``, and the
+pins of ``top-be-20`` and ``top-be-24`` stand at the same places.
 
 ========== ====== ============================================== ===================================
 Edge       Layer  Pins                                           Position
@@ -93,33 +95,33 @@ Clocks
 registers, not from the pin. When the chip's tree is built, each clock pin is therefore a sink whose
 registers lie the mean latency behind it (its insertion delay, as for a float pin), so that the
 unit's registers and the chip's flops at the other end of a port are clocked together. At TT, for
-example, the edge must reach the ``clk`` pin 429.5 ps before it reaches those flops.
+example, the edge must reach the ``clk`` pin 438.9 ps before it reaches those flops.
 
 The unit's own port registers lie within 50 ps of its mean for ``clk`` and within 250 ps for
 ``ring_clk`` (limits of sign-off's clocks check). Skew between the chip's interface flops and the
-unit's mean comes out of the chip's share of each budget. The inverse-transform port keeps 9.3 ps of
-hold at FF and 8.1 ps of setup at SS on the unit's side (final report of ``top-be-18``), so skew
+unit's mean comes out of the chip's share of each budget. The inverse-transform port keeps 8.0 ps of
+hold at FF and 8.1 ps of setup at SS on the unit's side (final report of ``top-be-24``), so skew
 between the chip's launching flops and the unit's mean must stay inside those margins.
 
 ========== ====== ================ ==================== ============================ =================
 Clock      Corner Mean latency     Registers, min to    Port registers from the      Run
                   (ps)             max (ps)             mean, worst (limit)
 ========== ====== ================ ==================== ============================ =================
-clk        SS     568.7            547.9 to 613.1       26.5 ps (50)                 ``top-be-18``,
-                                                                                     ``signoff-top-8``
-clk        TT     429.5            ..                   22.8 ps (50)                 ``signoff-top-8``
-clk        FF     351.8            337.1 to 388.6       20.4 ps (50)                 ``top-be-18``,
-                                                                                     ``signoff-top-8``
-ring_clk   SS     167.0            160.4 to 191.7       24.7 ps (250)                ``top-be-18``,
-                                                                                     ``signoff-top-8``
-ring_clk   TT     125.4            ..                   17.3 ps (250)                ``signoff-top-8``
-ring_clk   FF     103.2            99.2 to 116.3        13.2 ps (250)                ``top-be-18``,
-                                                                                     ``signoff-top-8``
+clk        SS     582.8            557.4 to 665.4       19.4 ps (50)                 ``top-be-24``,
+                                                                                     ``rc-3``
+clk        TT     438.9            ..                   15.4 ps (50)                 ``rc-3``
+clk        FF     358.6            339.8 to 431.1       14.0 ps (50)                 ``top-be-24``,
+                                                                                     ``rc-3``
+ring_clk   SS     169.4            162.7 to 190.2       20.8 ps (250)                ``top-be-24``,
+                                                                                     ``rc-3``
+ring_clk   TT     127.6            ..                   14.2 ps (250)                ``rc-3``
+ring_clk   FF     105.3            101.1 to 115.5       10.2 ps (250)                ``top-be-24``,
+                                                                                     ``rc-3``
 ========== ====== ================ ==================== ============================ =================
 
 The latencies are those of ``func_on``, extracted. The flow's final report gives SS and FF only, so
-the TT row comes from the clocks check of ``signoff-top-8`` alone. The worst clock-pin slew inside
-the unit is 58.9 ps at TT (limit 60, ``signoff-top-8``).
+the TT row comes from the clocks check of ``rc-3``'s sign-off run alone. The worst clock-pin slew
+inside the unit is 29.6 ps at TT (limit 60, ``rc-3``).
 
 Port budgets
 ------------
@@ -154,12 +156,12 @@ mode's ports).
 =============================== ============================ ======================================
 Check                           Slack                        Run
 =============================== ============================ ======================================
-input setup at SS               +8.1 ps (``func_on``),       final report of ``top-be-18``
-                                +8.3 ps (``func_off``)
-output setup at SS              +34.7 ps (``func_on``)       final report of ``top-be-18``
-input hold at FF                +9.3 ps (``func_on``),       final report of ``top-be-18``
-                                +8.5 ps (``func_off``)
-output hold at FF               +63.2 ps                     ``signoff-top-8``
+input setup at SS               +8.1 ps (``func_on``),       final report of ``top-be-24``
+                                +8.6 ps (``func_off``)
+output setup at SS              +38.8 ps (``func_on``)       final report of ``top-be-24``
+input hold at FF                +8.4 ps (``func_on``),       final report of ``top-be-24``
+                                +8.0 ps (``func_off``)
+output hold at FF               +51.0 ps                     ``rc-3`` sign-off run
 =============================== ============================ ======================================
 
 Resets
@@ -233,21 +235,21 @@ Rail       Power at the workload        Partition grid    Top grid from     Both
                                         (limit 0.3%)      the bumps         the power (limit 3%)
                                                           (limit 2.1%)
 ========== ============================ ================= ================= ===========================
-VDD        8.08 mW                      ..                1.374%            1.72%
+VDD        8.41 mW                      ..                1.482%            1.85%
 VDD_PIPE   99.37 mW, 16.56 mW a         0.279%            0.51%             0.99%
            partition (estimate)         (estimate)        (estimate)        (estimate)
-VSS        107.45 mW in all (estimate)  0.274%            1.045%            1.65%
+VSS        107.78 mW in all (estimate)  0.274%            1.143%            1.77%
                                         (estimate)        (estimate)        (estimate)
 ========== ============================ ================= ================= ===========================
 
-The power is that of ``signoff-top-8`` (107.45 mW, of which the pipes take 99.37 mW with the power of
-``signoff-pipe-8``), and ``VDD``'s share is the rest. The partition grid's figures are from
-``signoff-pipe-8`` and the top grid's from ``signoff-top-8``. At 1.25 times the power the unit draws
-about 134 mW, 124 mW of it on ``VDD_PIPE``.
+The power is that of ``rc-3``'s sign-off run of the top (107.78 mW, of which the pipes take 99.37 mW
+with the power of the partition's run), and ``VDD``'s share is the rest. The partition grid's figures
+are from the partition's sign-off run of ``rc-3`` and the top grid's from the top's. At 1.25 times the power the unit draws
+about 135 mW, 124 mW of it on ``VDD_PIPE``.
 
 The bumps stand on a 50 um pitch in 11 columns and 7 rows, with one row on the spine's centerline.
 Each is modelled as a 16 um pad. Over the partitions ``VDD_PIPE`` (P) and ``VSS`` (G) alternate in
-a checkerboard, and along the spine ``VDD`` (D) and ``VSS`` alternate. The map of ``top-be-18``,
+a checkerboard, and along the spine ``VDD`` (D) and ``VSS`` alternate. The map of ``top-be-24``,
 north at the top, with bump centres at x = 8.832 + 50k um:
 
 .. code-block:: text
@@ -302,22 +304,23 @@ Chains   Through        Clock      Flops    Inverts  scan_in    scan_out
 6, 7     ``u_pipe3``    clk        5,124    no       west       west
 8, 9     ``u_pipe4``    clk        5,124    no       west       west
 10, 11   ``u_pipe5``    clk        5,124    no       east       east
-12       spine          clk        690      no       west       west
-13       spine          clk        691      yes      west       west
-14       spine          clk        691      yes      west       east
+12       spine          clk        777      yes      west       west
+13       spine          clk        777      yes      west       west
+14       spine          clk        777      yes      west       east
 15       ring node      ring_clk   97       yes      west       west
 ======== ============== ========== ======== ======== ========== ==========
 
-The lengths and inversions are those that run ``scan-final-7`` found when it flushed every chain
-through the final netlists of ``top-be-18`` and ``pipe-be-9``. Each chain through a partition is one
-of the partition's own two chains. The edges are those of ``top-be-18``.
+The lengths and inversions are those that ``rc-3``'s scan flush found in every chain through the
+final netlists of ``top-be-24`` and ``pipe-be-11`` (``top-be-18``'s spine chains had 690, 691 and 691
+flops). Each chain through a partition is one of the partition's own two chains. The edges are those
+of ``top-be-24``.
 
 Estimates
 ---------
 
 The SRAMs have typical-only timing models, which the constraints derate by 10% each way. Every
 timing figure that involves an SRAM is therefore an estimate. These are the partition's internal
-figures (setup +6.8 ps at SS and hold +6.0 ps, ``signoff-pipe-8``) and flat timing across both
+figures (setup +6.9 ps at SS and hold +6.0 ps, ``rc-3``) and flat timing across both
 levels. The unit's port arcs and the port slack above are not estimates, because no SRAM sits on a
 path from or to a port of the unit. The SRAMs' power comes from their typical-only views, with a
 figure added for each SRAM in the partition's sign-off configuration (3.0 mW for the 256x128 and 1.5
@@ -329,18 +332,16 @@ notes.
 Open items
 ----------
 
-Both levels are signed off on the layouts these notes describe: SIGNOFF PASS ``ipr_pipe``
-(``signoff-pipe-8``) and SIGNOFF PASS ``ipr_top`` (``signoff-top-8``). Flat timing across both levels
-passes in every mode (setup +0.4 ps at SS in ``func_on``, hold +6.0 ps at FF, ``checks-final-7``).
-These items are open:
+Both levels are signed off on the layouts these notes describe, in one ``make signoff`` from a clean
+checkout (``rc-3``, commit 7727dfd): SIGNOFF PASS ``ipr_pipe`` and SIGNOFF PASS ``ipr_top``, with
+every own script passing. Flat timing across both levels passes in every mode (setup +1.9 ps at SS in
+``func_on``, hold +6.0 ps at FF in ``func_on`` and ``func_off`` and +1.7 ps in ``scan_shift``). These
+items are open:
 
-* Flat setup in ``func_on`` is only 0.4 ps, on ``u_pipe3``'s ``rec_valid`` into the merge chain,
-  where the pipe's register stands some 25 ps after the merge flops. The top alone reads +5.5 ps.
+* Flat setup in ``func_on`` is only 1.9 ps and flat hold in ``scan_shift`` only 1.7 ps; the top alone
+  reads +7.5 ps and +8.0 ps.
 * The drc deck ran on 364 of the top's 1,820 windows and found no marker in the judged rules
-  (``signoff-top-8``). The other 1,456 windows have not been checked.
-* The unit's sign-off comes from two runs of ``signoff`` on layouts built step by step in one build
-  folder. The ``make signoff`` runs from a clean checkout so far rebuilt the partition exactly and
-  signed it off, but their tops missed: on clock-pin slew in the first, and by 3.8 ps of setup at
-  one inverse-transform input in the second (``runs/release_candidate.rst``). These views come from
-  ``top-be-18``, not from those runs.
+  (``rc-3``). The other 1,456 windows have not been checked.
+* Neither level repeats its layout exactly when it is rebuilt at the same thread counts
+  (``runs/release_candidate.rst``), so views built from another run differ in their figures.
 * Scan capture has not been simulated, and no test patterns are delivered.

@@ -179,3 +179,165 @@ What ``rc-2`` leaves open:
   partition's sign-off run and the flat timing sessions do not all fit beside one another with a
   further run; ``make signoff`` runs only its own steps side by side, and nothing else should run
   beside it.
+
+The input window at global route (``top-be-21`` to ``top-be-23``)
+-----------------------------------------------------------------
+
+Per-bit figures of ``top-be-20`` (one session with SS and FF loaded, the flow's own estimate at each
+stage; the worst path from each of the 129 inverse-transform inputs) show what moved its window.
+Setup at SS plus hold at FF, the width of a bit's window, was 37 to 58 ps routed and extracted; the
+centre moved. ``itx_data[9]`` had +28.2 ps of setup and +10.0 ps of hold after the tree, -5.7 and
++42.8 ps at global route, and -3.9 and +48.9 ps on the final database: six hold buffers that the tree
+had sized for a window the route then moved by about 33 ps. No stage after the tree takes a hold buffer
+out, and the routed ECO changes only threshold voltages.
+
+Commit 7727dfd adds that step at global route (``flow/hold_unbuffer.tcl``): after repair, a path with
+less than 20 ps of setup at SS gives up one of its hold buffers (the tree's ``cts_hold_*``, global
+route's ``groute_*`` and the resizer's ``hold*``) where every path through the buffer keeps the hold
+margin (8 ps), the buffer's own delay at FF and a guard of 12 ps of hold at FF. The guard covers what
+extraction took from hold at FF on these inputs in ``top-be-20`` (up to 6.7 ps against global route)
+and the change in wire load. Each was tried from ``top-be-20``'s balanced global route
+(``8_balance.odb``), with the pipes' clocks as balanced there:
+
+* ``top-be-21`` (working tree): ``remove_buffers`` refused every chosen buffer (``RSZ-0097``, "not a
+  buffer, functions as a feedthrough port buffer, or is constrained"), which the count check after it
+  caught; the buffers are now taken out on the database, each load moved to the buffer's input net.
+  In the same session ``insert_buffer`` then stopped with ``EST-0104``, so the step runs in a session
+  of its own that makes no resizer call, and routes the design again from the start after each
+  round. There, three rounds took out 20, 4 and 1 buffers: setup at SS went from -25.3 ps to +5.6 ps
+  between registers, +9.7 ps at the inputs and +3.9 ps at the outputs, but hold at FF stood at +4.5
+  ps, under the margin, since a fresh global route reads hold about 4 ps lower than the incremental
+  route that repair had left.
+* ``top-be-22`` (working tree): the same step ahead of repair took out 48 buffers, none on an
+  inverse-transform input, since there the inputs still had setup; repair's own hold buffers then
+  moved them, and global route ended at -18.5 ps at the inputs (two endpoints).
+* ``top-be-23`` (commit 7727dfd, the stage as committed: balance, repair, unbuffer, then a last
+  session that mends hold under the margin on the branch and by the resizer): from ``top-be-21``'s
+  unbuffered database, 17 hold buffers in one round. Global route: setup at SS +5.6 ps between
+  registers, +10.1 ps at the inputs, +3.5 ps at the outputs; hold at FF +8.2 ps (registers and
+  inputs); no overflow. ``top-be-20`` had read +6.6, -21.1 and +8.0 ps there.
+
+``top-be-21`` was routed (7 passes, 0 violations) and extracted, before its ECO, to see how the
+window moves from global route to the route. The inverse-transform inputs read -4.0 ps of setup at SS
+at worst (``itx_data[18]``, +10.7 ps at global route) and +11.3 ps of hold at FF (``top-be-20`` before
+its ECO: -24.2 and +6.6 ps). On ``itx_data[18]`` the two clock arrivals moved together (the reference
+register 35.2 ps earlier, the capture register 33.9 ps earlier); the data path from the pin to the
+register, the input buffer and seven hold buffers, took 15.5 ps longer, since every net on it carries
+about a fifth more capacitance routed than the global route's estimate. That part of the window
+moves the same way on every buffered input, and the routed ECO (Vt swaps, then the capture side's
+skew step) took ``top-be-20``'s inputs from -24.2 to -3.3 ps (its final report, ``func_on``). ``top-be-23`` was not routed: its
+detailed route was stopped at its first pass, to keep memory free for the clean run below.
+
+Run ``rc-3``
+------------
+
+A fresh clone of commit 7727dfd, with ``build/`` a link to an empty folder, ``make signoff`` started
+at 05:49:26 UTC and ended at 09:23:34 UTC (3 h 34 min) in one pass, with exit status 0: both levels
+built to GDS and signed off at 08:19:44, the rest by the end. The partition's stages shared the
+machine for their first 80 minutes with the look-ahead runs above (their detailed route at 6 and 4
+threads, and the analysis sessions); the top's build and both sign-off runs had the machine to
+themselves. Its summary:
+
+.. code-block:: text
+
+   pass THREADS=8 ROUTE_THREADS=12 ipr_pipe-final ipr_pipe-final_report
+   pass THREADS=4 ipr_pipe-abstract
+   pass THREADS=4 ipr_top-pdn
+   pass THREADS=8 ipr_top-groute
+   pass THREADS=4 ROUTE_THREADS=11 ipr_top-route
+   pass THREADS=6 ROUTE_THREADS=6 TOP_ROUTE_BUILT=1 ipr_top-final ipr_top-final_report
+   SIGNOFF PASS ipr_pipe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults signoff ipr_pipe
+   SIGNOFF PASS ipr_top: 31 passed; not applicable: frozen, antenna, rebuilt signoff ipr_top
+   pass scan-sim-ipr_pipe
+   pass power-sim
+   pass own-checks
+   pass scan-sim-ipr_top
+   pass power-sim-netlist
+   pass handoff-readback
+
+=========================== ====================================================================
+Step                        Result
+=========================== ====================================================================
+partition to GDS, abstract  pass (``pipe-be-11``)
+top to GDS                  pass (``top-be-24``)
+``signoff run`` ipr_pipe    SIGNOFF PASS, 29 checks with drc and record
+``signoff run`` ipr_top     SIGNOFF PASS, 31 checks with drc, levels, faults, goals and record
+``scan-sim-ipr_pipe``       pass (2 chains flushed)
+``power-sim``               pass (four-state reset run, power-off and restore run)
+``own-checks``              pass: flat timing, clock skew between levels, SLVT share,
+                            utilization, channel widths
+``scan-sim-ipr_top``        pass (16 chains flushed, longest 5,124 flops, 15,548 cycles)
+``power-sim-netlist``       pass (OFF, RESTORE, ON, DRAIN, OFF, RESTORE, ON on the netlist;
+                            no unknown at the ports or on the ring)
+``handoff-readback``        pass (2,040 arcs at SS and FF within 3 ps, largest difference 0.002 ps)
+=========================== ====================================================================
+
+The partition, ``pipe-be-11``, did not come out as ``pipe-be-9`` and ``pipe-be-10``. Its stages up to scan
+stitching wrote the same databases byte for byte; the first difference is in the clock-tree stage,
+where ``optimize_mirroring`` mirrored 21,743 instances against 21,742 (``DPL-0020``), and the HPWL after
+it read 391,410.7 um against 391,410.9. Every line of that stage's log before it is the same. So at
+least this step does not repeat at a pinned thread count; whether the load of the other runs on the
+machine played a part was not tested. The top's differences between ``top-be-18`` and ``top-be-19``
+may have the same source, since its tree stage runs the same step; that was not checked either. The
+partition's figures moved little: setup +6.9 ps at SS, hold +6.0 ps at FF, 66,676 cells (66,679), the
+abstract's register means 324.2 / 246.5 / 202.3 ps at SS / TT / FF (323.3 / 245.8 / 201.7), nine
+detailed-route passes to 0 violations (seven), 36 ECO swaps (32). Its sign-off record check passed
+against ``runs/signoff.csv``, which still holds ``signoff-pipe-8``'s figures, within the check's
+tolerance (setup 6.92 against 6.81 ps, wire length 473,528 against 474,020 um).
+
+The top, ``top-be-24``:
+
+* Tree: ten trunk stages of 22.3 ps and a registers' mean of 592.5 ps at SS on the tree's estimate; the
+  inverse-transform inputs read +135.0 ps of setup at SS and -53.0 ps of hold at FF before repair,
+  +17.3 and +6.4 ps after it.
+* Global route (four sessions): the repair session's hold mends, then 15 hold buffers taken out in
+  two rounds (the inputs ``itx_data[79]``, ``[50]``, ``[49]`` and ``[124]`` at +0.5 to +9.1 ps of setup, the rest
+  on ``merge_data`` and ``broadcast_data``), then 10 hold buffers in the last session. It ended with
+  setup at SS -9.0 ps between registers (24 endpoints, -86.0 ps in all), +9.9 ps at the inputs and
+  +1.8 ps at the outputs, hold at FF +8.0 ps, and no overflow.
+* Detailed route: five passes to 0 violations (3,790, 791, 518, 5, 0).
+* ECO: 53 swaps on the pipes' clock feeds (the pipes' flops then within 33.1 ps of the registers'
+  mean, 582.8 ps at SS and 358.6 ps at FF); the timing ECO left 127 cells on another Vt (its plan made
+  setup swaps and then 163 hold swaps in four rounds, and a cell swapped more than once counts
+  once); the skew step made no swap and found no clock leaf over its slew guard.
+* Final report: setup at SS +7.5 ps between registers, +8.1 ps at the inputs (``func_on``) and +8.6
+  ps (``func_off``); hold at FF +8.0 ps between registers and +8.4 ps at the inputs.
+
+Sign-off figures of ``top-be-24`` (``build/signoff/ipr_top/report.json`` of ``rc-3``):
+
+============ ====== ============= ============
+Mode         Corner Setup (ps)    Hold (ps)
+============ ====== ============= ============
+func_on      SS     +7.5          +25.3
+func_on      TT     +102.2        +14.4
+func_on      FF     +152.9        +8.0
+func_off     SS     +8.6          +25.3
+func_off     TT     +102.6        +14.4
+func_off     FF     +153.4        +8.0
+scan_shift   SS     +598.8        +25.3
+scan_shift   FF     +781.5        +8.0
+============ ====== ============= ============
+
+TNS is 0 in every mode and corner. The worst setup path at SS is ``u_pipe2/rec_valid`` into
+``merge_data[60]`` (+7.5 ps) in ``func_on`` and ``itx_data[118]`` into ``input_captured_data[118]``
+(+8.6 ps) in ``func_off``, so the inverse-transform window is now met by 8.6 ps at SS and by the
+hold of the whole design at FF (+8.0 ps). Clock-pin slew 29.57 ps at TT at worst; port skew 19.4 ps
+(``clk``, at most 50) at SS; the registers' mean latency 582.8 ps at SS, 438.9 ps at TT and 358.6 ps
+at FF. IR: ``VDD`` 1.482%, ``VDD_PIPE`` 0.51%, ``VSS`` 1.143% (at most 2.1%) at 107.8 mW. DRC: 0
+violations in the judged rules of the deck on 364 of the die's 1,820 windows (the rest not checked);
+router 0. LVS (trace): 0 opens of 21,287 nets, 0 shorts, 0 unlabelled ports of 381. Cells: 19,519
+placed at the top (10,415 synthesized), 361,036 at both levels with the six pipes. Mutants: 26 of 30
+caught (18 of 20 in control logic). Both injected faults caught. The record check passed against
+``signoff-top-8``'s figures (setup 7.46 against 5.50 ps, cell area 2,725.8 against 2,680.6 um2, within
+2%).
+
+Own checks of ``rc-3`` (``build/checks``): flat timing setup +1.9 ps at SS (``func_on``) and +7.2 ps
+(``func_off``), hold +6.0 ps at FF in ``func_on`` and ``func_off`` and +1.7 ps in ``scan_shift``; the
+partition's flops against the top's +14.5 ps at SS and +33.3 ps at FF (at most 50 ps); SLVT 24.9% at
+the top (limit 25%), 18.5% in the partition, 18.8% for the unit; routed utilization 54.2%; widest
+plain channel 5.02 um.
+
+Thin spots left by ``rc-3``, each passing: flat setup in ``func_on`` (+1.9 ps, where the top alone reads
++7.5 ps), flat hold in ``scan_shift`` (+1.7 ps), the top's SLVT share (24.9% of 25%), and setup at SS
+at the top (+7.5 ps, over the +5 ps aim). The top's layout does not repeat exactly from run to run,
+so a rebuild can land on other figures.

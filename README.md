@@ -9,7 +9,7 @@ with one 256x128 and two 128x64 SRAMs) are hardened once and placed six times on
 the edge crossbar, the input stage, the output skid buffer, the output merge, the register-ring node, the power controller
 and the clamps.
 
-![Routed unit: six partitions around the spine (run top-be-18)](runs/ipr_top_routed.png)
+![Routed unit: six partitions around the spine (run top-be-24, make signoff run rc-3)](runs/ipr_top_routed.png)
 
 The specification is `doc/spec.rst`, the port and register description `doc/interface.rst`, and the
 design review table `doc/design_review.rst`, and the integration notes for the hand-off
@@ -17,54 +17,50 @@ design review table `doc/design_review.rst`, and the integration notes for the h
 
 ## Status
 
-Both levels are **signed off** on the layouts of runs `pipe-be-9` and `top-be-18`: **SIGNOFF PASS
-ipr_pipe** (`signoff-pipe-8`, commit dd265ba) and **SIGNOFF PASS ipr_top** (`signoff-top-8`, commit
-b34719c, a whole run with drc and the partition's verdict read by the levels check). Every own check
-passes on the same databases (`checks-final-7`), `signoff/pending` holds no row, and the hand-off
-views were built and read back from them. Those runs were made stage by stage in one build folder.
+Both levels are **signed off by one `make signoff` from a clean checkout**: run `rc-3`, commit
+7727dfd, an empty build folder, 3 h 34 min, every one of its 14 lines passing
+(`runs/release_candidate.rst`): **SIGNOFF PASS ipr_pipe** (29 checks with drc and record) on the
+partition `pipe-be-11` and **SIGNOFF PASS ipr_top** (31 checks with drc, levels, faults, goals and
+record) on the top `top-be-24`, with the own scripts (scan flush at both levels, the RTL and netlist
+power-off runs, flat timing, clock skew between levels, SLVT share, utilization, channels, and the
+hand-off read-back) passing on the same databases. `signoff/pending` holds no row.
 
-Release 1.0 is **not marked**. The `make signoff` from a clean checkout that it needs has not yet
-ended with every line passing (`runs/release_candidate.rst`):
+The inverse-transform input window, which the rebuilds `top-be-19` and `top-be-20` had missed, is
+met by 8.6 ps of setup at SS in sign-off, with hold +8.0 ps at FF. Its cause was the tree stage's hold
+buffers, sized on the placement estimate for a window that global route then moved by up to 33 ps
+(`itx_data[9]` in `top-be-20`: +48.9 ps of hold and -3.9 ps of setup routed). Global route now takes a
+hold buffer out of any path under 20 ps of setup at SS whose buffer leaves the hold margin, its own
+delay and a 12 ps guard (`flow/hold_unbuffer.tcl`), in a session of its own, and a last session mends
+hold under the margin.
 
-* `rc-1` (commit fea243d, empty build folder): the partition came out as `pipe-be-9` in every figure
-  and passed sign-off (SIGNOFF PASS ipr_pipe, 29 checks with drc and record), and so did a `signoff run
-  --release` of it. The top did not come out as `top-be-18` at the same thread counts, and its sign-off
-  run failed `clocks`: 65.66 ps of clock-pin slew at TT on `pipe_reset_n[5]` against 60, on a leaf
-  whose seven flops the tree had spread over 115 um.
-* `rc-2` (resumed from the stamps at later commits): the tree now gives a flop that stands further
-  than the leaf distance from its leaf buffer a buffer of its own, and global route runs in two
-  sessions, since the pipe clock balance, once it changed a stage, left repair in the same session
-  stopping with `EST-0104`. On the rebuilt top (`top-be-20`) the clock-pin slew is 36.78 ps at TT
-  and `clocks` passes, but one inverse-transform input, `itx_data[9]`, misses setup at SS by 3.8 ps
-  (`signoff run --only clocks,slack,electrical`), so `make signoff` was not run through on it. The
-  input window, met by 8.1 ps on `top-be-18`, is what the rebuilds miss.
+Sign-off figures of `rc-3` at the top: setup +7.5 ps at SS in `func_on` (`u_pipe2` into the merge
+chain) and +8.6 ps in `func_off` (`itx_data[118]`), hold +8.0 ps at FF, TNS 0 everywhere; the
+registers' mean latency 582.8 ps at SS, 438.9 ps at TT and 358.6 ps at FF; clock-pin slew 29.57 ps at
+TT; IR `VDD` 1.482%, `VDD_PIPE` 0.51%, `VSS` 1.143%. The partition: setup +6.9 ps at SS, hold +6.0 ps
+at FF, IR 0.279%.
 
-Figures below name their run; the records are in `runs/` (`runs/README.rst` has the table of runs).
+Release 1.0 is described below. Figures below name their run; the records are in `runs/`
+(`runs/README.rst` has the table of runs). The earlier stage-by-stage sign-off, on `pipe-be-9` and
+`top-be-18` (`signoff-pipe-8`, `signoff-top-8`), is superseded by `rc-3`; `runs/signoff.csv` still
+holds those runs' figures, and `rc-3`'s record checks passed against them within their 2% tolerance.
 
-The top of `top-be-18` balances the pipes' clocks three times: at the tree on its M5 estimate, at
-global route on the routed estimate at SS and FF (head and trunk stages), and on the extracted route
-by the feeds' Vt. In `top-be-17` `u_pipe2`'s flops had stood 64.6 ps late after routing. Now every
-pipe's flops stand within 13.6 ps of the registers' mean at SS and 23.2 ps at FF. A last scripted ECO step
-moves the capture side of the setup endpoints left under the margin by Vt, which took the
-inverse-transform inputs from -2.3 to +8.1 ps of setup at SS with +9.3 ps of hold at FF, and one
-clock leaf's slew from 60.3 to 58.9 ps at TT. Sign-off reads setup +5.5 ps at SS and hold +7.4 ps at
-FF in `func_on`, and the registers' mean latency is 568.7 ps at SS and 351.8 ps at FF (678.1 and
-418.7 ps in `top-be-16`).
+Closed earlier: the pipe clock balance after the tree and at global route, the routed ECO's skew
+step, the partition's record with the input stage (loop residual 37 cycles), the input stage's mutant
+survivor (argued in `runs/bench.rst`), the hand-off views and their read-back, the scan flush and the
+netlist power-off run. Closed in `rc-3`: one `make signoff` from an empty folder with every line
+passing; the input window on a rebuilt top; `make signoff`'s last top step now stops on a missing or
+stale routed database instead of routing again at another thread count.
 
-Closed earlier: the pipe clock balance after the tree, the routed ECO's skew step, the
-partition's record with the input stage (loop residual 37 cycles), the input stage's mutant survivor
-(argued in `runs/bench.rst`), the netlist UPF among the hand-off views, the hand-off views and
-read-back on the signed-off layouts, the scan flush (`scan-final-7`) and the netlist power-off run.
-Closed this round: `make signoff` pins each stage's thread count and runs the partition's sign-off
-beside the top's build; the partition rebuilds exactly from an empty folder and passes sign-off in
-that run, also with `--release`.
-Open: a `make signoff` with every line passing, and release 1.0; the inverse-transform input window
-on a rebuilt top (`itx_data[9]` at -3.8 ps on `top-be-20`, behind six hold buffers from the tree
-stage that the Vt-only ECO cannot take out); the top does not rebuild exactly as `top-be-18` at the
-same thread counts (cause not found); flat setup in `func_on` is met by only
-0.4 ps on `top-be-18` (`u_pipe3` into the merge chain, where the top alone reads +5.5 ps); the drc
-deck ran on 364 of the top's 1,820 windows, as sign-off draws them, and the rest were not checked;
-scan capture is not simulated.
+Open:
+
+* Neither level repeats its layout exactly at the pinned thread counts. In `rc-3` the partition's
+  clock-tree stage mirrored one instance more in `optimize_mirroring` than in `rc-1` (every step
+  before it matched byte for byte), and `pipe-be-11` differs slightly from `pipe-be-9`; the top's
+  rebuilds differ too. A rebuild can land on other figures.
+* Thin but passing in `rc-3`: flat setup in `func_on` +1.9 ps (the top alone reads +7.5 ps), flat
+  hold in `scan_shift` +1.7 ps, the top's SLVT share 24.9% of 25%.
+* The drc deck ran on 364 of the top's 1,820 windows, as sign-off draws them; the rest were not
+  checked. Scan capture is not simulated.
 
 ### RTL freeze
 
@@ -88,27 +84,27 @@ The outline at the 54% utilization target, from the routed area of `pipe-be-5`, 
 
 | Target | Required | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Throughput, all-intra 8x8 4:2:0 | at least 3.0 samples a cycle | 3.483 | bench `test=workload`, `signoff-top-8`, b34719c |
-| Reconstruct-to-predict loop | plan: 8 cycles to the predictor | 6 cycles from A's last output beat to B's first | bench `test=loop`, `signoff-top-8`, b34719c |
-| Setup at SS, partition | no violation | met by 6.8 ps at every mode and corner (sign-off, extracted) | `pipe-be-9`, `signoff-pipe-8`, dd265ba |
-| Hold at SS and FF, partition | no violation | met by 6.0 ps (sign-off, extracted) | `pipe-be-9`, `signoff-pipe-8`, dd265ba |
-| Setup and hold, top | no violation | setup +5.5 ps at SS (`func_on`), +8.3 ps (`func_off`); hold +7.4 ps at FF, +10.6 ps at TT; TNS 0 everywhere (sign-off, extracted) | `top-be-18`, `signoff-top-8`, b34719c |
-| Flat timing, both levels | no violation | setup +0.4 ps at SS (`func_on`, `u_pipe3` into the merge chain), +6.8 ps (`func_off`); hold +6.0 ps at FF in every mode | `checks-final-7`, b34719c |
-| Clock skew between levels | partition flops within 50 ps of the top's | -11.6 ps at SS, +23.3 ps at FF | `checks-final-7`, b34719c |
-| Partition utilization | 54% | 54.2% routed, own check passes (within one point) | `pipe-be-9`, dd265ba |
-| Die | 3:2, two rows of three | 517.664 x 345.205 um (178,700 um2) | floorplan of `top-be-3` |
-| Plain top channels | at most 12 um | 5.02 um (routed) | `top-be-18`, `checks-final-7` |
-| SLVT share | at most 25% of cells | partition 18.4%, top 24.3%, unit 18.7% | `pipe-be-9`, `top-be-18`, `checks-final-7` |
-| Global-route overflow | none | 0 at both levels | `pipe-be-9`, `top-be-18` |
-| Detailed route | no violation | partition 0 after seven passes; top 0 after seven passes | `pipe-be-9`, `top-be-18` |
-| Static IR of the top grid | at most 2.1% | VDD 1.374%, VDD_PIPE 0.51%, VSS 1.045% at the workload's 107.4 mW, fed at the bumps (sign-off) | `signoff-top-8`, b34719c |
-| Static IR of the partition grid | at most 0.3% | VDD_PIPE 0.279%, VSS 0.274% at the workload's 16.6 mW (sign-off) | `signoff-pipe-8`, dd265ba |
-| Mutants | 26 of 30, and 14 of 20 in control logic | top 26 and 18, partition 27 and 18 (survivors in `runs/bench.rst`) | `signoff-top-8`, `signoff-pipe-8` |
-| Coverage | 90% of lines and branches | lines 100% at both levels, branches 99.88% (top) and 99.84% (partition) | `bench-verif-1`, 6884530; passed again in `signoff-top-8` and `signoff-pipe-8` |
-| Scan shift flush | every chain | the partition's 2 chains and all 16 top chains (12 through the pipes, 5,124 flops each) through the final netlists of `top-be-18` and `pipe-be-9` | `scan-final-7`, b34719c |
-| Four-state reset and power-off simulations | no unknown output | RTL runs pass (`make power-sim`); netlist run passes on `top-be-18` and fails with the clamps opened (`make power-sim-netlist`) | b34719c |
-| Hand-off views | built and read back | 2,040 port arcs at SS and FF within 3 ps of flat timing (largest 0.002 ps); the LEF reads back; the four spoiled copies are rejected | `top-be-18`, b34719c |
-| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS ipr_pipe (28 checks) and SIGNOFF PASS ipr_top (30 checks, drc on 364 of 1,820 windows) | `signoff-pipe-8`, `signoff-top-8` |
+| Throughput, all-intra 8x8 4:2:0 | at least 3.0 samples a cycle | 3.483 | bench `test=workload` in sign-off, `rc-3`, 7727dfd |
+| Reconstruct-to-predict loop | plan: 8 cycles to the predictor | 6 cycles from A's last output beat to B's first | bench `test=loop` in sign-off, `rc-3`, 7727dfd |
+| Setup at SS, partition | no violation | met by 6.9 ps at every mode and corner (sign-off, extracted) | `pipe-be-11`, `rc-3`, 7727dfd |
+| Hold at SS and FF, partition | no violation | met by 6.0 ps (sign-off, extracted) | `pipe-be-11`, `rc-3`, 7727dfd |
+| Setup and hold, top | no violation | setup +7.5 ps at SS (`func_on`), +8.6 ps (`func_off`, the inverse-transform inputs); hold +8.0 ps at FF, +14.4 ps at TT; TNS 0 everywhere (sign-off, extracted) | `top-be-24`, `rc-3`, 7727dfd |
+| Flat timing, both levels | no violation | setup +1.9 ps at SS (`func_on`), +7.2 ps (`func_off`); hold +6.0 ps at FF in `func_on` and `func_off`, +1.7 ps in `scan_shift` | `rc-3` own checks, 7727dfd |
+| Clock skew between levels | partition flops within 50 ps of the top's | +14.5 ps at SS, +33.3 ps at FF | `rc-3` own checks, 7727dfd |
+| Partition utilization | 54% | 54.2% routed, own check passes (within one point) | `pipe-be-11`, `rc-3`, 7727dfd |
+| Die | 3:2, two rows of three | 517.664 x 345.205 um (178,700 um2) | floorplan of `top-be-3`; goal check in `rc-3` |
+| Plain top channels | at most 12 um | 5.02 um (routed) | `top-be-24`, `rc-3` own checks |
+| SLVT share | at most 25% of cells | partition 18.5%, top 24.9%, unit 18.8% | `rc-3` own checks, 7727dfd |
+| Global-route overflow | none | 0 at both levels | `pipe-be-11`, `top-be-24` |
+| Detailed route | no violation | partition 0 after nine passes; top 0 after five passes | `pipe-be-11`, `top-be-24` |
+| Static IR of the top grid | at most 2.1% | VDD 1.482%, VDD_PIPE 0.51%, VSS 1.143% at the workload's 107.8 mW, fed at the bumps (sign-off) | `top-be-24`, `rc-3`, 7727dfd |
+| Static IR of the partition grid | at most 0.3% | VDD_PIPE 0.279%, VSS 0.274% at the workload's 16.6 mW (sign-off) | `pipe-be-11`, `rc-3`, 7727dfd |
+| Mutants | 26 of 30, and 14 of 20 in control logic | top 26 and 18, partition 27 and 18 (survivors in `runs/bench.rst`) | `rc-3` sign-off runs, 7727dfd |
+| Coverage | 90% of lines and branches | lines 100% at both levels, branches 99.88% (top) and 99.84% (partition) | `bench-verif-1`, 6884530; passed again in `rc-3`'s sign-off runs |
+| Scan shift flush | every chain | the partition's 2 chains and all 16 top chains (12 through the pipes, 5,124 flops each) through the final netlists of `top-be-24` and `pipe-be-11` | `rc-3`, 7727dfd |
+| Four-state reset and power-off simulations | no unknown output | RTL runs pass (`make power-sim`); netlist run passes on `top-be-24` (`make power-sim-netlist`, `rc-3`); its self-test fails with the clamps opened (b34719c) | 7727dfd |
+| Hand-off views | built and read back | 2,040 port arcs at SS and FF within 3 ps of flat timing (largest 0.002 ps) on `top-be-24`; the LEF reads back; the four spoiled copies are rejected (b34719c) | `rc-3`, 7727dfd |
+| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS ipr_pipe (29 checks) and SIGNOFF PASS ipr_top (31 checks, drc on 364 of 1,820 windows) in one `make signoff` from an empty folder | `rc-3`, 7727dfd |
 
 The SRAM timing rests on typical-only models derated by 10%, so every timing figure that involves an
 SRAM is an estimate. Run records, with the tool's own
