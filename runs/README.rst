@@ -106,6 +106,8 @@ top-be-24 routed    ipr_top    7727dfd   routed, GDS       +7.5       0         
 rc-3 ipr_pipe       ipr_pipe   7727dfd   sign-off, PASS    +6.9       0          +6.0 FF    ..        0     22,037 die
 rc-3 ipr_top        ipr_top    7727dfd   sign-off, PASS    +7.5       0          +8.0 FF    ..        0     178,700 die
 rc-3 checks         both       7727dfd   own checks        ..         ..         ..         ..        ..    ..
+rc-3 release pipe   ipr_pipe   7727dfd   release, PASS     +6.9       0          +6.0 FF    ..        0     22,037 die
+rc-3 release top    ipr_top    7727dfd   release, PASS     +7.5       0          +8.0 FF    ..        0     178,700 die
 regeq-1             ipr_top    d2c18d3   own check         ..         ..         ..         ..        ..    ..
 bench-verif-2       both       60f5fc7   RTL simulation    ..         ..         ..         ..        ..    ..
 bench-verif-3       both       ce9134f   RTL simulation    ..         ..         ..         ..        ..    ..

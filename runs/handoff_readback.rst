@@ -76,6 +76,51 @@ view, on any path from these ports to the other clock, on a TT view with an arc 
 LEF finding. ``make test-handoff-readback`` shows it rejecting four bad copies made by
 ``tests/handoff/spoil.py``.
 
+Run on ``top-be-24`` (``rc-3``)
+-------------------------------
+
+The read-back ran inside ``make signoff`` of run ``rc-3`` (commit 7727dfd, a clean clone with an empty
+build folder; ``runs/release_candidate.rst``), on the final databases of ``top-be-24`` and
+``pipe-be-11``, and passed. ``make THREADS=2 handoff`` then wrote the rest of the views in the same
+clone at 09:37 UTC. The manifest records 7727dfd "with uncommitted" changes: the only change in the
+clone's work tree was an untracked file named ``\002``, a congestion report that the top's global
+route wrote into the working folder (see below); no tracked file differed from the commit.
+
+.. code-block:: text
+
+   lef check: ipr_top is a BLOCK of 517.664 by 345.205 um, the die of build/ipr_top/final.def
+   lef check: 378 signal pins, one for each port bit of build/handoff/ipr_top.v
+   lef check: every signal pin shape touches the edge, on M4 and M7
+   lef check: M1 to M7 each obstructed over at least 99% of the macro
+   lef check: VDD has 6 bump ports, 32 feed points on 8 M9 shapes
+   PASS handoff_readback: 2040 arcs at SS and FF within 3 ps of the routed design (largest difference 0.002 ps)
+
+=========================== ============
+File                        Bytes
+=========================== ============
+``ipr_top.gds``             219,792,824
+``ipr_pipe.gds``            118,371,112
+``ipr_top.lef``             123,742
+``ipr_top_SS.lib``          331,665
+``ipr_top_TT.lib``          330,911
+``ipr_top_FF.lib``          330,427
+``ipr_top.v``               2,756,249
+``ipr_pipe.v``              12,734,217
+``ipr_top.spef``            55,456,544
+``ipr_pipe.spef``           119,831,081
+``ipr_top_func_on.sdc``     169,940
+``ipr_top_func_off.sdc``    169,777
+``ipr_top_scan_shift.sdc``  163,718
+``ipr_top.upf``             2,205
+``ipr_pipe.upf``            559
+``ipr_top_netlist.upf``     2,745
+=========================== ============
+
+The unbuffer session of the top's global route (commit 7727dfd) calls ``global_route`` without
+``-congestion_report_file``, and the router then wrote its congestion report to a file named
+``\002`` in the folder it was started from. The views are not affected; the name is a defect of the
+flow, fixed after the release by naming the report.
+
 Run on ``top-be-18``
 --------------------
 

@@ -341,3 +341,23 @@ Thin spots left by ``rc-3``, each passing: flat setup in ``func_on`` (+1.9 ps, w
 +7.5 ps), flat hold in ``scan_shift`` (+1.7 ps), the top's SLVT share (24.9% of 25%), and setup at SS
 at the top (+7.5 ps, over the +5 ps aim). The top's layout does not repeat exactly from run to run,
 so a rebuild can land on other figures.
+
+Release runs on ``rc-3``
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``make signoff`` ended and nothing else of weight running, ``signoff run signoff/ipr_pipe.toml
+--release -j 4 --out build/release/ipr_pipe`` and ``signoff run signoff/ipr_top.toml --release -j 8
+--out build/release/ipr_top`` ran side by side in the same clone, on the same databases, from 09:24
+UTC:
+
+.. code-block:: text
+
+   SIGNOFF PASS ipr_pipe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults   (ended 10:05:38)
+   SIGNOFF PASS ipr_top: 31 passed; not applicable: frozen, antenna, rebuilt                    (ended 10:22:53)
+
+Their figures equal those of ``rc-3``'s own sign-off runs (setup 6.92 / 7.46 ps and hold 6.03 / 7.97
+ps for the partition / top), and each record check passed against ``runs/signoff.csv``. Release 1.0
+is marked at commit 7727dfd on these runs.
+
+``make THREADS=2 test-handoff-readback`` on ``rc-3``'s views rejected all four spoiled copies (the
+late hold arc, the missing setup arc, the arc to the other clock and the pin off the edge).

@@ -39,7 +39,7 @@ registers' mean latency 582.8 ps at SS, 438.9 ps at TT and 358.6 ps at FF; clock
 TT; IR `VDD` 1.482%, `VDD_PIPE` 0.51%, `VSS` 1.143%. The partition: setup +6.9 ps at SS, hold +6.0 ps
 at FF, IR 0.279%.
 
-Release 1.0 is described below. Figures below name their run; the records are in `runs/`
+Release 1.0 is marked at commit 7727dfd (below). Figures below name their run; the records are in `runs/`
 (`runs/README.rst` has the table of runs). The earlier stage-by-stage sign-off, on `pipe-be-9` and
 `top-be-18` (`signoff-pipe-8`, `signoff-top-8`), is superseded by `rc-3`; `runs/signoff.csv` still
 holds those runs' figures, and `rc-3`'s record checks passed against them within their 2% tolerance.
@@ -112,11 +112,21 @@ lines, are in `runs/`; `runs/README.rst` has the table of runs. Misses stand in 
 
 ### Release 1.0
 
-Not marked. The release names its commit, the `make signoff` run whose figures it gives, and the
-verdict of `signoff run signoff/NAME.toml --release` at each level (a release run compares its
-figures with `runs/signoff.csv` and does not write it). So far the partition's release run, on the
-partition of `rc-1` (commit fea243d), ended SIGNOFF PASS ipr_pipe with 29 checks; the top's has not
-been run, since no plain sign-off run of the rebuilt top has passed yet.
+**Release 1.0 is marked at commit 7727dfd.** Its figures are those of the `make signoff` run `rc-3`
+at that commit, from an empty build folder, with all 14 lines passing (`runs/release_candidate.rst`),
+and the tables above give them. On the same databases, `signoff run signoff/NAME.toml --release` gave:
+
+* **SIGNOFF PASS ipr_pipe** (`--release`, 29 checks; not applicable: frozen, antenna, rebuilt,
+  levels, faults), 09:24 to 10:06 UTC;
+* **SIGNOFF PASS ipr_top** (`--release`, 31 checks; not applicable: frozen, antenna, rebuilt),
+  09:24 to 10:23 UTC.
+
+A release run compares its figures with `runs/signoff.csv` and does not write it; that file still
+holds the figures of `signoff-pipe-8` and `signoff-top-8`, and both release runs' record checks
+passed against them within 2%. The hand-off views were built from `rc-3`'s databases by `make
+handoff` in the same clone (`runs/handoff_readback.rst`). Not checked, and listed with the open
+items above: the drc deck on 1,456 of the top's 1,820 windows, scan capture. Later commits change
+only records, documents and one report file name in the top's global route.
 
 ## Tools
 
