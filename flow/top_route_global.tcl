@@ -130,9 +130,11 @@ report_worst_slack -max
 report_worst_slack -min
 # The nets are changed outside the router's incremental mode, so the
 # design is routed again from the start after each round, as at the start
-# of this session.
+# of this session. The report file is named: without it the router wrote
+# its report to a file named "\002" in the working folder (run rc-3).
 set unbuffered [unbuffer_over_held groute_unbuffer {
-  global_route -congestion_iterations 30 -verbose
+  global_route -congestion_iterations 30 -verbose \
+    -congestion_report_file $::env(RESULTS)/groute_congestion_unbuffer.rpt
   estimate_parasitics -global_routing
   read_constraints $::env(SDC_FILE)
 }]
