@@ -326,7 +326,8 @@ hold of the whole design at FF (+8.0 ps). Clock-pin slew 29.57 ps at TT at worst
 at FF. IR: ``VDD`` 1.482%, ``VDD_PIPE`` 0.51%, ``VSS`` 1.143% (at most 2.1%) at 107.8 mW. DRC: 0
 violations in the judged rules of the deck on 364 of the die's 1,820 windows (the rest not checked);
 router 0. LVS (trace): 0 opens of 21,287 nets, 0 shorts, 0 unlabelled ports of 381. Cells: 19,519
-placed at the top (10,415 synthesized), 361,036 at both levels with the six pipes. Mutants: 26 of 30
+placed at the top (10,415 synthesized), and 361,036 synthesized logic cells at both levels (9,952 at
+the top and 58,514 in each of the six pipes). Mutants: 26 of 30
 caught (18 of 20 in control logic). Both injected faults caught. The record check passed against
 ``signoff-top-8``'s figures (setup 7.46 against 5.50 ps, cell area 2,725.8 against 2,680.6 um2, within
 2%).
