@@ -180,7 +180,9 @@ module pipe_horizon (
   assign left_read_data = {left_read_data_raw[57:48], left_read_data_raw[41:32], left_read_data_raw[25:16],
                            left_read_data_raw[9:0]};
 
-  // early ready: keep room for six beats behind the one in the input register
+  // Early ready. When ready falls there is room for the beat that reaches the
+  // input register at that edge and five more, and the FIFO writes a beat out
+  // at least every second cycle, so the six that may follow are always taken.
   assign edge_in_ready_next = (count + 4'(beat_valid)) <= 4'(DEPTH - 7);
   assign beats_waiting = active;
   assign busy = active | beat_valid;

@@ -261,8 +261,9 @@ module pipe_ingress (
   assign residual_valid = residual_q_valid;
   assign residual_data = residual_q;
 
-  // early ready: keep room for six beats behind the one in the input register
-  assign tu_ready_next = (5'(count) + 5'(tu_valid)) <= 5'(DEPTH - 7);
+  // Early ready. When ready falls, the queue still has room for the beat that
+  // reaches the input register at that edge and for six more behind it.
+  assign tu_ready_next = (5'(count) + 5'(tu_valid)) <= 5'(DEPTH - 8);
 
   assign busy = (count != 0) | descriptor_q_valid | fetch_q_valid | residual_q_valid;
 
