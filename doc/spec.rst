@@ -222,12 +222,13 @@ rec[x][y] = clip(pred[x][y] + r[x][y]) with the signed 12-bit residual r and cli
 Departures from VVC
 ~~~~~~~~~~~~~~~~~~~
 
-Position-dependent combination, wide-angle remapping, multiple reference lines, intra sub-partitions,
-matrix and cross-component prediction are not supported, and TUs are square. Fractional angles
-always use the cubic table, where VVC would use its Gaussian table for some large luma blocks.
-Availability is decided per group by the descriptor, not per 4-sample unit, so a partly available
-extension is sent as unavailable. The projection index is limited to 2S-1, which matters only for
-small TUs at small negative angles. Chroma is never smoothed. The reference model
+Position-dependent combination, wide-angle remapping, multiple reference lines, intra
+sub-partitions, matrix and cross-component prediction are not supported, and TUs are square.
+Fractional angles always use the cubic table, where VVC would use its Gaussian table for some large
+luma blocks and its 2-tap linear filter for chroma. Availability is decided per group by the
+descriptor, not per 4-sample unit, so a partly available extension is sent as unavailable. The
+projection index is limited to 2S-1, where VVC limits it to S-1, which changes some predictions of
+4x4, 8x8 and 16x16 TUs at negative angles. Chroma is never smoothed. The reference model
 (``model/ipr_model.py``) implements exactly these rules.
 
 Dependency matrix
@@ -425,10 +426,11 @@ slew at SS. Every input but the clocks has a buffer beside its pin, and clock le
 buffers more than 30 um from the centre of their flops are moved to that centre after the tree is
 built.
 
-Inside a partition the 256x128 SRAM (``u_line``) stands flush with the edge away from the spine, R0,
-with the two 128x64 SRAMs (``u_edge``, ``u_left``) beside it and their pins facing the logic. Each
-SRAM has a 6 um channel at its pin edge for the hold buffers its inputs need (about 50 ps of hold at
-every corner). The datapath runs from the spine-facing pin edge towards the SRAMs.
+Inside a partition the 256x128 SRAM (``u_line``) stands flush with the edge away from the spine,
+with the two 128x64 SRAMs (``u_edge``, ``u_left``) beside it. All three are placed MY, with their
+pins facing the logic. Each SRAM has a 6 um channel at its pin edge for the hold buffers its inputs
+need (about 50 ps of hold at every corner). The datapath runs from the spine-facing pin edge towards
+the SRAMs.
 
 Partitions route M1 to M6 and have their supply pins on M6. Their grid is M1 rails with M2, M5 and
 M6 straps on ``VDD_PIPE`` and ``VSS``. The top routes signals on M1 to M7, over the partitions on M7 only,
