@@ -214,7 +214,8 @@ Step  By                    Action
 After ``rst_n`` the state is ``OFF``, so the first use after power-up starts at step 6. The line
 buffer is lost in ``OFF``, so the next picture starts from an empty above row. ``CTU_SIZE``,
 ``PIC_WIDTH`` and ``PIC_HEIGHT`` must be written while the pipes are ``OFF`` or no picture is in
-flight. ``VDD`` stays on throughout, and ``test_mode`` must be 0 while ``VDD_PIPE`` is off, because
+flight, as defined in *Siberut-IPR interface*, section "Registers". ``VDD`` stays on throughout,
+and ``test_mode`` must be 0 while ``VDD_PIPE`` is off, because
 it holds every clamp open. For example, the netlist power run removes the rail 20 cycles after
 ``OFF`` for 450 cycles and writes ``POWER`` 20 cycles after the rail returns. A rail that drops
 outside ``OFF``, a reset while the rail is off and ``test_mode`` with the rail off have not been

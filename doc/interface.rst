@@ -21,7 +21,7 @@ Port                      Dir   Width Description
 ``itx_ready``             out   1     unit accepts a beat (driven by a flop)
 ``lf_valid``              out   1     reconstructed beat is valid (driven by a flop)
 ``lf_data``               out   128   reconstructed beat (driven by flops)
-``lf_ready``              in    1     loop filter accepts a beat (captured by a flop)
+``lf_ready``              in    1     loop filter accepts a beat (enables the output registers)
 ``ring_in``               in    40    ring frame from the upstream node, ``ring_clk`` domain
 ``ring_out``              out   40    ring frame to the downstream node (driven by flops)
 ``scan_en``               in    1     scan shift enable, static outside test
@@ -59,9 +59,12 @@ Bits        Field
 
 The producer sends TUs in decoding order: CTUs in raster order, quadtree z-order inside a CTU, and
 for each coding unit the luma TUs followed by the Cb and then the Cr TUs. x and y are multiples
-of S, and the TU lies inside the picture. An availability flag is set only where every sample it
-names is inside the picture and belongs to a TU sent earlier, so a partly available
-above-right or below-left is sent as unavailable.
+of S, and the TU lies inside the picture.
+
+The flags are the codec's availability: a flag is set exactly where every sample it names is
+inside the picture, belongs to a TU sent earlier and lies in the TU's own slice and tile. Slices
+and tiles start on CTU boundaries, and every sample of a picture belongs to a TU. A partly
+available above-right or below-left is sent as unavailable.
 
 Residual beat: bits 95:0 hold eight signed 12-bit residuals r0 to r7, r\ *i* at bits 12\ *i*\ +11:12\ *i*.
 Bits 127:96 are zero. For S of 8 or more, beat k holds row k / (S/8), columns 8 (k mod (S/8)) to
@@ -107,9 +110,9 @@ residual of the end-of-picture TU until the pipes are ``ON`` again, no descripto
 picture has closed, and while the picture's last beat is the next one, ``itx_ready`` is high at most
 every second cycle. Once the unit's queue has emptied it is high exactly every second cycle until
 that beat is taken, so an off request never stops a picture half taken. A beat offered while
-``itx_ready`` is low is not taken and must be held. ``lf_valid`` is never high in reset or in
-``OFF``, and a beat on ``lf_data`` is held until ``lf_ready`` takes it. ``lf_ready`` may stay low
-for any time, and the unit then stops taking input once its buffers are full.
+``itx_ready`` is low is not taken and must be held. ``lf_valid`` is low from the third ``clk``
+edge after ``rst_n`` falls and in ``OFF``. A beat on ``lf_data`` is held until ``lf_ready`` takes it.
+``lf_ready`` may stay low for any time, and the unit then stops taking input once its buffers are full.
 
 Register ring
 -------------
@@ -130,12 +133,14 @@ Bits        Field
 
 A valid frame leaves with its hop count decremented modulo 16. The node claims a frame that
 arrives valid, with status 0 and hop count 0. A claimed read leaves with status 1 and the register
-in the data field. A claimed write to a ring-domain register leaves with status 1. A claimed write to
+in the data field. A write leaves with its data field unchanged. A claimed write to a ring-domain
+register leaves with status 1. A claimed write to
 a core-domain register leaves with status 1 and is carried across to the core, or with status 2
 (retry) and no effect while the core domain is in reset or the previous core write is not yet
 acknowledged. While ``ring_rst_n`` is asserted the node still forwards every frame, and a frame
 that it would claim leaves with status 3 (unclaimed), its hop count decremented like every valid
-frame's and its other fields unchanged. An invalid
+frame's and its other fields unchanged. A frame registered at the first two ``ring_clk`` edges
+after ``ring_rst_n`` falls may still be claimed. An invalid
 frame passes unchanged. The forwarding registers have no reset, so ``ring_out`` follows
 ``ring_in`` one cycle later from the first ``ring_clk`` edge on, in reset or not.
 
@@ -155,16 +160,19 @@ Address     Name            Domain  Access   Fields
 =========== =============== ======= ======== ===============================================
 
 Reads of other addresses return 0 with status 1, and writes to them are claimed and ignored.
+Bits outside a register's fields read 0, and writes to them are ignored.
 The core-domain registers reset to 0 with ``rst_n``. The ring keeps a copy of each for reads,
 which is updated when the core acknowledges the write, cleared while the core is in reset, and
 cleared by ``ring_rst_n``. After a ring reset alone a read of a core register therefore returns 0
 until it is written again, although the core still holds its value. A claimed write is loaded into
-the core register within three ``clk`` edges of the toggle reaching the core, and ``STATUS`` bit 3
-stays set until the acknowledgement is back, three ``ring_clk`` cycles after the claim.
+the core register within three ``clk`` edges of the toggle reaching the core. ``STATUS`` bit 3 reads
+1 in frames registered at the first three ``ring_clk`` edges after the claim and 0 from the fourth,
+from which a read returns the new value.
 
 The power state in ``STATUS`` is Gray-coded: ``ON`` 0, ``DRAIN`` 1, ``OFF`` 3, ``RESTORE`` 2.
 ``CTU_SIZE``, ``PIC_WIDTH`` and ``PIC_HEIGHT`` must be written while the pipes are ``OFF`` or no
-picture is in flight. Widths of up to 7680 are supported at CTU 32, and up to 8192 at CTU 64 and 128.
+picture is in flight. A picture is in flight from its first accepted descriptor until its last
+output beat has been taken. Widths of up to 7680 are supported at CTU 32, and up to 8192 at CTU 64 and 128.
 Both picture dimensions must be multiples of 8.
 
 Power states
@@ -323,6 +331,9 @@ Bits        Descriptor (2'b10)               Fetch command (2'b11)            Re
                                                                               ``itx_data``
 =========== ================================ ================================ ================
 
+A descriptor that reaches the pipe in the cycle in which the last beat of an entry in its mask
+arrives has that bit cleared by the pipe.
+
 Edge beat (``edge_out_data`` and ``edge_in_data``):
 
 =========== ========================================================================
@@ -342,6 +353,7 @@ Bits        Field
 126         fetch beat (a row from the line buffer)
 =========== ========================================================================
 
+A pipe sends the edge beats of its TUs and fetches in the order in which they reached it.
 A TU of side S sends its bottom row first, then its right column, in beats of eight samples
 (one half beat each for S = 4). Its last right-column beat is marked last. The corner of a TU's
 first bottom-row beat is the TU's own left reference sample at its last row (after substitution),
