@@ -85,7 +85,7 @@ The outline at the 54% utilization target, from the routed area of `pipe-be-5`, 
 | Target | Required | Measured | Run, commit |
 | --- | --- | --- | --- |
 | Throughput, all-intra 8x8 4:2:0 | at least 3.0 samples a cycle | 3.483 | bench `test=workload` in sign-off, `rc-3`, 7727dfd |
-| Reconstruct-to-predict loop | plan: 8 cycles to the predictor | 6 cycles from A's last output beat to B's first | bench `test=loop` in sign-off, `rc-3`, 7727dfd |
+| Reconstruct-to-predict loop | plan: 8 cycles to the predictor | 6 cycles from A's last output beat to B's first, with A in DC, 8x8 luma at (0, 0), and B in mode 18, 8x8 at (8, 0), CTU 32 | bench `test=loop` in sign-off, `rc-3`, 7727dfd |
 | Setup at SS, partition | no violation | met by 6.9 ps at every mode and corner (sign-off, extracted) | `pipe-be-11`, `rc-3`, 7727dfd |
 | Hold at SS and FF, partition | no violation | met by 6.0 ps (sign-off, extracted) | `pipe-be-11`, `rc-3`, 7727dfd |
 | Setup and hold, top | no violation | setup +7.5 ps at SS (`func_on`), +8.6 ps (`func_off`, the inverse-transform inputs); hold +8.0 ps at FF, +14.4 ps at TT; TNS 0 everywhere (sign-off, extracted) | `top-be-24`, `rc-3`, 7727dfd |
