@@ -188,6 +188,34 @@ power-sim-selftest:
 	grep -q "error: unknown \(output\|ring_out\)" $(POWER_DIR)/bad/power_off.log
 	@echo "power-sim-selftest: the open clamp was caught by both runs"
 
+# TU bus margin of one partition behind a sender with three registers each way, in Icarus
+PIPE_MARGIN_DIR = $(BUILD)/pipe_margin
+PIPE_MARGIN_MODELS = rtl/models/fakeram7_128x64.sv rtl/models/fakeram_256x128.sv tests/power/ICGx1_ASAP7_75t_R.sv
+
+# $(1) folder, $(2) partition RTL files
+define pipe_margin_run
+	mkdir -p $(1)
+	$(IVERILOG) -o $(1)/pipe_margin.vvp -s pipe_margin_tb $(2) $(PIPE_MARGIN_MODELS) tests/pipe/pipe_margin_tb.sv 2> $(1)/build.log
+	-vvp -n $(1)/pipe_margin.vvp > $(1)/pipe_margin.log 2>&1
+	grep -h "FAIL\|PASS\|fell" $(1)/pipe_margin.log | head -20
+endef
+
+.PHONY: pipe-margin-sim pipe-margin-sim-selftest
+pipe-margin-sim:
+	$(call pipe_margin_run,$(PIPE_MARGIN_DIR),$(ipr_pipe_RTL))
+	grep -q "^PIPE-MARGIN PASS" $(PIPE_MARGIN_DIR)/pipe_margin.log
+
+# With ready one beat later, the sixth beat after a fall must be lost and the run fail.
+pipe-margin-sim-selftest:
+	rm -rf $(PIPE_MARGIN_DIR)/bad
+	mkdir -p $(PIPE_MARGIN_DIR)/bad
+	cp -r rtl $(PIPE_MARGIN_DIR)/bad/
+	patch -d $(PIPE_MARGIN_DIR)/bad -p1 < tests/pipe/ingress_margin_short.patch
+	$(call pipe_margin_run,$(PIPE_MARGIN_DIR)/bad,$(patsubst rtl/%,$(PIPE_MARGIN_DIR)/bad/rtl/%,$(ipr_pipe_RTL)))
+	grep -q "^PIPE-MARGIN FAIL" $(PIPE_MARGIN_DIR)/bad/pipe_margin.log
+	grep -q "^FAIL output beat" $(PIPE_MARGIN_DIR)/bad/pipe_margin.log
+	@echo "pipe-margin-sim-selftest: the short margin lost a beat"
+
 # The power sequence on the final netlist of ipr_top, in Icarus. The top's
 # cells run as models written from the platform's Liberty, and each pipe is
 # a stub whose outputs go unknown while VDD_PIPE is off.

@@ -44,6 +44,10 @@ step flow_ipr_top_synth make THREADS=$THREADS PIPE_ABSTRACT_SOURCE=5_place ipr_t
 step floorplan_check make check-floorplan-ipr_pipe
 step floorplan_check_bad make test-check-floorplan
 
+# partition TU bus margin behind a three-register round trip, and its short-margin self-test
+step pipe_margin make pipe-margin-sim
+step pipe_margin_selftest make pipe-margin-sim-selftest
+
 # early sign-off on each level
 step early_ipr_pipe signoff run signoff/ipr_pipe.toml --early build/ipr_pipe/4_gplace.odb
 step early_ipr_top signoff run signoff/ipr_top.toml --early build/ipr_top/synth.v
