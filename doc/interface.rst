@@ -93,11 +93,13 @@ of different TUs, from different pipes, interleave. The loop filter places each 
 Flow control at the ports
 -------------------------
 
-``itx_ready`` is driven by a flop and never depends on ``itx_valid`` or ``itx_data`` in the same
-cycle. In a cycle it depends on the beats accepted up to the edge before the previous one, on
-``itx_ready`` in the previous cycle, on the power state and on how the unit's own queue drains. It
-is low from the third ``clk`` edge after ``rst_n`` falls (the reset passes a two-stage synchronizer
-first) until the pipes are ``ON`` again, while the power state is ``OFF`` or ``RESTORE``, and while
+``itx_ready`` is driven by a flop, gated by the core's synchronized reset, and never depends on
+``itx_valid`` or ``itx_data`` in the same cycle. In a cycle it depends on the beats accepted up to
+the edge before the previous one, on ``itx_ready`` in the previous cycle, on the power state and on
+how the unit's own queue drains. ``rst_n`` passes a two-stage synchronizer, so the core's reset is
+asserted from the second ``clk`` edge after ``rst_n`` falls and clears the logic at the third.
+``itx_ready`` is low from that second edge until the pipes are ``ON`` again, so no beat is taken at
+the third edge or later. It is also low while the power state is ``OFF`` or ``RESTORE``, and while
 the input queue might not have room. The unit holds up to three beats that it has accepted and not
 yet dispatched. While it dispatches every beat, ``itx_ready`` stays high and a beat can be accepted
 at every edge. When dispatch stops, at most three more beats are accepted.
@@ -210,7 +212,7 @@ Reset                   Effect
                         matrix, the dispatcher, the crossbar, the merge chain and the core
                         registers. The power state goes to ``OFF``, which resets and clamps the
                         pipes. TUs in flight are lost, and so are beats accepted at the first
-                        three ``clk`` edges after ``rst_n`` falls, before ``itx_ready`` is low.
+                        two ``clk`` edges after ``rst_n`` falls, before ``itx_ready`` is low.
                         The ring keeps running and answers ``STATUS`` with bit 2 set. Core
                         writes that arrive meanwhile get status 2.
 ``ring_rst_n``          Clears the ring node's claim logic and its copies of the core
@@ -297,8 +299,10 @@ rules in place of the same-cycle handshake of the top-level ports.
 
 * Early ready, for ``tu_*`` and ``edge_in_*`` (the pipe receives): a sender may start a beat in any
   cycle in which the ready it last registered is high, and every beat that reaches the pipe is taken.
-  The pipe lowers ready while it still has room for at least six more beats, which covers the round
-  trip through the registers.
+  Six beats may reach the pipe after ready falls, which covers a sender that registers ready through
+  three flops and sends its beats through three. On ``tu_*`` the pipe lowers ready while it still
+  has room for those six and for the beat that reaches it at the falling edge. On ``edge_in_*`` it
+  keeps room for five and the beat at the edge, and writes a beat out at least every second cycle.
 * Hold until taken, for ``edge_out_*`` and ``rec_*`` (the pipe sends): the pipe holds valid and data
   stable until it sees ready high for one cycle, which means that the beat has been taken. It shows
   its next beat (or drops valid) in the cycle after it registers that pulse. The receiver takes

@@ -102,7 +102,9 @@ module ipr_input_stage #(
     end
   end
 
-  assign in_ready = ready_q;
+  // The synchronized reset clears the queue at the next edge, so it lowers ready
+  // at once rather than through the flop.
+  assign in_ready = ready_q & rst_n;
   assign out_valid = out_valid_q;
   assign out_data = out_data_q;
   assign empty = ~capture_valid_q & ~out_valid_q & spare_empty;

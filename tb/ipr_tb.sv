@@ -362,7 +362,6 @@ module ipr_tb;
       reset_lost = 0;
       drain_known = 0;
     end
-    // A beat may still be taken at the third edge of a reset, as the ready flop resets there.
     if (reset_edges >= 3)
       reset_has_acted = 1;
     if (reset_edges >= 4)
@@ -383,8 +382,10 @@ module ipr_tb;
 
     // quiet outputs and unknowns
     if (reset_has_acted) begin
-      if (!rst_n && reset_edges >= 3 && (itx_ready !== 1'b0 || lf_valid !== 1'b0))
-        fail($sformatf("itx_ready %b lf_valid %b during core reset", itx_ready, lf_valid));
+      // The core's reset is asserted from the second clk edge after rst_n falls and acts at the
+      // third, so itx_ready must be low before the third and lf_valid from it.
+      if (!rst_n && ((reset_edges >= 2 && itx_ready !== 1'b0) || (reset_edges >= 3 && lf_valid !== 1'b0)))
+        fail($sformatf("itx_ready %b lf_valid %b at clk edge %0d of a core reset", itx_ready, lf_valid, reset_edges));
       else if (pipes_known_off && (itx_ready !== 1'b0 || lf_valid !== 1'b0))
         fail($sformatf("itx_ready %b lf_valid %b while the pipes are OFF", itx_ready, lf_valid));
       if ($isunknown({itx_ready, lf_valid}))
@@ -416,8 +417,8 @@ module ipr_tb;
     if (itx_fire) begin
       itx_accept_cycle[itx_next] = cycle;
       itx_ready_after[itx_next] = itx_ready === 1'b1;
-      if (reset_edges > 3)
-        fail($sformatf("itx beat %0d of %s taken at clk edge %0d after rst_n fell, after itx_ready is low",
+      if (reset_edges >= 3)
+        fail($sformatf("itx beat %0d of %s taken at clk edge %0d after rst_n fell, with the core in reset",
                        itx_next, itx_case, reset_edges));
       else if (reset_edges > 0)
         reset_lost++;
@@ -939,7 +940,7 @@ module ipr_tb;
     ring_expect(REG_ID, ID_VALUE, "during core reset");
 
     // beats lost with the reset
-    $display("core reset: %0d beats of small_a taken at the three edges after rst_n fell, dropped with the picture",
+    $display("core reset: %0d beats of small_a taken at the two edges after rst_n fell, dropped with the picture",
              reset_lost);
 
     // small_b waits on the port when the reset ends
@@ -990,7 +991,7 @@ module ipr_tb;
     itx_drop = 1;
     itx_enable = 0;
     wait_clk(3);
-    $display("second core reset: %0d beats of the loop picture taken at the three edges after rst_n fell, dropped with the picture",
+    $display("second core reset: %0d beats of the loop picture taken at the two edges after rst_n fell, dropped with the picture",
              reset_lost);
 
     // the loop picture again after the second reset
@@ -1450,7 +1451,42 @@ module ipr_tb;
       fail($sformatf("%0d input beats taken after 2000 cycles without lf_ready", itx_next - stall_start));
     $display("long output stall: input stopped at beat %0d of %0d", stall_start, itx_count);
     wait_picture_done("random under backpressure");
+    reset_with_input_offered(0.1, "small_a");
+    reset_with_input_offered(0.5, "small_b");
+    reset_with_input_offered(0.9, "small_a");
     finish_quietly();
+  endtask
+
+  // Core reset falling at a point of the clk cycle while a beat is offered with itx_ready high.
+  // The monitor fails a beat taken from the third edge on, and the picture then runs again.
+  task automatic reset_with_input_offered(input real phase, input string name);
+    itx_enable = 0;
+    load_case(name);
+    configure();
+    itx_enable = 1;
+    wait (itx_next >= itx_count / 2);
+    do begin
+      @(posedge clk);
+      #(phase * clk_period_ns);
+    end while (itx_ready !== 1'b1 || itx_valid !== 1'b1);
+    rst_n = 1'b0;
+    wait (reset_edges >= 3);
+    @(negedge clk);
+    itx_drop = 1;
+    itx_enable = 0;
+    wait_clk(4);
+    $display("core reset %0.1f ns after a clk edge: %0d beats of %s taken at the two edges after rst_n fell",
+             phase * clk_period_ns, reset_lost, name);
+    load_case(name);
+    itx_drop = 0;
+    settle();
+    rst_n = 1'b1;
+    wait_ring(4);
+    check_reset_registers(0);
+    configure();
+    power_on();
+    itx_enable = 1;
+    wait_picture_done($sformatf("%s after a core reset", name));
   endtask
 
   // Edge beats and line-buffer writes at every offset from the work they meet. Each descriptor
