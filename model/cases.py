@@ -69,6 +69,12 @@ def corner(name, seed):
     return stream.random_stream(name, seed, 32, 64, 40, {32: 0.9, 16: 0.7}, 0.5)
 
 
+# Single-CTU pictures for runs of many pictures back to back. Pairs differ, so the bench can
+# tell a beat of one picture from the beat at the same place in the next.
+def tiny(name, seed, ctu_size, width, height):
+    return stream.random_stream(name, seed, ctu_size, width, height, {16: 0.75}, 0.3)
+
+
 CASES = {
     "workload": workload,
     "modes": modes,
@@ -83,6 +89,14 @@ CASES = {
     "column": column,
     "corner_a": lambda: corner("corner_a", 0x510e),
     "corner_b": lambda: corner("corner_b", 0x510f),
+    "tiny16_a": lambda: tiny("tiny16_a", 0x5111, 64, 16, 16),
+    "tiny16_b": lambda: tiny("tiny16_b", 0x5112, 64, 16, 16),
+    "tiny8_a": lambda: tiny("tiny8_a", 0x5113, 32, 8, 8),
+    "tiny8_b": lambda: tiny("tiny8_b", 0x5114, 32, 8, 8),
+    "tiny8x16_a": lambda: tiny("tiny8x16_a", 0x5115, 128, 8, 16),
+    "tiny8x16_b": lambda: tiny("tiny8x16_b", 0x5116, 128, 8, 16),
+    "tiny16x8_a": lambda: tiny("tiny16x8_a", 0x5117, 32, 16, 8),
+    "tiny16x8_b": lambda: tiny("tiny16x8_b", 0x5118, 32, 16, 8),
 }
 
 
