@@ -70,7 +70,8 @@
       "+test=backpressure",
       "+test=line",
       "+test=dependency",
-      "+test=offsets"
+      "+test=offsets",
+      "+test=order"
     ]
   },
   "spec": "doc/spec.rst",

@@ -9,6 +9,7 @@ module ipr_tb;
   localparam int LAST_BEAT_HOLD = 400;
   localparam int ALTERNATION_CYCLES = 100;
   localparam int QUIET_CYCLES = 30;
+  localparam int MAX_SERIES = 64;
 
   // ports
   logic          clk;
@@ -105,6 +106,19 @@ module ipr_tb;
   int            expected_received;
   int            lf_last_cycle;
   real           lf_last_ns;
+
+  // series of pictures sent back to back, two cases in turn
+  bit            series_active;
+  int            series_pictures;
+  int            series_first [0:MAX_SERIES-1];
+  string         series_names [0:1];
+  int            series_outputs [0:1];
+  logic [127:0]  series_expected [bit [28:0]];
+  bit            series_seen [bit [27:0]];
+  int            series_output;
+  int            series_received;
+  int            series_first_out [0:MAX_SERIES-1];
+  int            series_last_out [0:MAX_SERIES-1];
 
   // lf_ready pattern
   int            lf_mode;
@@ -282,10 +296,82 @@ module ipr_tb;
     load_itx(name);
   endtask
 
+  // Pictures of two cases in turn, as one input stream with no gap between pictures
+  task automatic load_series(string first, string second, int pictures);
+    int beats;
+    int outputs;
+    int offset;
+    int total;
+    int shape [0:2];
+    string name;
+    string path;
+    if (pictures < 2 || pictures > MAX_SERIES)
+      fatal($sformatf("series of %0d pictures", pictures));
+    series_names[0] = first;
+    series_names[1] = second;
+    series_expected.delete();
+    for (int slot = 0; slot < 2; slot++) begin
+      load_expected(series_names[slot]);
+      series_outputs[slot] = expected_count;
+      for (int i = 0; i < expected_count; i++)
+        series_expected[{1'(slot), beat_key(expected_beats[i])}] = expected_beats[i];
+    end
+    for (int i = 0; i < MAX_LINES; i++) begin
+      itx_beats[i] = '1;
+      itx_accept_cycle[i] = -1;
+      itx_offer_cycle[i] = -1;
+      itx_ready_after[i] = 0;
+    end
+    offset = 0;
+    total = 0;
+    for (int picture = 0; picture < pictures; picture++) begin
+      name = series_names[picture % 2];
+      read_meta(name, beats, outputs);
+      if (picture == 0) begin
+        shape[0] = case_ctu_code;
+        shape[1] = case_width;
+        shape[2] = case_height;
+      end else if (shape[0] != case_ctu_code || shape[1] != case_width || shape[2] != case_height) begin
+        fatal($sformatf("%s and %s differ in CTU size or picture size", first, second));
+      end
+      if (offset + beats > MAX_LINES)
+        fatal($sformatf("series of %0d pictures holds over %0d input beats", pictures, MAX_LINES));
+      path = case_path(name, "itx.hex");
+      if (!readable(path))
+        fatal($sformatf("cannot read %s", path));
+      $readmemh(path, itx_beats, offset, offset + beats - 1);
+      if (itx_beats[offset + beats - 1] === '1 || !is_descriptor(itx_beats[offset]))
+        fatal($sformatf("%s does not hold the %0d beats of meta.hex", path, beats));
+      series_first[picture] = offset;
+      offset += beats;
+      total += outputs;
+    end
+    itx_case = $sformatf("%s and %s", first, second);
+    itx_first_accept = -1;
+    itx_last_accept = -1;
+    itx_next = 0;
+    itx_swept = -1;
+    itx_count = offset;
+    expected_case = itx_case;
+    expected_count = total;
+    expected_received = 0;
+    series_pictures = pictures;
+    series_output = 0;
+    series_received = 0;
+    series_seen.delete();
+    series_active = 1;
+    $display("series: %0d pictures of %s in turn, %0d input beats, %0d output beats", pictures, itx_case,
+             itx_count, expected_count);
+  endtask
+
   // lf checker
   function automatic void take_beat(logic [127:0] beat, int at_cycle);
     logic [27:0] key;
     int index;
+    if (series_active) begin
+      take_series_beat(beat, at_cycle);
+      return;
+    end
     key = beat_key(beat);
     if (!expected_index.exists(key)) begin
       fail($sformatf("lf beat outside %s: %s", expected_case, beat_text(beat)));
@@ -310,9 +396,71 @@ module ipr_tb;
                      beat, beat_text(beat)));
   endfunction
 
+  // In a series a beat belongs to the picture whose beats are leaving. A beat that matches
+  // the next picture instead ends the run, since every later beat would count against the
+  // wrong picture.
+  function automatic void take_series_beat(logic [127:0] beat, int at_cycle);
+    logic [27:0] key;
+    bit slot;
+    bit [28:0] own;
+    bit [28:0] next;
+    key = beat_key(beat);
+    slot = 1'(series_output % 2);
+    own = {slot, key};
+    next = {~slot, key};
+    if (series_output >= series_pictures) begin
+      fail($sformatf("lf beat after the last picture of the series: %s", beat_text(beat)));
+      return;
+    end
+    if (!series_seen.exists(key) && series_expected.exists(own) && series_expected[own] === beat) begin
+      if (itx_next <= series_first[series_output])
+        fail($sformatf("lf beat of picture %0d before any of its input beats was taken: %s",
+                       series_output, beat_text(beat)));
+      if (series_received == 0)
+        series_first_out[series_output] = at_cycle;
+      series_last_out[series_output] = at_cycle;
+      series_seen[key] = 1;
+      series_received++;
+      expected_received++;
+      lf_last_cycle = at_cycle;
+      lf_last_ns = $realtime + clk_period_ns / 2.0;
+      last_progress_cycle = at_cycle;
+      if (series_received == series_outputs[slot]) begin
+        series_output++;
+        series_received = 0;
+        series_seen.delete();
+      end
+      return;
+    end
+    if (series_output + 1 < series_pictures && series_expected.exists(next) && series_expected[next] === beat) begin
+      fail($sformatf("lf beat of picture %0d (%s) left with %0d of %0d beats of picture %0d (%s) still to come: %s",
+                     series_output + 1, series_names[~slot], series_outputs[slot] - series_received,
+                     series_outputs[slot], series_output, series_names[slot], beat_text(beat)));
+      report_missing();
+      $display("BENCH FAIL %0d errors in %s", errors, test_name);
+      $finish;
+    end else if (series_seen.exists(key)) begin
+      fail($sformatf("lf beat repeated in picture %0d (%s): %s", series_output, series_names[slot], beat_text(beat)));
+    end else if (!series_expected.exists(own)) begin
+      fail($sformatf("lf beat outside picture %0d (%s): %s", series_output, series_names[slot], beat_text(beat)));
+    end else begin
+      fail($sformatf("lf beat of picture %0d (%s) differs\n  expected %032h %s\n  received %032h %s",
+                     series_output, series_names[slot], series_expected[own], beat_text(series_expected[own]),
+                     beat, beat_text(beat)));
+    end
+  endfunction
+
   function automatic void report_missing();
     int shown;
     shown = 0;
+    if (series_active) begin
+      foreach (series_expected[key])
+        if (key[28] == 1'(series_output % 2) && !series_seen.exists(key[27:0]) && shown < 5) begin
+          $display("  missing in picture %0d: %s", series_output, beat_text(series_expected[key]));
+          shown++;
+        end
+      return;
+    end
     for (int i = 0; i < expected_count && shown < 5; i++)
       if (!expected_seen[i]) begin
         $display("  missing %s", beat_text(expected_beats[i]));
@@ -321,10 +469,19 @@ module ipr_tb;
   endfunction
 
   // Low stretches of up to 600 cycles, high stretches and random toggling, in random turns
-  // (mode 1), or low but for single cycles that the run asks for (mode 2)
+  // (mode 1), low but for single cycles that the run asks for (mode 2), or low for 100 to 600
+  // cycles and high for 10 to 100 in turn (mode 3)
   function automatic logic choose_lf_ready();
     if (lf_mode == 0)
       return 1'b1;
+    if (lf_mode == 3) begin
+      if (lf_phase_left == 0) begin
+        lf_phase = lf_phase == 1 ? 0 : 1;
+        lf_phase_left = lf_phase == 1 ? $urandom_range(100, 10) : $urandom_range(600, 100);
+      end
+      lf_phase_left--;
+      return 1'(lf_phase);
+    end
     if (lf_mode == 2) begin
       if (lf_pulses == 0)
         return 1'b0;
@@ -779,6 +936,10 @@ module ipr_tb;
   // reset, and must wait for POWER=1.
   task automatic bring_up(string name);
     load_case(name);
+    start_up();
+  endtask
+
+  task automatic start_up();
     wait (reset_has_acted);
     itx_enable = 1;
     wait_ring(6);
@@ -1492,6 +1653,48 @@ module ipr_tb;
     finish_quietly();
   endtask
 
+  // Mean cycles that a picture's first descriptor waits at the port, from the output's last
+  // beat of one picture to its first of the next, and from first beat to first beat
+  task automatic report_boundaries();
+    int waited;
+    int gap;
+    int pictures;
+    waited = 0;
+    gap = 0;
+    pictures = series_pictures - 1;
+    for (int picture = 1; picture < series_pictures; picture++) begin
+      waited += itx_accept_cycle[series_first[picture]] - itx_accept_cycle[series_first[picture] - 1] - 1;
+      gap += series_first_out[picture] - series_last_out[picture - 1];
+    end
+    $display("FIGURE picture_port_wait_cycles %0.1f", real'(waited) / real'(pictures));
+    $display("FIGURE picture_output_gap_cycles %0.1f", real'(gap) / real'(pictures));
+    $display("FIGURE picture_period_cycles %0.1f",
+             real'(series_first_out[series_pictures - 1] - series_first_out[0]) / real'(pictures));
+  endtask
+
+  // Single-CTU pictures back to back at full rate, first with lf_ready high to measure the
+  // boundaries, then while lf_ready is low for 100 to 600 cycles at a time, at four shapes
+  task automatic run_order();
+    string pairs [4][2];
+    int pictures [4];
+    pairs = '{'{"tiny16_a", "tiny16_b"}, '{"tiny8_a", "tiny8_b"}, '{"tiny8x16_a", "tiny8x16_b"},
+              '{"tiny16x8_a", "tiny16x8_b"}};
+    pictures = '{12, 12, 8, 8};
+    load_series(pairs[0][0], pairs[0][1], pictures[0]);
+    start_up();
+    wait_picture_done($sformatf("series of %s with lf_ready high", itx_case));
+    report_boundaries();
+    lf_mode = 3;
+    for (int shape = 0; shape < 4; shape++) begin
+      itx_enable = 0;
+      load_series(pairs[shape][0], pairs[shape][1], pictures[shape]);
+      configure();
+      itx_enable = 1;
+      wait_picture_done($sformatf("series of %s", itx_case));
+    end
+    finish_quietly();
+  endtask
+
   // watchdog
   task automatic watchdog();
     #(real'(watchdog_cycles) * clk_period_ns);
@@ -1544,6 +1747,10 @@ module ipr_tb;
     lf_phase_left = 0;
     lf_hold_check = 0;
     lf_previous_data = '0;
+    series_active = 0;
+    series_pictures = 0;
+    series_output = 0;
+    series_received = 0;
     ring_reply_count = 0;
     ring_collected = 0;
     ring_cycle = 0;
@@ -1582,6 +1789,7 @@ module ipr_tb;
       "line":         watchdog_cycles = 200000;
       "dependency":   watchdog_cycles = 60000;
       "offsets":      watchdog_cycles = 60000;
+      "order":        watchdog_cycles = 60000;
       default:        fatal($sformatf("unknown test %s", test_name));
     endcase
     $display("test %s, clk period %0.3f ns, ring_clk period 5.000 ns", test_name, clk_period_ns);
@@ -1605,6 +1813,7 @@ module ipr_tb;
       "line":         run_pictures('{"line32", "line64", "line128"});
       "dependency":   run_pictures('{"column", "corner_a", "corner_b", "queue"});
       "offsets":      run_offsets();
+      "order":        run_order();
       default:        fatal($sformatf("unknown test %s", test_name));
     endcase
   end
