@@ -6,7 +6,9 @@
 // every entry in use when the CTU started. In the cycle the broadcast register
 // holds the last beat of entry e, the entry is freed and bit e leaves every mask
 // held here, so a pipe that clears its own copies one register later never
-// misses a release.
+// misses a release. A picture's first descriptor is held at the input until
+// every beat of the previous picture has left the pipes and the merge register,
+// because an output beat does not carry its picture.
 module ipr_dispatch (
   input  logic         clk,
   input  logic         rst_n,
@@ -22,7 +24,9 @@ module ipr_dispatch (
   output logic [127:0] tu_data,
   input  logic [5:0]   tu_ready,
   input  logic         broadcast_valid,
-  input  logic [126:0] broadcast_data
+  input  logic [126:0] broadcast_data,
+  input  logic [5:0]   pipe_idle,
+  input  logic         merge_empty
 );
 
   // The stage registers keep a descriptor as in_data[126:84], which is also its
@@ -35,6 +39,7 @@ module ipr_dispatch (
   logic [12:0]  width_last;
   logic [7:0]   last_column_q;
   logic         stall;
+  logic         picture_drained_q;
 
   // input stage
   logic [7:0]   residual_count_q;
@@ -176,9 +181,22 @@ module ipr_dispatch (
     last_column_q <= ctu_index(width_last, cfg_ctu_size);
   end
 
+  // Picture boundary. While the matrix and the TU bus are empty no old TU can
+  // reach a pipe, so an idle flag that lags by a cycle is still current. A beat
+  // granted by the merge keeps its pipe busy until it sits in the merge
+  // register. Old beats left in the output skid buffer go out first, because it
+  // is first-in first-out.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      picture_drained_q <= 1'b0;
+    end else begin
+      picture_drained_q <= matrix_empty & ~|tu_valid & (&pipe_idle) & merge_empty;
+    end
+  end
+
   // input handshake and residual count
   assign expect_residual = |residual_count_q;
-  assign in_ready        = p1_open;
+  assign in_ready        = p1_open & (picture_open | picture_drained_q);
   assign take            = in_valid & in_ready;
   assign take_descriptor = take & ~expect_residual;
   assign take_residual   = take & expect_residual;

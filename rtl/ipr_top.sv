@@ -218,7 +218,9 @@ module ipr_top (
     .tu_data            (tu_data),
     .tu_ready           (pipe_tu_ready),
     .broadcast_valid    (broadcast_valid),
-    .broadcast_data     (broadcast_data)
+    .broadcast_data     (broadcast_data),
+    .pipe_idle          (pipe_idle),
+    .merge_empty        (merge_empty)
   );
 
   // edge crossbar
