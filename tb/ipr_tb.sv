@@ -896,9 +896,149 @@ module ipr_tb;
     finish_quietly();
   endtask
 
+  // Ring reset against a claimed off request, with the pipes ON and idle. ring_rst_n falls
+  // phase ns after the ring edge that comes edges_before edges ahead of the edge that registers
+  // the request (0 puts the fall after that edge), and is held for ten ring cycles. A request
+  // answered done must take the pipes OFF, and an unclaimed one must change nothing.
+  task automatic ring_reset_near_write(input int edges_before, input real phase);
+    logic [39:0] request;
+    logic [1:0] reply_status;
+    logic [23:0] data;
+    logic [23:0] status;
+    string when;
+    request = ring_frame(1'b1, 4'd0, RING_REQUEST, 1'b1, REG_POWER, 24'h0);
+    repeat (4)
+      ring_requests.push_back(40'd0);
+    ring_requests.push_back(request);
+
+    // The request goes onto ring_in 20 ns after the first filler and is registered 2.5 ns later.
+    @(ring_request_sent);
+    fork
+      begin
+        #(22.5 - 5.0 * real'(edges_before) + phase);
+        ring_rst_n = 1'b0;
+        #50.0;
+        ring_rst_n = 1'b1;
+      end
+      ring_collect(request, reply_status, data);
+    join
+    wait_ring(4);
+
+    when = $sformatf("after POWER=0 answered with status %0d, ring_rst_n falling %0.1f ns after the edge %0d before its claim",
+                     reply_status, phase, edges_before);
+    $display("ring reset %0.1f ns after the edge %0d before an off request: status %0d", phase, edges_before, reply_status);
+    if (reply_status == RING_DONE) begin
+      wait_off(200, when);
+      power_on();
+    end else if (reply_status == RING_UNCLAIMED) begin
+      for (int poll = 0; poll < 20; poll++) begin
+        ring_read(REG_STATUS, status);
+        if (status[3:0] != {2'b00, POWER_ON})
+          fatal($sformatf("STATUS 0x%06h %s, expected ON and nothing pending", status, when));
+      end
+    end else begin
+      fail($sformatf("POWER=0 near a ring reset answered with status %0d", reply_status));
+    end
+  endtask
+
+  // Both resets together after a POWER=1 write has completed, with the pipes ON. The
+  // reset clears the core and nothing may come back after it, so the pipes stay OFF.
+  task automatic both_resets_after_write(input bit core_first);
+    logic [23:0] status;
+    string when;
+    when = $sformatf("after both resets, %0s released first", core_first ? "rst_n" : "ring_rst_n");
+    wait_ring(2);
+    #1.1;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    wait_ring(10);
+    #1.1;
+    if (core_first)
+      rst_n = 1'b1;
+    else
+      ring_rst_n = 1'b1;
+    wait_ring(3);
+    #1.1;
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    wait_ring(4);
+    for (int poll = 0; poll < 20; poll++) begin
+      ring_read(REG_STATUS, status);
+      if (!status[2])
+        break;
+      if (poll == 19)
+        fatal($sformatf("STATUS bit 2 stays set %s", when));
+    end
+    for (int poll = 0; poll < 20; poll++) begin
+      ring_read(REG_STATUS, status);
+      if (status[3:0] != {2'b00, POWER_OFF})
+        fatal($sformatf("STATUS 0x%06h %s, expected OFF and nothing pending", status, when));
+    end
+    ring_expect(REG_POWER, 24'h0, when);
+  endtask
+
+  // Core reset against a POWER=1 write registered delay ns after rst_n falls, with the pipes
+  // OFF. rst_n is held for ten ring cycles. A write answered done must bring the pipes ON after
+  // the reset, and one answered retry must change nothing.
+  task automatic core_reset_near_write(input real delay);
+    logic [39:0] request;
+    logic [1:0] reply_status;
+    logic [23:0] data;
+    logic [23:0] status;
+    string when;
+    request = ring_frame(1'b1, 4'd0, RING_REQUEST, 1'b1, REG_POWER, 24'h1);
+    repeat (8)
+      ring_requests.push_back(40'd0);
+    ring_requests.push_back(request);
+
+    // The request goes onto ring_in 40 ns after the first filler and is registered 2.5 ns later.
+    @(ring_request_sent);
+    fork
+      begin
+        #(42.5 - delay);
+        rst_n = 1'b0;
+        #50.0;
+        rst_n = 1'b1;
+      end
+      ring_collect(request, reply_status, data);
+    join
+    for (int poll = 0; poll < 20; poll++) begin
+      ring_read(REG_STATUS, status);
+      if (!status[2])
+        break;
+      if (poll == 19)
+        fatal("STATUS bit 2 stays set after core reset release");
+    end
+
+    when = $sformatf("after POWER=1 answered with status %0d, registered %0.1f ns after rst_n fell",
+                     reply_status, delay);
+    $display("POWER=1 registered %0.1f ns into a core reset: status %0d", delay, reply_status);
+    if (reply_status == RING_DONE) begin
+      pipes_known_off = 0;
+      drain_known = 0;
+      power_on_cycle = cycle;
+      wait_power(POWER_OFF, POWER_ON, 100, when);
+      wait_write_acknowledged(0);
+      ring_expect(REG_POWER, 24'h1, when);
+      core_write(REG_POWER, 24'h0);
+      wait_off(200, $sformatf("after POWER=0 following the write %0.1f ns into a core reset", delay));
+      wait_write_acknowledged(0);
+    end else if (reply_status == RING_RETRY) begin
+      for (int poll = 0; poll < 20; poll++) begin
+        ring_read(REG_STATUS, status);
+        if (status[3:0] != {2'b00, POWER_OFF})
+          fatal($sformatf("STATUS 0x%06h %s, expected OFF and nothing pending", status, when));
+      end
+      ring_expect(REG_POWER, 24'h0, when);
+    end else begin
+      fail($sformatf("POWER=1 during a core reset answered with status %0d", reply_status));
+    end
+  endtask
+
   // Core reset in the middle of small_a, then small_b from the first cycle after it, then a
   // second core reset inside the loop picture and the loop picture again
   task automatic run_reset_core();
+    real write_delays [0:8] = '{5.2, 7.2, 8.7, 10.2, 11.7, 13.2, 15.2, 20.2, 30.2};
     logic [23:0] status;
     logic [1:0] reply_status;
     logic [23:0] data;
@@ -1005,6 +1145,13 @@ module ipr_tb;
     configure();
     power_on();
     wait_picture_done("loop after a second core reset");
+
+    // POWER=1 writes at a range of delays into a core reset, the pipes OFF
+    core_write(REG_POWER, 24'h0);
+    wait_off(200, "after POWER=0 following the loop picture");
+    wait_write_acknowledged(0);
+    foreach (write_delays[i])
+      core_reset_near_write(write_delays[i]);
     finish_quietly();
   endtask
 
@@ -1114,6 +1261,19 @@ module ipr_tb;
       if (status[3])
         fail($sformatf("STATUS 0x%06h after a one-cycle ring reset, expected no write pending", status));
     end
+
+    // off requests around a ten-cycle ring reset, at two phases of the fall
+    for (int edges_before = 0; edges_before <= 4; edges_before++) begin
+      ring_reset_near_write(edges_before, 1.1);
+      ring_reset_near_write(edges_before, 3.9);
+    end
+
+    // Two rounds with one more POWER=1 in the second, so that one round finds the
+    // request toggle set.
+    both_resets_after_write(1'b0);
+    power_on();
+    core_write_checked(REG_POWER, 24'h1);
+    both_resets_after_write(1'b1);
     finish_quietly();
   endtask
 
