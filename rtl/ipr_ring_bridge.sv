@@ -1,9 +1,11 @@
 // Crossing between the ring node and the core. A core-register write is
 // handed over by a request toggle with its select and data held stable until
-// the core's acknowledge toggle comes back. The core reloads its last-seen
-// toggle while either side is in reset, so a reset of one side neither loses
-// nor replays a write. The reset states and the Gray-coded power state cross
-// as levels.
+// the core's acknowledge toggle comes back. A reset of one side leaves the
+// toggles alone, so a claimed write always completes: a toggle that reaches
+// the core during its reset is held and loaded in the first cycle after it.
+// Only while both sides are in reset is the toggle cleared and the core's
+// last-seen toggle reloaded. The reset states and the Gray-coded power state
+// cross as levels.
 module ipr_ring_bridge (
   input  logic        ring_clk,
   input  logic        ring_reset_n,
@@ -39,7 +41,7 @@ module ipr_ring_bridge (
 
   // ring side: request toggle and held write
   always_ff @(posedge ring_clk) begin
-    if (!ring_reset_n) begin
+    if (!ring_reset_n && core_in_reset) begin
       request_toggle_q <= 1'b0;
     end else if (write_request) begin
       request_toggle_q <= ~request_toggle_q;
@@ -65,10 +67,12 @@ module ipr_ring_bridge (
     acknowledge_seen_q <= acknowledge_sync;
   end
 
-  // Only a write claimed since the last reset of either side updates the
-  // ring copies, because a reload also moves the acknowledge toggle.
+  // Only a write claimed since the last ring reset updates the ring copies. A
+  // write held over a core reset stays outstanding. Its acknowledge leaves the
+  // core a cycle after the reset does, so it never arrives here before the
+  // ring has seen the core leave reset, and the node's clear cannot mask it.
   always_ff @(posedge ring_clk) begin
-    if (!ring_reset_n || core_in_reset) begin
+    if (!ring_reset_n) begin
       outstanding_q <= 1'b0;
     end else if (write_request) begin
       outstanding_q <= 1'b1;
@@ -117,19 +121,23 @@ module ipr_ring_bridge (
     .data_out (ring_reset_sync)
   );
 
-  // The reload is held two cycles past the ring reset so that the toggle
+  // The reload is held two cycles past the ring reset so that a toggle
   // cleared at its last edge is absorbed, whichever synchronizer is faster.
   always_ff @(posedge clk) begin
     ring_reset_hold_q <= {ring_reset_hold_q[0], ~ring_reset_sync};
   end
 
-  assign reload = ~core_reset_n | ~ring_reset_sync | (|ring_reset_hold_q);
+  assign reload = ~core_reset_n & (~ring_reset_sync | (|ring_reset_hold_q));
 
+  // In a core reset alone the last-seen toggle stands still, so a write that
+  // arrives meanwhile is loaded once the reset is released.
   always_ff @(posedge clk) begin
-    request_seen_q <= request_sync;
+    if (core_reset_n || reload) begin
+      request_seen_q <= request_sync;
+    end
   end
 
-  assign core_write = ~reload & (request_sync != request_seen_q);
+  assign core_write = core_reset_n & (request_sync != request_seen_q);
   assign core_write_select = held_select_q;
   assign core_write_data = held_data_q;
 
