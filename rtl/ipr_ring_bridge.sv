@@ -67,17 +67,17 @@ module ipr_ring_bridge (
     acknowledge_seen_q <= acknowledge_sync;
   end
 
-  // Only a write claimed since the last ring reset updates the ring copies. A
-  // write held over a core reset stays outstanding. Its acknowledge leaves the
-  // core a cycle after the reset does, so it never arrives here before the
-  // ring has seen the core leave reset, and the node's clear cannot mask it.
+  // Only a write claimed since the last ring reset updates the ring copies.
+  // The flag can stay set after the acknowledge, because the next one belongs
+  // to the next claim. The acknowledge of a write held over a core reset
+  // leaves the core a cycle after the reset does, so it never arrives here
+  // before the ring has seen the core leave reset, and the node's clear
+  // cannot mask it.
   always_ff @(posedge ring_clk) begin
     if (!ring_reset_n) begin
       outstanding_q <= 1'b0;
     end else if (write_request) begin
       outstanding_q <= 1'b1;
-    end else if (acknowledge_sync != acknowledge_seen_q) begin
-      outstanding_q <= 1'b0;
     end
   end
 
