@@ -82,8 +82,7 @@
       "+test=backpressure",
       "+test=line",
       "+test=dependency",
-      "+test=offsets",
-      "+test=order"
+      "+test=offsets"
     ]
   },
   "spec": "doc/spec.rst",

@@ -70,8 +70,7 @@
       "+test=backpressure",
       "+test=line",
       "+test=dependency",
-      "+test=offsets",
-      "+test=order"
+      "+test=offsets"
     ]
   },
   "spec": "doc/spec.rst",

@@ -181,7 +181,10 @@ core before the core leaves its own reset. With only eight ``clk`` cycles the ri
 write toggle reaches the power state in the netlist, which the RTL simulation does not show (the
 power sequence run on the final netlist of ``top-be-18``, recorded in *Power sequence on the top's
 netlist*). A reset of either side alone later should be held for the same eight ``ring_clk``
-cycles.
+cycles. Resets of both sides that overlap later restart the write handshake as at power-up, so
+they should be asserted and released as at power-up. A core write answered with status 1 and still
+held for a core reset is then dropped, and an overlap of under about four ``ring_clk`` cycles can
+apply the last write again.
 
 Power-off and restore
 ---------------------

@@ -87,8 +87,9 @@ Bits        Field
 127:109     zero
 =========== ========================================================================
 
-The order of beats at the output is free. Beats of one TU leave in residual-beat order, but beats
-of different TUs, from different pipes, interleave. The loop filter places each beat by its position.
+Every beat of a picture leaves before the first beat of the next picture. Inside a picture the order
+is free. Beats of one TU leave in residual-beat order, but beats of different TUs, from different
+pipes, interleave, and the loop filter places each beat by its position.
 
 Flow control at the ports
 -------------------------
@@ -167,9 +168,11 @@ The core-domain registers reset to 0 with ``rst_n``. The ring keeps a copy of ea
 which is updated when the core acknowledges the write, cleared while the core is in reset, and
 cleared by ``ring_rst_n``. After a ring reset alone a read of a core register therefore returns 0
 until it is written again, although the core still holds its value. A claimed write is loaded into
-the core register within three ``clk`` edges of the toggle reaching the core. ``STATUS`` bit 3 reads
-1 in frames registered at the first three ``ring_clk`` edges after the claim and 0 from the fourth,
-from which a read returns the new value.
+the core register within three ``clk`` edges of the toggle reaching the core, or, if the core is in
+reset then, in the first cycle after its reset. ``STATUS`` bit 3 reads 1 in frames registered at the
+first three ``ring_clk`` edges after the claim and 0 from the fourth, from which a read returns the
+new value. A write held over a core reset keeps bit 3 set until about three ``ring_clk`` cycles
+after the reset ends.
 
 The power state in ``STATUS`` is Gray-coded: ``ON`` 0, ``DRAIN`` 1, ``OFF`` 3, ``RESTORE`` 2.
 ``CTU_SIZE``, ``PIC_WIDTH`` and ``PIC_HEIGHT`` must be written while the pipes are ``OFF`` or no
@@ -214,7 +217,9 @@ Reset                   Effect
                         pipes. TUs in flight are lost, and so are beats accepted at the first
                         two ``clk`` edges after ``rst_n`` falls, before ``itx_ready`` is low.
                         The ring keeps running and answers ``STATUS`` with bit 2 set. Core
-                        writes that arrive meanwhile get status 2.
+                        writes that arrive once bit 2 is set get status 2. A core write
+                        claimed before, while the reset crosses into the ring, gets status 1
+                        and is loaded in the first cycle after the reset.
 ``ring_rst_n``          Clears the ring node's claim logic and its copies of the core
                         registers. Frames keep passing (see above). Core traffic, the power
                         state and the core registers are untouched, and a core write in flight
@@ -247,11 +252,15 @@ Two edge beats for one horizon word                     Applied in broadcast ord
 A broadcast last beat while its consumer's descriptor   The consumer's wait-mask bit is cleared in
 is in flight                                            the dispatcher, on the TU bus and in the
                                                         pipe queue alike, so the consumer starts.
-A ring write meets a core reset                         Status 2 (retry), no effect. A write
-                                                        already handed over when ``rst_n`` asserts
-                                                        is lost with the rest of the core state.
+A ring write meets a core reset                         Status 2 (retry), no effect, once
+                                                        ``STATUS`` bit 2 is set. A write claimed
+                                                        before is loaded by the core, before its
+                                                        reset acts (and then cleared with the
+                                                        registers) or in the first cycle after it.
 A ring write while the previous one is pending          Status 2 (retry), no effect.
-Output beats of different TUs                           Order is free; each carries its position.
+Output beats of different TUs                           Free within a picture, since each carries
+                                                        its position. Every beat of a picture leaves
+                                                        before the next picture's first.
 ``itx`` beat in the cycle the power state leaves        Taken only if ``itx_ready`` was high at that
 ``ON`` for ``DRAIN``                                    edge. If no picture was open, that beat
                                                         opens one, ``itx_ready`` is low for the next

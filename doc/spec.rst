@@ -54,6 +54,12 @@ Reconstructed samples leave each pipe as beats of eight samples with position. T
 the spine takes a beat from each pipe in turn and sends it to the loop filter through the output skid
 buffer.
 
+A beat carries no picture, so every beat of a picture must leave before the next picture's first.
+The dispatcher therefore holds a picture's first descriptor at its input until the matrix and the TU
+bus are empty, every pipe reports idle and the merge register is empty. A pipe stays busy until the
+merge has taken its last beat, and the output skid buffer keeps its order, so the old beats still
+there leave first. The hold costs about 14 cycles at each picture boundary.
+
 Input stage
 ~~~~~~~~~~~
 
@@ -460,9 +466,11 @@ ring_clk   ring_clk   5.0 ns (10 ns in shift) ring node
 
 Every flip-flop has a synchronous reset or none. ``rst_n`` and ``ring_rst_n`` each pass through a
 two-stage synchronizer (``ipr_sync``), and each domain's reset state is synchronized into the other.
-A core-register write crosses by a toggle handshake with the data held stable. After either side
-leaves reset the receiver reloads its last-seen toggle from the synchronized toggle, so a reset of
-one side neither loses nor replays a write. The power state crosses as a Gray-coded level.
+A core-register write crosses by a toggle handshake with the data held stable. A reset of one side
+leaves both toggles alone, so a reset of one side neither loses nor replays a write. A toggle that
+reaches the core during its reset is held there and loaded in the first cycle after the reset. Only
+while both sides are in reset is the request toggle cleared and the core's last-seen toggle reloaded
+from it, which starts the handshake at power-up. The power state crosses as a Gray-coded level.
 
 ========== ==================================================== ==========================
 Mode       Case analysis                                        Clocks

@@ -57,7 +57,7 @@ reason = "write request toggle into the core and its acknowledge toggle back to 
 [[crossing]]
 scheme = "synchroniser"
 from = ["core_reset_n", "ring_reset_n"]
-reason = "each side's synchronized reset state crosses to the other side as a level through a two-stage ipr_sync, and is used there as status and to reload the last-seen toggle"
+reason = "each side's synchronized reset state crosses to the other side as a level through a two-stage ipr_sync, and is used there as status and, while both sides are in reset, to clear the request toggle and reload the last-seen toggle"
 
 [[crossing]]
 scheme = "synchroniser"

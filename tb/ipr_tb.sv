@@ -1846,7 +1846,6 @@ module ipr_tb;
       itx_enable = 1;
       wait_picture_done(names[i]);
     end
-    finish_quietly();
   endtask
 
   // Mean cycles that a picture's first descriptor waits at the port, from the output's last
@@ -1868,27 +1867,30 @@ module ipr_tb;
              real'(series_first_out[series_pictures - 1] - series_first_out[0]) / real'(pictures));
   endtask
 
+  task automatic send_series(string first, string second, int pictures);
+    itx_enable = 0;
+    load_series(first, second, pictures);
+    configure();
+    itx_enable = 1;
+    wait_picture_done($sformatf("series of %s", itx_case));
+  endtask
+
   // Single-CTU pictures back to back at full rate, first with lf_ready high to measure the
-  // boundaries, then while lf_ready is low for 100 to 600 cycles at a time, at four shapes
+  // boundaries, then while lf_ready is low for 100 to 600 cycles at a time, at four shapes.
+  // The pipes are ON and no picture is in flight.
   task automatic run_order();
     string pairs [4][2];
     int pictures [4];
     pairs = '{'{"tiny16_a", "tiny16_b"}, '{"tiny8_a", "tiny8_b"}, '{"tiny8x16_a", "tiny8x16_b"},
               '{"tiny16x8_a", "tiny16x8_b"}};
     pictures = '{12, 12, 8, 8};
-    load_series(pairs[0][0], pairs[0][1], pictures[0]);
-    start_up();
-    wait_picture_done($sformatf("series of %s with lf_ready high", itx_case));
+    lf_mode = 0;
+    send_series(pairs[0][0], pairs[0][1], pictures[0]);
     report_boundaries();
     lf_mode = 3;
-    for (int shape = 0; shape < 4; shape++) begin
-      itx_enable = 0;
-      load_series(pairs[shape][0], pairs[shape][1], pictures[shape]);
-      configure();
-      itx_enable = 1;
-      wait_picture_done($sformatf("series of %s", itx_case));
-    end
-    finish_quietly();
+    for (int shape = 0; shape < 4; shape++)
+      send_series(pairs[shape][0], pairs[shape][1], pictures[shape]);
+    series_active = 0;
   endtask
 
   // watchdog
@@ -1983,9 +1985,8 @@ module ipr_tb;
       "power":        watchdog_cycles = 60000;
       "backpressure": watchdog_cycles = 250000;
       "line":         watchdog_cycles = 200000;
-      "dependency":   watchdog_cycles = 60000;
+      "dependency":   watchdog_cycles = 120000;
       "offsets":      watchdog_cycles = 60000;
-      "order":        watchdog_cycles = 60000;
       default:        fatal($sformatf("unknown test %s", test_name));
     endcase
     $display("test %s, clk period %0.3f ns, ring_clk period 5.000 ns", test_name, clk_period_ns);
@@ -2006,10 +2007,16 @@ module ipr_tb;
       "reset_ring":   run_reset_ring();
       "power":        run_power();
       "backpressure": run_backpressure();
-      "line":         run_pictures('{"line32", "line64", "line128"});
-      "dependency":   run_pictures('{"column", "corner_a", "corner_b", "queue"});
+      "line": begin
+        run_pictures('{"line32", "line64", "line128"});
+        finish_quietly();
+      end
+      "dependency": begin
+        run_pictures('{"column", "corner_a", "corner_b", "queue"});
+        run_order();
+        finish_quietly();
+      end
       "offsets":      run_offsets();
-      "order":        run_order();
       default:        fatal($sformatf("unknown test %s", test_name));
     endcase
   end
