@@ -143,8 +143,9 @@ runs the reference model's self-tests and line-buffer check, `signoff run --only
 lock,design,bench,mutants,coverage` at both levels (with `faults` at the top), the partition flow to
 global placement (which stops on an unconstrained endpoint, a constraint that matches nothing, an
 illegal macro or an unconnected supply), the partition abstract and the top's synthesis,
-`signoff run --early` at both levels, and the floorplan check with its failing case. It ends with a
-line `N passed, N failed`. CI runs it through `.ci/run`.
+the partition's TU bus margin simulation with its failing case (`make pipe-margin-sim`,
+`pipe-margin-sim-selftest`), `signoff run --early` at both levels, and the floorplan check with its
+failing case. It ends with a line `N passed, N failed`. CI runs it through `.ci/run`.
 
 ## Building
 
@@ -164,6 +165,7 @@ line `N passed, N failed`. CI runs it through `.ci/run`.
 | `make scan-sim-ipr_pipe scan-sim-ipr_top` | scan shift flush of every chain through a level's netlist |
 | `make check-floorplan` | the floorplan and scan check of both placed levels |
 | `make power-sim` | the four-state reset run and the power-off and restore run (Icarus) |
+| `make pipe-margin-sim` | one partition behind a sender with three registers each way on the TU bus, under long output stalls (Icarus); `pipe-margin-sim-selftest` restores the short margin and must lose a beat |
 | `make power-sim-netlist` | the power-off and restore run on the top's final netlist, pipes as stubs (`power-sim-netlist-selftest` opens the clamps) |
 | `make handoff` | the hand-off views in `build/handoff` with their manifest (`HANDOFF_RUN` names the run); `make handoff-readback` compares the Liberty's port arcs with flat timing, `make test-handoff-readback` shows it failing on spoiled views |
 | `make signoff` | both levels to GDS at pinned thread counts, `signoff run` on each, and every own script (the hand-off views with their read-back among them), with a summary in `build/signoff/summary.txt` |
