@@ -1,5 +1,6 @@
 """Test cases for the testbench, written as hex files under tests/cases/."""
 
+import random
 from pathlib import Path
 
 import stream
@@ -69,6 +70,17 @@ def corner(name, seed):
     return stream.random_stream(name, seed, 32, 64, 40, {32: 0.9, 16: 0.7}, 0.5)
 
 
+# CUs of 32 and 16 in DC alone, so that the round-robin pick gives every pipe DC TUs of 16 and 32,
+# whose sums take more than one group of the edge
+def dc():
+    rng = random.Random(0x5119)
+    units = stream.random_layout(rng, 64, 256, 64, {64: 1.0, 32: 0.5, 16: 0.0}, 0.0)
+    tus = stream.transform_units(units)
+    for tu in tus:
+        tu.mode = 1
+    return stream.build("dc", 64, 256, 64, tus, rng)
+
+
 # Single-CTU pictures for runs of many pictures back to back. Pairs differ, so the bench can
 # tell a beat of one picture from the beat at the same place in the next.
 def tiny(name, seed, ctu_size, width, height):
@@ -97,6 +109,7 @@ CASES = {
     "tiny8x16_b": lambda: tiny("tiny8x16_b", 0x5116, 128, 8, 16),
     "tiny16x8_a": lambda: tiny("tiny16x8_a", 0x5117, 32, 16, 8),
     "tiny16x8_b": lambda: tiny("tiny16x8_b", 0x5118, 32, 16, 8),
+    "dc": dc,
 }
 
 

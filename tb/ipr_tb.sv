@@ -1005,6 +1005,11 @@ module ipr_tb;
   task automatic run_modes();
     bring_up("modes");
     wait_picture_done("modes");
+    itx_enable = 0;
+    load_case("dc");
+    configure();
+    itx_enable = 1;
+    wait_picture_done("dc");
     finish_quietly();
   endtask
 
