@@ -349,3 +349,9 @@ items are open:
 * Neither level repeats its layout exactly when it is rebuilt at the same thread counts
   (``runs/release_candidate.rst``), so views built from another run differ in their figures.
 * Scan capture has not been simulated, and no test patterns are delivered.
+* The hand-off views are those of release 1.0 (7727dfd). The RTL has since been mended so that a
+  write answered with status 1 is not lost in a reset of one side, every beat of a picture leaves
+  before the next picture's first, ``itx_ready`` is low from the second ``clk`` edge after ``rst_n``
+  falls, and the partition keeps room for six TU-bus beats after ``tu_ready`` falls. *Siberut-IPR
+  interface* describes the mended behaviour. The views of release 1.0 do not have it, and the
+  mended layouts are not yet signed off (``runs/rtl_repairs.rst``).

@@ -1,9 +1,12 @@
 name,figure,value
-ipr_pipe,bench_cycles,5977
+ipr_pipe,bench_cycles,5976
 ipr_pipe,bench_loop_cycles,6
 ipr_pipe,bench_loop_residual_cycles,37
-ipr_pipe,bench_samples_per_cycle,3.483
-ipr_pipe,bench_workload_end_ns,5676.5
+ipr_pipe,bench_picture_output_gap_cycles,21.2
+ipr_pipe,bench_picture_period_cycles,165.4
+ipr_pipe,bench_picture_port_wait_cycles,0
+ipr_pipe,bench_samples_per_cycle,3.484
+ipr_pipe,bench_workload_end_ns,5675.5
 ipr_pipe,bench_workload_start_ns,385.5
 ipr_pipe,cell_area_um2,9563.9
 ipr_pipe,core_area_um2,21715.1
@@ -12,7 +15,7 @@ ipr_pipe,excepted_endpoints,0
 ipr_pipe,exceptions,4
 ipr_pipe,hold_slack_ns,0.006049
 ipr_pipe,period_ns,1
-ipr_pipe,power_mw,16.5622
+ipr_pipe,power_mw,15.8344
 ipr_pipe,setup_slack_ns,0.006807
 ipr_pipe,synth_cells,61744
 ipr_pipe,timed_endpoints,42424

@@ -1,0 +1,113 @@
+RTL repairs after release 1.0
+=============================
+
+Four faults in the released RTL were mended together: a core-register write answered with status 1
+and lost when a reset of either side landed next to it, beats of one picture leaving after beats of
+the next, an input beat taken in the cycle in which the core's reset is asserted, and a TU-bus beat
+lost by the partition when six beats arrive after ``tu_ready`` falls. Each mend has a test that
+fails on the released RTL (3021060) and passes after the mend. This record gives those runs and the
+layouts built from the mended RTL.
+
+Tests before and after (``bench-fix-1``)
+----------------------------------------
+
+The bench was built with Verilator from each tree and run with ``+period_ns=1.0``. "Before" is the
+new bench with the released file of the mended unit put back.
+
+The first lines that each run printed on the released file:
+
+.. code-block:: text
+
+   reset_ring    BENCH FAIL power state still ON after 200 reads after POWER=0 answered with status 1,
+                 ring_rst_n falling 1.1 ns after the edge 2 before its claim
+   reset_core    BENCH FAIL power state still OFF after 100 reads after POWER=1 answered with status 1,
+                 registered 5.2 ns after rst_n fell
+   dependency    BENCH FAIL lf beat of picture 1 (tiny16_b) left with 3 of 48 beats of picture 0
+                 (tiny16_a) still to come
+   reset_core    BENCH FAIL itx_ready 1 lf_valid 0 at clk edge 2 of a core reset
+                 BENCH FAIL itx beat 6 of loop taken at clk edge 3 after rst_n fell, with the core in reset
+   pipe-margin   PIPE-MARGIN FAIL: 20 errors (wrong output beats from TU 69 on)
+
+======================== ==========================================================================
+Test                     After the mend
+======================== ==========================================================================
+``test=reset_ring``      ring reset 1.1 and 3.9 ns after each of five edges before the claim: claims
+                         at the first three edges act (the pipes drain to ``OFF``), the last two
+                         leave with status 3 and change nothing
+``test=reset_core``      writes 5.2 to 10.2 ns after ``rst_n`` fell get status 1 and act after the
+                         reset, from 11.7 ns on they get status 2 and change nothing
+``test=dependency``      12, 12, 8 and 8 pictures of 16x16, 8x8, 8x16 and 16x8 back to back under
+                         output stalls of 100 to 600 cycles, every beat in its picture's turn
+``test=backpressure``    three more core resets, 0.1, 0.5 and 0.9 ns into a cycle with a beat
+                         offered, and no beat taken from the third edge on
+``pipe-margin-sim``      400 TUs, 800 output beats right, ``tu_ready`` fell 102 times, at most six
+                         beats after a fall
+======================== ==========================================================================
+
+``make pipe-margin-sim-selftest`` puts the released ready threshold back into a copy of the RTL and
+passes only if that copy fails. The twelve bench runs take 17.5 s together, the workload gives 3.484
+samples a cycle (3.483 before) and a picture boundary now costs 21.2 cycles from a picture's last
+output beat to the next one's first, against 8.7 before, with ``lf_ready`` high.
+
+Sign-off function groups (``func-fix-1``, ``func-fix-2``)
+---------------------------------------------------------
+
+``signoff run --only lock,design,bench,mutants,coverage`` (and ``faults`` at the top) at f6c4086:
+the partition passed (mutants 90% and 95% in control logic), the top failed its mutants item, with
+25 of 30 caught (at least 85% needed):
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed, 2050 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent, 1 set aside)
+
+One survivor moved the left-edge index of the DC sum in ``u_pipe4`` alone. The mutation in every pipe
+fails ``test=modes`` at once, but in ``modes`` no DC TU of 16 or 32 reached pipe 4. The case ``dc``
+(every TU in DC, CUs of 32 and 16) now runs after ``modes`` in the same run, and a bench built with
+that mutation in ``u_pipe4`` alone passes ``modes`` and fails on ``dc`` (``BENCH FAIL lf beat 332 of dc
+differs``). The other survivors are a one-cycle later load of the output register in ``u_pipe4``
+(no rule fixes that latency), the line SRAM's read-return flag in ``u_pipe1``, the input stage's
+empty flag, and a clock gate's test input. ``func-fix-2`` is the mutants item of the top's sign-off run
+below, at bf00154.
+
+Layouts
+-------
+
+The partition ``pipe-be-12`` was built in a clone of edd6287 (the mended ``pipe_ingress``) with the
+thread counts of ``make signoff``. No partition file changed after that commit. ``make signoff`` run
+``rc-4`` then started at 4e5857e in a fresh clone whose ``build/`` held ``pipe-be-12``. Its stamps
+matched, so it reused the partition, and it built the top ``top-be-25`` from the mended top RTL in
+62 min (22:45 to 23:47 UTC). Its partition sign-off failed only ``record``: the bench's new picture
+figures were not yet in ``runs/signoff.csv``, and the power at the workload read 15.834 mW against the
+recorded 16.562 mW. ``rc-4`` was stopped after the top's build, because the top's final report
+showed a setup miss and the bench still lacked the ``dc`` case.
+
+=========================== ===================================================================
+Figure                      Result
+=========================== ===================================================================
+``pipe-be-12``              setup +5.0 ps at SS, hold +5.1 ps at FF, 66,822 cells (61,880
+                            synthesized), 54.4% utilization, 0 router violations, IR 0.276%
+``top-be-25``, final report setup -1.0 ps at SS in ``func_on`` (one endpoint), hold +2.6 ps at
+                            FF, inputs +40.7 ps setup and +8.4 ps hold; ``func_off`` +40.6 ps
+=========================== ===================================================================
+
+The top's sign-off run ``signoff-top-9`` (bf00154, on ``top-be-25``) failed three items:
+
+.. code-block:: text
+
+   fail setup/func_on/SS: -0.001011 ns (at least 0), u_pipe5/edge_out_valid to broadcast_data[3]$_DFFE_PP_/D
+   fail hold/scan_shift/SS: -0.088526 ns (at least 0), ring_rst_n to u_ring_reset_sync.stage1$_DFF_P_/D
+   fail port_skew/func_on/SS/clk: 0.079622 ns (at most 0.05), u_clamp0.release_clamp$_SDFF_PN0_/CLK at 0.6256, mean 0.546
+
+* The setup path runs from pipe 5's edge output through the crossbar's merge into the broadcast
+  register, with an ``OR4x1`` of 132.8 ps near its end and a hold buffer (21.0 ps) at the register.
+  Every cell on it is already SLVT, so the Vt-swap ECO could not mend it (it left -14.0 ps on its own
+  estimate).
+* The hold miss at ``scan_shift`` is the ring reset's path from its pin to the first synchronizer
+  stage, which sees 0 ps outside the unit in that mode. The flow repairs hold in ``func_on``, where the
+  reset pins have no hold check, and in ``top-be-24`` the wire to that flop was long enough.
+* The clamp-release register of pipe 0 is a port register of the spine and sits 79.6 ps after the
+  registers' mean at SS.
+
+The netlist power-off run (``make power-sim-netlist``) passed on ``top-be-25``, and the RTL runs
+(``make power-sim``) passed at bf00154.

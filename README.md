@@ -17,8 +17,43 @@ design review table `doc/design_review.rst`, and the integration notes for the h
 
 ## Status
 
-Both levels are **signed off by one `make signoff` from a clean checkout**: run `rc-3`, commit
-7727dfd, an empty build folder, 3 h 34 min, every one of its 14 lines passing
+**The RTL at this commit is not signed off.** It mends four faults of release 1.0
+(`runs/rtl_repairs.rst`), each with a test that fails on the released RTL and passes now:
+
+* a core-register write answered with status 1 is no longer lost when a reset of either side lands
+  next to it (`ipr_ring_bridge`; `test=reset_ring`, `test=reset_core`);
+* every output beat of a picture leaves before the next picture's first (`ipr_dispatch` holds a
+  picture's first descriptor until the previous picture has left the pipes and the merge;
+  the order series in `test=dependency`);
+* `itx_ready` is low from the second `clk` edge after `rst_n` falls, so no beat is taken once the
+  core's reset acts (`ipr_input_stage`; `test=reset_core`, `test=backpressure`);
+* the partition keeps room for six TU-bus beats after `tu_ready` falls (`pipe_ingress`;
+  `make pipe-margin-sim`).
+
+Both levels were laid out again from this RTL. The partition `pipe-be-12` (setup +5.0 ps at SS,
+hold +5.1 ps at FF) passes every sign-off item but `record` in `rc-4` at 4e5857e, whose record
+figures predate the mended bench (`runs/rtl_repairs.rst`). The top `top-be-25` fails three
+sign-off items in `signoff-top-9` at bf00154: setup -1.0 ps at SS on one crossbar path
+(`u_pipe5/edge_out_valid` to `broadcast_data[3]`), hold -88.5 ps in `scan_shift` from `ring_rst_n`
+to its synchronizer's first stage, and the port skew of pipe 0's clamp-release register (79.6 ps,
+limit 50). So one `make signoff` of this RTL has not passed, the hand-off views have not been
+rebuilt from these layouts, and release 1.0 below stays the last signed-off state. The netlist
+power-off run passes on `top-be-25` and the RTL power runs pass at bf00154.
+
+Open for the mended RTL:
+
+* The top's three sign-off misses above, then one `make signoff` from a clean checkout and the
+  hand-off views from its databases.
+* Resets of both sides that overlap restart the write handshake as at power-up. A write answered with
+  status 1 and held for a core reset is then dropped, and an overlap shorter than about four
+  `ring_clk` cycles can apply the last write again (*Siberut-IPR integration notes*, "Resets").
+* The bench's picture checker tells pictures apart by their data, so it relies on the two pictures of
+  each pair differing at every position.
+
+### Sign-off of the release 1.0 RTL
+
+At commit 7727dfd, before these mends, both levels were **signed off by one `make signoff` from a
+clean checkout**: run `rc-3`, an empty build folder, 3 h 34 min, every one of its 14 lines passing
 (`runs/release_candidate.rst`): **SIGNOFF PASS ipr_pipe** (29 checks with drc and record) on the
 partition `pipe-be-11` and **SIGNOFF PASS ipr_top** (31 checks with drc, levels, faults, goals and
 record) on the top `top-be-24`, with the own scripts (scan flush at both levels, the RTL and netlist
@@ -51,7 +86,7 @@ netlist power-off run. Closed in `rc-3`: one `make signoff` from an empty folder
 passing; the input window on a rebuilt top; `make signoff`'s last top step now stops on a missing or
 stale routed database instead of routing again at another thread count.
 
-Open:
+Open at release 1.0:
 
 * Neither level repeats its layout exactly at the pinned thread counts. In `rc-3` the partition's
   clock-tree stage mirrored one instance more in `optimize_mirroring` than in `rc-1` (every step
@@ -73,6 +108,8 @@ stopped on it in the first cycle. The assertion is left out of synthesis, so no 
 9759aae replaces the input skid buffer with the input stage, for the input window that
 `signoff-top-5` left open, after a review of the change (`doc/design_review.rst`, "Input stage
 review").
+Commits edd6287, a10bd66, 44be0c2, c4b3629 and 000060a mend the four faults above, each after a test
+that failed on the released RTL (`runs/rtl_repairs.rst`).
 Coverage at freeze (run `bench-verif-1`, commit 6884530): 100% of lines at both levels, 99.88% of
 branches at the top and 99.84% in the partition, and CI checks coverage from now on.
 
@@ -81,6 +118,9 @@ The outline at the 54% utilization target, from the routed area of `pipe-be-5`, 
 (die_area_um2 = 178,700)**, with a 69.525 um spine and 5 um channels (doc/spec.rst, "Floorplan").
 
 ### Targets
+
+The table gives release 1.0's figures (7727dfd). For the mended RTL the bench gives 3.484 samples a
+cycle and the same loop, and its layouts are in `runs/rtl_repairs.rst`.
 
 | Target | Required | Measured | Run, commit |
 | --- | --- | --- | --- |
