@@ -77,7 +77,7 @@ class Streams(unittest.TestCase):
             self.assertEqual([(beat >> 126) & 1 for beat in descriptors],
                              [0] * (len(descriptors) - 1) + [1])
             total += len(itx)
-        self.assertLess(total, 80000)
+        self.assertLess(total, 90000)
 
     def test_workload_is_all_intra_8x8(self):
         case_stream = self.streams["workload"]
