@@ -114,7 +114,7 @@ pipe-be-12          ipr_pipe   edd6287   routed, GDS       +5.0       0         
 top-be-25           ipr_top    4e5857e   routed, GDS       -1.0       -1.0       +2.6 FF    0         0     178,700 die
 rc-4 ipr_pipe       ipr_pipe   4e5857e   sign-off, FAIL    +5.0       0          +5.1 FF    ..        0     22,037 die
 signoff-pipe-9      ipr_pipe   bf00154   record only       ..         ..         ..         ..        ..    ..
-signoff-top-9       ipr_top    bf00154   sign-off, FAIL    -1.0       -1.0       -88.5 SS   ..        TOPDRC 178,700 die
+signoff-top-9       ipr_top    bf00154   sign-off, FAIL    -1.0       -1.0       -88.5 SS   ..        ..    178,700 die
 regeq-1             ipr_top    d2c18d3   own check         ..         ..         ..         ..        ..    ..
 bench-verif-2       both       60f5fc7   RTL simulation    ..         ..         ..         ..        ..    ..
 bench-verif-3       both       ce9134f   RTL simulation    ..         ..         ..         ..        ..    ..

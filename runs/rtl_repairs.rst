@@ -49,8 +49,8 @@ passes only if that copy fails. The twelve bench runs take 17.5 s together, the 
 samples a cycle (3.483 before) and a picture boundary now costs 21.2 cycles from a picture's last
 output beat to the next one's first, against 8.7 before, with ``lf_ready`` high.
 
-Sign-off function groups (``func-fix-1``, ``func-fix-2``)
----------------------------------------------------------
+Sign-off function groups (``func-fix-1``)
+-----------------------------------------
 
 ``signoff run --only lock,design,bench,mutants,coverage`` (and ``faults`` at the top) at f6c4086:
 the partition passed (mutants 90% and 95% in control logic), the top failed its mutants item, with
@@ -67,8 +67,9 @@ fails ``test=modes`` at once, but in ``modes`` no DC TU of 16 or 32 reached pipe
 that mutation in ``u_pipe4`` alone passes ``modes`` and fails on ``dc`` (``BENCH FAIL lf beat 332 of dc
 differs``). The other survivors are a one-cycle later load of the output register in ``u_pipe4``
 (no rule fixes that latency), the line SRAM's read-return flag in ``u_pipe1``, the input stage's
-empty flag, and a clock gate's test input. ``func-fix-2`` is the mutants item of the top's sign-off run
-below, at bf00154.
+empty flag, and a clock gate's test input. In the top's sign-off run ``signoff-top-9`` below, at
+bf00154, the mutants item passed: 26 of 30 caught (86.7%), 18 of 20 in control logic, with the DC
+mutant caught by ``test=modes``.
 
 Layouts
 -------
@@ -91,7 +92,10 @@ Figure                      Result
                             FF, inputs +40.7 ps setup and +8.4 ps hold; ``func_off`` +40.6 ps
 =========================== ===================================================================
 
-The top's sign-off run ``signoff-top-9`` (bf00154, on ``top-be-25``) failed three items:
+The top's sign-off run ``signoff-top-9`` (bf00154, on ``top-be-25``, ``-j 6``) was killed by the
+kernel's out-of-memory killer in ``drc``, after 235 windows, while a local CI run and a sign-off
+run of the partition were started beside it. So ``drc``, ``faults``, ``levels``, ``goals`` and
+``record`` gave no verdict. Every other item finished, and all passed but three:
 
 .. code-block:: text
 
@@ -111,3 +115,8 @@ The top's sign-off run ``signoff-top-9`` (bf00154, on ``top-be-25``) failed thre
 
 The netlist power-off run (``make power-sim-netlist``) passed on ``top-be-25``, and the RTL runs
 (``make power-sim``) passed at bf00154.
+
+After ``signoff-pipe-9`` renewed the partition's bench and power figures in ``runs/signoff.csv``
+(``--only bench,power,record --record``), a full sign-off run of the partition at 55fa115 passed its
+first 17 items and was then stopped to leave the machine to CI, so the partition has no SIGNOFF
+PASS on ``pipe-be-12`` with the renewed record. The hand-off views were not rebuilt.

@@ -32,8 +32,11 @@ design review table `doc/design_review.rst`, and the integration notes for the h
 
 Both levels were laid out again from this RTL. The partition `pipe-be-12` (setup +5.0 ps at SS,
 hold +5.1 ps at FF) passes every sign-off item but `record` in `rc-4` at 4e5857e, whose record
-figures predate the mended bench (`runs/rtl_repairs.rst`). The top `top-be-25` fails three
-sign-off items in `signoff-top-9` at bf00154: setup -1.0 ps at SS on one crossbar path
+figures predate the mended bench (`runs/rtl_repairs.rst`). Its record figures were renewed since
+(`signoff-pipe-9`), and a full run with them was stopped after 17 passing items, so it has no
+SIGNOFF PASS yet. The top `top-be-25` fails three
+sign-off items in `signoff-top-9` at bf00154 (killed by the out-of-memory killer in `drc`, so `drc`,
+`faults`, `levels`, `goals` and `record` gave no verdict; its mutants passed, 26 of 30): setup -1.0 ps at SS on one crossbar path
 (`u_pipe5/edge_out_valid` to `broadcast_data[3]`), hold -88.5 ps in `scan_shift` from `ring_rst_n`
 to its synchronizer's first stage, and the port skew of pipe 0's clamp-release register (79.6 ps,
 limit 50). So one `make signoff` of this RTL has not passed, the hand-off views have not been
@@ -76,8 +79,9 @@ at FF, IR 0.279%.
 
 Release 1.0 is marked at commit 7727dfd (below). Figures below name their run; the records are in `runs/`
 (`runs/README.rst` has the table of runs). The earlier stage-by-stage sign-off, on `pipe-be-9` and
-`top-be-18` (`signoff-pipe-8`, `signoff-top-8`), is superseded by `rc-3`; `runs/signoff.csv` still
-holds those runs' figures, and `rc-3`'s record checks passed against them within their 2% tolerance.
+`top-be-18` (`signoff-pipe-8`, `signoff-top-8`), is superseded by `rc-3`; `runs/signoff.csv` then
+held those runs' figures, and `rc-3`'s record checks passed against them within their 2% tolerance.
+Its partition rows now hold the bench and power figures of `signoff-pipe-9`, on the mended RTL.
 
 Closed earlier: the pipe clock balance after the tree and at global route, the routed ECO's skew
 step, the partition's record with the input stage (loop residual 37 cycles), the input stage's mutant
@@ -161,12 +165,11 @@ and the tables above give them. On the same databases, `signoff run signoff/NAME
 * **SIGNOFF PASS ipr_top** (`--release`, 31 checks; not applicable: frozen, antenna, rebuilt),
   09:24 to 10:23 UTC.
 
-A release run compares its figures with `runs/signoff.csv` and does not write it; that file still
-holds the figures of `signoff-pipe-8` and `signoff-top-8`, and both release runs' record checks
+A release run compares its figures with `runs/signoff.csv` and does not write it; that file then
+held the figures of `signoff-pipe-8` and `signoff-top-8`, and both release runs' record checks
 passed against them within 2%. The hand-off views were built from `rc-3`'s databases by `make
 handoff` in the same clone (`runs/handoff_readback.rst`). Not checked, and listed with the open
-items above: the drc deck on 1,456 of the top's 1,820 windows, scan capture. Later commits change
-only records, documents and one report file name in the top's global route.
+items above: the drc deck on 1,456 of the top's 1,820 windows, scan capture. Later commits mend the RTL (see Status), so the views of release 1.0 do not have those mends.
 
 ## Tools
 
