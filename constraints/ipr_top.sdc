@@ -163,24 +163,28 @@ if {$mode eq "scan_shift"} {
   # gets an arrival at its own clock's source edge, without which the bound
   # leaves its synchronizer unconstrained. A reference pin would add the
   # tree's latency, which the bound is meant to leave out.
-  set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]
-  set_max_delay 1000 -ignore_clock_latency -from [get_ports ring_rst_n]
-  # the synchronizers take the hold side
-  set_false_path -hold -from [get_ports ring_rst_n]
   if {[info exists ::env(SDC_TEST_FREE)]} {
-    # Scan shift times rst_n into its synchronizer as data from the mean
-    # register arrival. The flow's single constraint set times its hold the
-    # same way, so that hold repair delays the short wire from the pin.
+    # Scan shift times each reset into its synchronizer as data from the
+    # mean register arrival. The flow's single constraint set times its
+    # hold the same way, so that hold repair delays the wire from the pin.
     # That arrival already holds the reference register's clock latency, so
     # the bound keeps the capture clock's latency too. Without it the bound
     # left about 190 ps from the pin, and hold repair, held to that setup,
     # stopped at -21.7 ps on the synchronizer's first stage (top-be-12).
+    # ring_rst_n had no such timing in the flow, and scan shift at sign-off
+    # read -88.5 ps of hold into its synchronizer's first stage, whose
+    # clock came 87 ps after the ring registers' mean (signoff-top-9).
     set_input_delay {*}$core_outside 0 [get_ports rst_n]
     set_max_delay 1000 -from [get_ports rst_n]
+    set_input_delay {*}$ring_outside 0 [get_ports ring_rst_n]
+    set_max_delay 1000 -from [get_ports ring_rst_n]
   } else {
     set_input_delay -clock clk 0 [get_ports rst_n]
     set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
-    set_false_path -hold -from [get_ports rst_n]
+    set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]
+    set_max_delay 1000 -ignore_clock_latency -from [get_ports ring_rst_n]
+    # the synchronizers take the hold side
+    set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
   }
 }
 

@@ -25,6 +25,14 @@ set cts_cluster_diameter 25
 # A leaf buffer stands within this many um of its flops' centre.
 set cts_leaf_distance 30.0
 set cts_root_buffer BUFx16f_ASAP7_75t_L
+# Registers on port paths stand within 5% of the period of their clock's
+# mean at sign-off. After the tree one further than that less this guard
+# (ps) at SS gets a feed of its own: the candidates nearest by the tap's
+# arrival, this many ps a buffer and ps per um of feed are built and timed.
+set port_register_guard 20
+set port_feed_stage_ps 20
+set port_feed_ps_per_um 0.3
+set port_feed_candidates 6
 # The pipe clock gates are LVT, whichever the RTL names, since a gate's
 # delay counts into every pipe's latency and so into the registers' (44 ps
 # for RVT's 60 at SS behind a 60 ps edge).

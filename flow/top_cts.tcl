@@ -570,6 +570,31 @@ foreach entry $pipe_clocks {
 detailed_placement
 estimate_parasitics -placement
 
+# port registers near the mean
+# The leaf moves above can leave a leaf on a long wire from its parent:
+# u_clamp0.release_clamp, whose leaf buffer stood 133 um from its parent,
+# was clocked 79.6 ps after the registers' mean at SS, against sign-off's
+# 50 ps for registers on port paths (signoff-top-9). Such a register gets
+# a feed of its own from the tap of its gate domain that brings it nearest
+# the mean.
+source $::env(FLOW_DIR)/port_registers.tcl
+proc port_register_tolerance {clock} {
+  global port_register_guard
+  return [expr {0.05 * [get_property [get_clocks $clock] period] - $port_register_guard}]
+}
+set port_register_names [port_registers]
+report_port_registers "cts: tree" $port_register_names {slow fast}
+set moved_registers [balance_port_registers $port_register_names slow port_register_tolerance \
+  $pipe_clock_feed_buffer [lindex $cts_buffers 0] $pipe_clock_feed_spacing $port_feed_stage_ps $port_feed_ps_per_um \
+  $port_feed_candidates "cts: port register"]
+puts "cts: $moved_registers port registers given a feed of their own"
+if {$moved_registers > 0} {
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+}
+report_port_registers "cts: balanced" $port_register_names {slow fast}
+
 # Budgets move with the tree, so the constraints are read again with the
 # ports timed from the mean clock arrival. The SDC takes the register
 # nearest the mean as the ports' reference, so it is read after the

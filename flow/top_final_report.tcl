@@ -62,6 +62,12 @@ foreach clock {clk ring_clk} {
     $mode $corner $clock $count [lindex $sorted 0] [lindex $sorted [expr {$count / 20}]] \
     [expr {[tcl::mathop::+ {*}$sorted] / $count}] [lindex $sorted [expr {$count * 19 / 20}]] [lindex $sorted end]]
 }
+# registers on port paths against their clock's mean, which sign-off
+# holds within 5% of the period
+if {$mode eq "func_on"} {
+  source $::env(FLOW_DIR)/port_registers.tcl
+  report_port_registers "final $mode $corner" [port_registers] [list $corner]
+}
 foreach pin [get_pins -quiet u_pipe*/clk] {
   puts [format "final %s %s clock pin %s: %.1f ps" $mode $corner [get_full_name $pin] \
     [get_property $pin arrival_max_rise]]

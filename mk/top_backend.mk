@@ -17,7 +17,7 @@ $(TOP_DIR)/6_scan.odb $(TOP_DIR)/scan_chains.txt &: $(TOP_DIR)/stamps/scan
 ipr_top-scan: $(TOP_DIR)/6_scan.odb
 
 $(TOP_DIR)/stamps/cts: $(TOP_DIR)/6_scan.odb FORCE
-	@$(STAMP) $@ $< $(FLOW)/top_cts.tcl $(FLOW)/hold_branch.tcl $(TOP_TIMING_INPUTS) \
+	@$(STAMP) $@ $< $(FLOW)/top_cts.tcl $(FLOW)/hold_branch.tcl $(FLOW)/port_registers.tcl $(TOP_TIMING_INPUTS) \
 	  $(PIPE_ABSTRACT)/ipr_pipe_latency_SS.tcl $(PIPE_ABSTRACT)/ipr_pipe_latency_FF.tcl
 $(TOP_DIR)/7_cts.odb: $(TOP_DIR)/stamps/cts
 	$(TOP_CLOSING_ENV) $(OPENROAD) -log $(TOP_DIR)/cts.log $(FLOW)/top_cts.tcl
@@ -100,7 +100,7 @@ ipr_top-final: $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds
 # routed timing, one session per mode and corner
 TOP_REPORT_ENV = DESIGN=ipr_top RESULTS=$(TOP_DIR) SETTINGS=$(FLOW)/ipr_top_settings.tcl SDC_FILE=constraints/ipr_top.sdc
 $(TOP_DIR)/stamps/final_report: $(TOP_DIR)/final.odb $(TOP_DIR)/final.spef FORCE
-	@$(STAMP) $@ $(TOP_DIR)/final.odb $(TOP_DIR)/final.spef $(FLOW)/top_final_report.tcl $(TOP_TIMING_INPUTS)
+	@$(STAMP) $@ $(TOP_DIR)/final.odb $(TOP_DIR)/final.spef $(FLOW)/top_final_report.tcl $(FLOW)/port_registers.tcl $(TOP_TIMING_INPUTS)
 $(TOP_DIR)/final_report.txt: $(TOP_DIR)/stamps/final_report
 	rm -f $@.new
 	for mode in func_on func_off scan_shift; do for corner in slow fast; do \
