@@ -6,7 +6,8 @@
 # setup, +43 ps of hold). Removing a hold buffer would need a new route, so
 # the capture side is moved instead, by Vt alone: the endpoint register to
 # a faster Vt, and then its leaf clock buffer to a slower one, which
-# delays the clock of every register on that leaf. An endpoint still under
+# delays the clock of every register on that leaf, and then the clock cells
+# above that leaf up to its domain's clock gate. An endpoint still under
 # the margin then takes a faster Vt on the cells of its path, latest first,
 # which the Vt repair before can leave where a hold round took them back.
 # A swap stays only if
@@ -29,6 +30,9 @@ set skew_rounds 4
 # about 1.5 ps, so a swap here may take hold down to this guard (ps) where
 # the earlier stages, on estimates, keep hold_margin.
 set skew_hold_guard 5
+# A clock cell above a leaf is swapped only where it clocks at most this
+# many registers, whose margins are each timed for the trial.
+set skew_registers_limit 300
 
 read_db $skew_input
 set block [ord::get_db_block]
@@ -134,6 +138,69 @@ proc clock_leaf {register} {
   return [list $leaf $sinks]
 }
 
+# registers clocked through a clock cell's output, or "" past $limit
+proc clock_registers_below {cell limit} {
+  set found {}
+  set cells [list $cell]
+  while {[llength $cells]} {
+    set next {}
+    foreach driver $cells {
+      set output [get_pins -quiet -of_objects $driver -filter "direction==output"]
+      if {[llength $output] != 1} {
+        return ""
+      }
+      foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction==input"] {
+        set sink [$pin instance]
+        set ref [get_property $sink ref_name]
+        if {[string match BUF* $ref] || [string match ICG* $ref]} {
+          lappend next $sink
+        } elseif {[get_property $pin lib_pin_name] eq "CLK"} {
+          lappend found $sink
+        } else {
+          return ""
+        }
+      }
+    }
+    if {[llength $found] > $limit} {
+      return ""
+    }
+    set cells $next
+  }
+  return $found
+}
+
+# clock cells above a leaf buffer, nearest first, up to and with the clock
+# gate of its domain, each with the registers below it; none past a gate
+# or a cell with more than $limit registers below it
+proc clock_cells_above {leaf_buffer limit} {
+  set above {}
+  set cell $leaf_buffer
+  while {1} {
+    set input [get_pins -quiet -of_objects $cell -filter "lib_pin_name==A || lib_pin_name==CLK"]
+    if {[llength $input] != 1} {
+      break
+    }
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $input] -filter "direction==output"]
+    if {[llength $driver] != 1 || [$driver is_top_level_port]} {
+      break
+    }
+    set cell [$driver instance]
+    set ref [get_property $cell ref_name]
+    if {![string match BUF* $ref] && ![string match ICG* $ref]} {
+      break
+    }
+    set registers [clock_registers_below $cell $limit]
+    if {$registers eq ""} {
+      break
+    }
+    lappend above [list $cell $registers]
+    if {[string match ICG* $ref]} {
+      break
+    }
+  }
+  return $above
+}
+
 # A trial swap of $cell to $master, kept if the endpoint gains and the
 # registers touched keep their margins.
 proc try_swap {cell master endpoint registers} {
@@ -230,6 +297,19 @@ for {set round 1} {$round <= $skew_rounds} {incr round} {
     set slower [vt_step [get_property $leaf_buffer ref_name] slower]
     if {$slower ne ""} {
       incr changed [try_swap $leaf_buffer $slower $endpoint $sinks]
+    }
+    # then the clock cells above the leaf, up to the clock gate of the
+    # register's domain: in top-be-26 broadcast_data[3] kept -2.0 ps of
+    # setup at SS once its leaf buffer had reached RVT
+    foreach entry [clock_cells_above $leaf_buffer $skew_registers_limit] {
+      if {[worst_slack_of max slow -to $endpoint] >= $setup_margin} {
+        break
+      }
+      lassign $entry cell registers
+      set slower [vt_step [get_property $cell ref_name] slower]
+      if {$slower ne ""} {
+        incr changed [try_swap $cell $slower $endpoint $registers]
+      }
     }
   }
 
