@@ -120,3 +120,47 @@ After ``signoff-pipe-9`` renewed the partition's bench and power figures in ``ru
 (``--only bench,power,record --record``), a full sign-off run of the partition at 55fa115 passed its
 first 17 items and was then stopped to leave the machine to CI, so the partition has no SIGNOFF
 PASS on ``pipe-be-12`` with the renewed record. The hand-off views were not rebuilt.
+
+Closing the top (``top-be-26``)
+-------------------------------
+
+The top's three misses in ``signoff-top-9`` had three causes in the flow, and each was mended there:
+
+* ``ring_rst_n`` had no timing into its synchronizer in the flow, whose single constraint set times
+  it only as a bounded crossing in ``func_on``, so hold repair never saw the path that scan shift
+  times at sign-off. The flow's constraint set now times it as data from the ring registers' mean
+  arrival, as it already did ``rst_n`` (1cc2904, ``constraints/ipr_top.sdc``); sign-off's
+  constraints are unchanged.
+* The tree stage moves a leaf buffer that stands far from its flops to their centre, which leaves
+  the wire from its parent long, and such a leaf can come far from the mean. After the tree,
+  ``flow/port_registers.tcl`` finds the registers on port paths (273 on ``clk`` and 58 on
+  ``ring_clk``, the count that sign-off gives), and one further than 5% of the period less 20 ps
+  from its clock's mean at SS gets a feed of its own from the tap of its gate domain that brings it
+  nearest the mean (1cc2904). ``u_clamp0.release_clamp`` moved from +67.9 to +16.9 ps on the tree's
+  estimate. The final report now gives each clock's worst port register.
+* The crossbar path (a pipe's edge output into ``broadcast_data[3]``) stood at -32.8 ps on the
+  global-route estimate and -15.0 ps routed; the Vt steps of the routed ECO took it to -2.0 ps with
+  the capture register SLVT and its leaf buffer RVT, where they stopped. The skew step now goes on
+  to the clock cells above the leaf, up to the domain's clock gate, under the same trial rule
+  (5791891): ``clkbuf_0__4165_``, which clocks the 144 broadcast registers, went from LVT to RVT and
+  the endpoint to +8.9 ps, every register below keeping 5 ps of hold at FF and the setup margin on
+  what it launches.
+
+``top-be-26`` was built in a clone of 1cc2904 whose ``build/`` was a copy of ``rc-4``'s (``pipe-be-12``
+and ``top-be-25``), with the thread counts of ``make signoff``. Synthesis, floorplan and grid were
+reused by their stamps; the changed constraints made global placement and every stage after it run
+again, from 02:04 to 03:09 UTC. The ECO and the stages after it ran again at 5791891 (03:10 to 03:23).
+A routed ECO that takes a hold buffer out of such a path and routes its net again was tried on
+``top-be-25`` in a scratch folder: it chose ``cts_hold_66513753`` (hold 31.0 ps at FF, less its
+9.3 ps), but its detailed route had not left the guide stage after 40 minutes and was stopped. It is
+not in the flow.
+
+=========================== ===================================================================
+Figure (final report)       ``top-be-26``
+=========================== ===================================================================
+Setup at SS                 ``func_on`` +8.9 ps, ``func_off`` +41.1 ps, ``scan_shift`` +576.6 ps
+Hold at FF                  +4.8 ps in every mode; inputs +9.7 ps (``func_on``), +16.1 ps
+                            (``scan_shift``, -88.8 ps in ``top-be-25``)
+Port registers, ``clk``     worst +33.9 ps at SS (``u_output_skid.skid_valid_q``), +27.4 ps at FF
+Cells, routing              18,079 cells, 0 router violations, 0 antenna violations
+=========================== ===================================================================
