@@ -11,9 +11,9 @@ and registers are described in *Siberut-IPR interface*, and the design in *Siber
 specification*.
 
 These notes give what the chip needs to place, route, time and power the block. The figures are
-those of run ``rc-3``, one ``make signoff`` from a clean checkout at commit 7727dfd: the routed top
-``top-be-24`` on the partition ``pipe-be-11``, both SIGNOFF PASS in that run, and the hand-off views
-built from those databases.
+those of run ``rc-5``, one ``make signoff`` from a clean checkout at commit 9773ff8: the routed top
+``top-be-26`` on the partition ``pipe-be-12``, both SIGNOFF PASS in that run, and the hand-off views
+built from those databases in it.
 
 Hand-off views
 --------------
@@ -55,8 +55,8 @@ The west and east pins are on M4 within the spine's height (137.84 to 207.365 um
 edge) and the north pins on M7. Every input but the clocks has a buffer beside its pin. The ring's
 pins stand over the two channels between the upper partitions, and each ring wire runs down its
 channel on M7 to the spine with no buffer, which is why the ring has half its period outside. The
-positions below are those of ``top-be-24``; the pin script is unchanged since ``top-be-16``, and the
-pins of ``top-be-20`` and ``top-be-24`` stand at the same places.
+positions below were read on ``top-be-24``. The pin and floorplan scripts are unchanged since, and
+``top-be-26`` was placed by them.
 
 ========== ====== ============================================== ===================================
 Edge       Layer  Pins                                           Position
@@ -99,29 +99,31 @@ example, the edge must reach the ``clk`` pin 438.9 ps before it reaches those fl
 
 The unit's own port registers lie within 50 ps of its mean for ``clk`` and within 250 ps for
 ``ring_clk`` (limits of sign-off's clocks check). Skew between the chip's interface flops and the
-unit's mean comes out of the chip's share of each budget. The inverse-transform port keeps 8.0 ps of
-hold at FF and 8.1 ps of setup at SS on the unit's side (final report of ``top-be-24``), so skew
-between the chip's launching flops and the unit's mean must stay inside those margins.
+unit's mean comes out of the chip's share of each budget. The input ports keep 9.3 ps of hold at FF
+and 40.6 ps of setup at SS on the unit's side (final report of ``top-be-26``), so skew between the
+chip's launching flops and the unit's mean must stay inside those margins.
 
 ========== ====== ================ ==================== ============================ =================
 Clock      Corner Mean latency     Registers, min to    Port registers from the      Run
                   (ps)             max (ps)             mean, worst (limit)
 ========== ====== ================ ==================== ============================ =================
-clk        SS     582.8            557.4 to 665.4       19.4 ps (50)                 ``top-be-24``,
-                                                                                     ``rc-3``
-clk        TT     438.9            ..                   15.4 ps (50)                 ``rc-3``
-clk        FF     358.6            339.8 to 431.1       14.0 ps (50)                 ``top-be-24``,
-                                                                                     ``rc-3``
-ring_clk   SS     169.4            162.7 to 190.2       20.8 ps (250)                ``top-be-24``,
-                                                                                     ``rc-3``
-ring_clk   TT     127.6            ..                   14.2 ps (250)                ``rc-3``
-ring_clk   FF     105.3            101.1 to 115.5       10.2 ps (250)                ``top-be-24``,
-                                                                                     ``rc-3``
+clk        SS     546.3            517.9 to 624.5       33.9 ps (50)                 ``top-be-26``,
+                                                                                     ``rc-5``
+clk        TT     410.7            ..                   29.2 ps (50)                 ``rc-5``
+clk        FF     334.9            315.7 to 402.3       27.4 ps (50)                 ``top-be-26``,
+                                                                                     ``rc-5``
+ring_clk   SS     183.8            177.1 to 259.7       75.9 ps (250)                ``top-be-26``,
+                                                                                     ``rc-5``
+ring_clk   TT     138.6            ..                   67.1 ps (250)                ``rc-5``
+ring_clk   FF     113.7            109.3 to 176.0       62.3 ps (250)                ``top-be-26``,
+                                                                                     ``rc-5``
 ========== ====== ================ ==================== ============================ =================
 
 The latencies are those of ``func_on``, extracted. The flow's final report gives SS and FF only, so
-the TT row comes from the clocks check of ``rc-3``'s sign-off run alone. The worst clock-pin slew
-inside the unit is 29.6 ps at TT (limit 60, ``rc-3``).
+the TT row comes from the clocks check of ``rc-5``'s sign-off run alone. The worst clock-pin slew
+inside the unit is 35.7 ps at TT (limit 60, ``rc-5``). The ``ring_clk`` register furthest from its
+mean is the first stage of the ring reset's synchronizer, whose pin path has no budget against the
+clock in the functional modes.
 
 Port budgets
 ------------
@@ -156,12 +158,12 @@ mode's ports).
 =============================== ============================ ======================================
 Check                           Slack                        Run
 =============================== ============================ ======================================
-input setup at SS               +8.1 ps (``func_on``),       final report of ``top-be-24``
-                                +8.6 ps (``func_off``)
-output setup at SS              +38.8 ps (``func_on``)       final report of ``top-be-24``
-input hold at FF                +8.4 ps (``func_on``),       final report of ``top-be-24``
-                                +8.0 ps (``func_off``)
-output hold at FF               +51.0 ps                     ``rc-3`` sign-off run
+input setup at SS               +40.6 ps (``func_on``),      final report of ``top-be-26``
+                                +41.1 ps (``func_off``)
+output setup at SS              +20.7 ps (``func_on``)       ``rc-5`` sign-off run
+input hold at FF                +9.7 ps (``func_on``),       final report of ``top-be-26``
+                                +9.3 ps (``func_off``)
+output hold at FF               +59.7 ps                     ``rc-5`` sign-off run
 =============================== ============================ ======================================
 
 Resets
@@ -239,21 +241,22 @@ Rail       Power at the workload        Partition grid    Top grid from     Both
                                         (limit 0.3%)      the bumps         the power (limit 3%)
                                                           (limit 2.1%)
 ========== ============================ ================= ================= ===========================
-VDD        8.41 mW                      ..                1.482%            1.85%
-VDD_PIPE   99.37 mW, 16.56 mW a         0.279%            0.51%             0.99%
+VDD        8.18 mW                      ..                1.111%            1.39%
+VDD_PIPE   95.00 mW, 15.83 mW a         0.276%            0.488%            0.95%
            partition (estimate)         (estimate)        (estimate)        (estimate)
-VSS        107.78 mW in all (estimate)  0.274%            1.143%            1.77%
+VSS        103.18 mW in all (estimate)  0.271%            0.953%            1.53%
                                         (estimate)        (estimate)        (estimate)
 ========== ============================ ================= ================= ===========================
 
-The power is that of ``rc-3``'s sign-off run of the top (107.78 mW, of which the pipes take 99.37 mW
+The power is that of ``rc-5``'s sign-off run of the top (103.18 mW, of which the pipes take 95.00 mW
 with the power of the partition's run), and ``VDD``'s share is the rest. The partition grid's figures
-are from the partition's sign-off run of ``rc-3`` and the top grid's from the top's. At 1.25 times the power the unit draws
-about 135 mW, 124 mW of it on ``VDD_PIPE``.
+are from the partition's sign-off run of ``rc-5`` and the top grid's from the top's. At 1.25 times the power the unit draws
+about 129 mW, 119 mW of it on ``VDD_PIPE``.
 
 The bumps stand on a 50 um pitch in 11 columns and 7 rows, with one row on the spine's centerline.
 Each is modelled as a 16 um pad. Over the partitions ``VDD_PIPE`` (P) and ``VSS`` (G) alternate in
-a checkerboard, and along the spine ``VDD`` (D) and ``VSS`` alternate. The map of ``top-be-24``,
+a checkerboard, and along the spine ``VDD`` (D) and ``VSS`` alternate. The map (read on ``top-be-24``,
+whose grid scripts ``top-be-26`` shares),
 north at the top, with bump centres at x = 8.832 + 50k um:
 
 .. code-block:: text
@@ -310,21 +313,21 @@ Chains   Through        Clock      Flops    Inverts  scan_in    scan_out
 10, 11   ``u_pipe5``    clk        5,124    no       east       east
 12       spine          clk        777      yes      west       west
 13       spine          clk        777      yes      west       west
-14       spine          clk        777      yes      west       east
+14       spine          clk        778      no       west       east
 15       ring node      ring_clk   97       yes      west       west
 ======== ============== ========== ======== ======== ========== ==========
 
-The lengths and inversions are those that ``rc-3``'s scan flush found in every chain through the
-final netlists of ``top-be-24`` and ``pipe-be-11`` (``top-be-18``'s spine chains had 690, 691 and 691
-flops). Each chain through a partition is one of the partition's own two chains. The edges are those
-of ``top-be-24``.
+The lengths and inversions are those that ``rc-5``'s scan flush found in every chain through the
+final netlists of ``top-be-26`` and ``pipe-be-12``. Each chain through a partition is one of the
+partition's own two chains. The edges are the sides of the scan ports, which the unchanged pin
+script places (read on ``top-be-24``).
 
 Estimates
 ---------
 
 The SRAMs have typical-only timing models, which the constraints derate by 10% each way. Every
 timing figure that involves an SRAM is therefore an estimate. These are the partition's internal
-figures (setup +6.9 ps at SS and hold +6.0 ps, ``rc-3``) and flat timing across both
+figures (setup +5.0 ps at SS and hold +5.1 ps, ``rc-5``) and flat timing across both
 levels. The unit's port arcs and the port slack above are not estimates, because no SRAM sits on a
 path from or to a port of the unit. The SRAMs' power comes from their typical-only views, with a
 figure added for each SRAM in the partition's sign-off configuration (3.0 mW for the 256x128 and 1.5
@@ -337,21 +340,16 @@ Open items
 ----------
 
 Both levels are signed off on the layouts these notes describe, in one ``make signoff`` from a clean
-checkout (``rc-3``, commit 7727dfd): SIGNOFF PASS ``ipr_pipe`` and SIGNOFF PASS ``ipr_top``, with
-every own script passing. Flat timing across both levels passes in every mode (setup +1.9 ps at SS in
-``func_on``, hold +6.0 ps at FF in ``func_on`` and ``func_off`` and +1.7 ps in ``scan_shift``). These
-items are open:
+checkout (``rc-5``, commit 9773ff8): SIGNOFF PASS ``ipr_pipe`` and SIGNOFF PASS ``ipr_top``, with
+every own script passing. Flat timing across both levels passes in every mode (setup +5.0 ps at SS
+in ``func_on`` and ``func_off``, hold +4.8 ps at FF in every mode). These items are open:
 
-* Flat setup in ``func_on`` is only 1.9 ps and flat hold in ``scan_shift`` only 1.7 ps; the top alone
-  reads +7.5 ps and +8.0 ps.
+* Hold at FF is 4.8 ps at the top and 5.1 ps in the partition. Flat setup is 5.0 ps at SS, on
+  the crossbar path from pipe 5's edge output into ``broadcast_data[3]``.
 * The drc deck ran on 364 of the top's 1,820 windows and found no marker in the judged rules
-  (``rc-3``). The other 1,456 windows have not been checked.
+  (``rc-5``). The other 1,456 windows have not been checked.
 * Neither level repeats its layout exactly when it is rebuilt at the same thread counts
   (``runs/release_candidate.rst``), so views built from another run differ in their figures.
+  ``rc-5`` judged the layouts that its build folder held (``pipe-be-12`` and ``top-be-26``), whose
+  stamps matched, and rebuilt neither.
 * Scan capture has not been simulated, and no test patterns are delivered.
-* The hand-off views are those of release 1.0 (7727dfd). The RTL has since been mended so that a
-  write answered with status 1 is not lost in a reset of one side, every beat of a picture leaves
-  before the next picture's first, ``itx_ready`` is low from the second ``clk`` edge after ``rst_n``
-  falls, and the partition keeps room for six TU-bus beats after ``tu_ready`` falls. *Siberut-IPR
-  interface* describes the mended behaviour. The views of release 1.0 do not have it, and the
-  mended layouts are not yet signed off (``runs/rtl_repairs.rst``).

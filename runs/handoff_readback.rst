@@ -36,7 +36,7 @@ are obstructed along their straps between the bumps, so that nothing is routed o
 The timing views are written by ``write_timing_model`` as the partition's abstract is: ``func_on``
 with the test controls free and without driving cells, the pipes as their abstract Liberty, and
 the top's SPEF. Their arcs count from the clock ports and hold the tree's latency. Each view also
-carries clock tree path arcs (``clk`` at SS: 309.9 ps minimum, 716.0 ps maximum), which an STA with
+carries clock tree path arcs (``clk`` at SS: 309.9 ps minimum, 716.0 ps maximum on ``top-be-24``), which an STA with
 ideal clocks takes as latency and adds to every check, so the views must be timed with propagated
 clocks.
 
@@ -75,6 +75,48 @@ design, which is a tenth of the setup uncertainty. It also fails on any arc miss
 view, on any path from these ports to the other clock, on a TT view with an arc missing, and on any
 LEF finding. ``make test-handoff-readback`` shows it rejecting four bad copies made by
 ``tests/handoff/spoil.py``.
+
+Run on ``top-be-26`` (``rc-5``)
+-------------------------------
+
+The read-back ran inside ``make signoff`` of run ``rc-5`` (commit 9773ff8, a clean clone whose build
+folder held the layouts; ``runs/rtl_repairs.rst``), on the final databases of ``top-be-26`` and
+``pipe-be-12``, and passed. It wrote the Liberty views, the LEF, the netlists and the parasitics,
+whose manifest lines name ``unnamed run``, since ``make signoff`` sets no ``HANDOFF_RUN``. ``make
+THREADS=2 HANDOFF_RUN=rc-5 handoff`` then wrote the GDS, SDC and UPF files in the same clone at
+06:47 UTC without writing the others again. Every file records 9773ff8 with a clean work tree.
+
+.. code-block:: text
+
+   lef check: ipr_top is a BLOCK of 517.664 by 345.205 um, the die of build/ipr_top/final.def
+   lef check: 378 signal pins, one for each port bit of build/handoff/ipr_top.v
+   lef check: every signal pin shape touches the edge, on M4 and M7
+   lef check: M1 to M7 each obstructed over at least 99% of the macro
+   lef check: VDD has 6 bump ports, 32 feed points on 8 M9 shapes
+   lef check: VDD_PIPE has 34 bump ports, 200 feed points on 50 M9 shapes
+   lef check: VSS has 37 bump ports, 428 feed points on 107 M9 shapes
+   PASS handoff_readback: 2040 arcs at SS and FF within 3 ps of the routed design (largest difference 0.002 ps)
+
+=========================== ============
+File                        Bytes
+=========================== ============
+``ipr_top.gds``             218,888,452
+``ipr_pipe.gds``            118,953,864
+``ipr_top.lef``             123,741
+``ipr_top_SS.lib``          331,916
+``ipr_top_TT.lib``          331,308
+``ipr_top_FF.lib``          330,877
+``ipr_top.v``               2,612,134
+``ipr_pipe.v``              12,779,560
+``ipr_top.spef``            53,258,357
+``ipr_pipe.spef``           120,941,390
+``ipr_top_func_on.sdc``     163,588
+``ipr_top_func_off.sdc``    173,937
+``ipr_top_scan_shift.sdc``  162,380
+``ipr_top.upf``             2,205
+``ipr_pipe.upf``            559
+``ipr_top_netlist.upf``     2,745
+=========================== ============
 
 Run on ``top-be-24`` (``rc-3``)
 -------------------------------

@@ -164,3 +164,80 @@ Hold at FF                  +4.8 ps in every mode; inputs +9.7 ps (``func_on``),
 Port registers, ``clk``     worst +33.9 ps at SS (``u_output_skid.skid_valid_q``), +27.4 ps at FF
 Cells, routing              18,079 cells, 0 router violations, 0 antenna violations
 =========================== ===================================================================
+
+Sign-off runs on the rebuilt layouts
+------------------------------------
+
+``signoff-pipe-10`` (``signoff run signoff/ipr_pipe.toml -j 4`` in the clone of 1cc2904, on
+``pipe-be-12``, 02:05 to 03:00 UTC): **SIGNOFF PASS ipr_pipe**, 29 checks with drc and record (the
+record as renewed by ``signoff-pipe-9``). Mutants 27 of 30 (90%), 19 of 20 in control logic. The
+survivors: the line SRAM's read-return flag stuck at 1 (``rtl/ipr_sram_line.sv``, line 38), bit 106
+of the line store's write data stuck at 0, and the chroma store enable of the line store
+(``plane_store[1]``) stuck at 1 in ``rtl/pipe_line_store.sv``, line 257, which also survived in
+control logic. No test has been added for them.
+
+``signoff-top-10`` (``signoff run signoff/ipr_top.toml -j 6 --record`` in the same clone at 5791891,
+on ``top-be-26``, 03:24 to 04:43 UTC): **SIGNOFF PASS ipr_top**, 30 checks with drc (on 364 of the
+1,820 windows, no marker in a judged rule), levels, faults and goals; ``record`` wrote its figures
+to ``runs/signoff.csv`` and compared none (committed at 9773ff8). Mutants 26 of 30 (86.7%), 18 of 20
+in control logic, with the same survivors as ``signoff-top-9``.
+
+=========================== ===================================================================
+Figure (sign-off)           ``signoff-top-10``
+=========================== ===================================================================
+Setup                       +8.9 ps at SS in ``func_on``, +41.1 ps in ``func_off``
+Hold                        +4.8 ps at FF, +12.5 ps at TT, +19.8 ps at SS
+Registers' mean latency     ``clk`` 546.3 ps at SS, 410.7 ps at TT, 334.9 ps at FF; ``ring_clk``
+                            183.8, 138.6 and 113.7 ps
+Port registers from mean    ``clk`` 33.9 ps at SS (limit 50, ``u_output_skid.skid_valid_q``),
+                            29.2 ps at TT, 27.4 ps at FF; ``ring_clk`` 75.9 ps at SS (limit 250)
+Clock-pin slew              35.7 ps at TT (limit 60)
+IR                          ``VDD`` 1.111%, ``VDD_PIPE`` 0.488%, ``VSS`` 0.953% (limit 2.1%)
+Power at the workload       103.18 mW
+=========================== ===================================================================
+
+One ``make signoff`` of the mended RTL (``rc-5``)
+-------------------------------------------------
+
+``rc-5`` ran ``make signoff`` at 9773ff8 in a fresh clone whose ``build/`` was a copy of the folder
+that held ``pipe-be-12`` and ``top-be-26``. Every stage's stamp matched, so the six build steps
+passed without rebuilding, and the run judged those two layouts; it did not start from an empty
+folder as ``rc-3`` did. It started at 04:54 UTC, the partition was signed by 05:41, and the top's
+sign-off run ended at 06:44 UTC (1 h 50 min in all). All 14 lines passed:
+
+.. code-block:: text
+
+   pass THREADS=8 ROUTE_THREADS=12 ipr_pipe-final ipr_pipe-final_report
+   pass THREADS=4 ipr_pipe-abstract
+   pass THREADS=4 ipr_top-pdn
+   pass THREADS=8 ipr_top-groute
+   pass THREADS=4 ROUTE_THREADS=11 ipr_top-route
+   pass THREADS=6 ROUTE_THREADS=6 TOP_ROUTE_BUILT=1 ipr_top-final ipr_top-final_report
+   SIGNOFF PASS ipr_pipe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults signoff ipr_pipe
+   SIGNOFF PASS ipr_top: 31 passed; not applicable: frozen, antenna, rebuilt signoff ipr_top
+   pass scan-sim-ipr_pipe
+   pass power-sim
+   pass own-checks
+   pass scan-sim-ipr_top
+   pass power-sim-netlist
+   pass handoff-readback
+
+* ``ipr_pipe``: 29 checks passed with drc and record (not applicable: frozen, antenna, rebuilt,
+  levels, faults). Setup +5.0 ps at SS, hold +5.1 ps at FF, IR ``VDD_PIPE`` 0.276% and ``VSS``
+  0.271%, 15.83 mW, mutants 27 of 30 and 19 of 20, lines 100% and branches 99.84%.
+* ``ipr_top``: 31 checks passed with drc (364 of 1,820 windows), levels, faults, goals and record
+  (every figure equal to ``signoff-top-10``'s). Mutants 26 of 30 and 18 of 20, lines 100% and
+  branches 99.88%.
+* Own checks: flat timing setup +5.0 ps at SS (``func_on`` and ``func_off``, the crossbar path from
+  ``u_pipe5`` into ``broadcast_data[3]``), hold +4.8 ps at FF in every mode; partition flops against
+  the top's +15.7 ps at SS and +39.8 ps at FF (limit 50); SLVT 16.8% in the partition, 23.2% at the
+  top, 17.1% in the unit; partition utilization 54.4% routed; widest plain channel 5.02 um.
+* Scan flush: all 16 top chains (12 of 5,124 flops through the pipes, spine chains of 777, 777 and
+  778, the ring chain of 97) and the partition's two chains, with 0 mismatched cycles. Chain 14 now
+  holds an even count of flops, so it no longer inverts.
+* Power: ``RESET-X PASS``, ``POWER-OFF PASS`` (RTL) and ``POWER-NETLIST PASS`` on ``top-be-26``.
+* Hand-off views and read-back: ``make handoff-readback`` built the Liberty views and the LEF from
+  ``top-be-26`` and passed: 2,040 arcs at SS and FF within 3 ps of the routed design (largest
+  difference 0.002 ps). ``make THREADS=2 HANDOFF_RUN=rc-5 handoff`` then wrote the full set of views
+  in the same clone at 06:47 UTC
+  (``runs/handoff_readback.rst``).

@@ -9,7 +9,7 @@ with one 256x128 and two 128x64 SRAMs) are hardened once and placed six times on
 the edge crossbar, the input stage, the output skid buffer, the output merge, the register-ring node, the power controller
 and the clamps.
 
-![Routed unit: six partitions around the spine (run top-be-24, make signoff run rc-3)](runs/ipr_top_routed.png)
+![Routed unit: six partitions around the spine (run top-be-26, make signoff run rc-5)](runs/ipr_top_routed.png)
 
 The specification is `doc/spec.rst`, the port and register description `doc/interface.rst`, and the
 design review table `doc/design_review.rst`, and the integration notes for the hand-off
@@ -17,8 +17,21 @@ design review table `doc/design_review.rst`, and the integration notes for the h
 
 ## Status
 
-**The RTL at this commit is not signed off.** It mends four faults of release 1.0
-(`runs/rtl_repairs.rst`), each with a test that fails on the released RTL and passes now:
+**Both levels of the mended RTL are signed off by one `make signoff` from a clean checkout**: run
+`rc-5` at commit 9773ff8, 14 of 14 lines passing (`runs/rtl_repairs.rst`): **SIGNOFF PASS ipr_pipe**
+(29 checks with drc and record) on the partition `pipe-be-12` and **SIGNOFF PASS ipr_top** (31
+checks with drc, levels, faults, goals and record) on the top `top-be-26`, with the own scripts (scan
+flush at both levels, the RTL and netlist power-off runs, flat timing, clock skew between levels, SLVT
+share, utilization, channels, and the hand-off views with their read-back) passing on the same
+databases. The run's `build/` held `pipe-be-12` and `top-be-26`, whose stamps matched, so it
+rebuilt nothing and judged those layouts; it was not an empty folder as `rc-3` was. The hand-off views
+were built from these databases in the same clone: the Liberty views and the LEF by the run's
+read-back, the rest by `make HANDOFF_RUN=rc-5 handoff` after it (`runs/handoff_readback.rst`).
+CI (`.ci/run` on a clean clone of 5791891 with an empty HOME, locally) passed 13 of 13; the
+commits after it change only records and documents.
+
+The RTL mends four faults of release 1.0 (`runs/rtl_repairs.rst`), each with a test that fails on the
+released RTL and passes now:
 
 * a core-register write answered with status 1 is no longer lost when a reset of either side lands
   next to it (`ipr_ring_bridge`; `test=reset_ring`, `test=reset_core`);
@@ -30,28 +43,40 @@ design review table `doc/design_review.rst`, and the integration notes for the h
 * the partition keeps room for six TU-bus beats after `tu_ready` falls (`pipe_ingress`;
   `make pipe-margin-sim`).
 
-Both levels were laid out again from this RTL. The partition `pipe-be-12` (setup +5.0 ps at SS,
-hold +5.1 ps at FF) passes every sign-off item but `record` in `rc-4` at 4e5857e, whose record
-figures predate the mended bench (`runs/rtl_repairs.rst`). Its record figures were renewed since
-(`signoff-pipe-9`), and a full run with them was stopped after 17 passing items, so it has no
-SIGNOFF PASS yet. The top `top-be-25` fails three
-sign-off items in `signoff-top-9` at bf00154 (killed by the out-of-memory killer in `drc`, so `drc`,
-`faults`, `levels`, `goals` and `record` gave no verdict; its mutants passed, 26 of 30): setup -1.0 ps at SS on one crossbar path
-(`u_pipe5/edge_out_valid` to `broadcast_data[3]`), hold -88.5 ps in `scan_shift` from `ring_rst_n`
-to its synchronizer's first stage, and the port skew of pipe 0's clamp-release register (79.6 ps,
-limit 50). So one `make signoff` of this RTL has not passed, the hand-off views have not been
-rebuilt from these layouts, and release 1.0 below stays the last signed-off state. The netlist
-power-off run passes on `top-be-25` and the RTL power runs pass at bf00154.
+The top's first layout of this RTL (`top-be-25`) failed three sign-off items, and the flow was
+mended for each: the flow's constraints now time `ring_rst_n` into its synchronizer, so hold repair
+covers the path that scan shift times (-88.5 ps before, +16.1 ps at FF now); a register on a port
+path that the clock tree leaves far from its clock's mean gets a clock feed of its own
+(`flow/port_registers.tcl`; the clamp-release register of pipe 0 stood 79.6 ps off, limit 50); and
+the routed ECO's skew step moves a capture clock later on the cells above its leaf up to the clock
+gate, which took the last crossbar path from -2.0 to +8.9 ps at SS.
 
-Open for the mended RTL:
+Sign-off figures of `rc-5` at the top: setup +8.9 ps at SS in `func_on` and +41.1 ps in `func_off`,
+hold +4.8 ps at FF, TNS 0 everywhere; the registers' mean latency 546.3 ps at SS, 410.7 ps at TT
+and 334.9 ps at FF; port registers within 33.9 ps of it (limit 50); clock-pin slew 35.7 ps at TT;
+IR `VDD` 1.111%, `VDD_PIPE` 0.488%, `VSS` 0.953%; 103.18 mW at the workload. The partition: setup
++5.0 ps at SS, hold +5.1 ps at FF, IR 0.276%, 15.83 mW.
 
-* The top's three sign-off misses above, then one `make signoff` from a clean checkout and the
-  hand-off views from its databases.
+Open:
+
+* Hold at FF is 4.8 ps at the top and 5.1 ps in the partition, thinner than release 1.0's 8.0 and
+  6.0 ps. Flat timing across both levels reads setup +5.0 ps at SS (the crossbar path from pipe 5's
+  edge output into `broadcast_data[3]`) and hold +4.8 ps at FF.
+* Mutant survivors without a better test: in the partition the line SRAM's read-return flag, bit 106
+  of the line store's write data and its chroma store enable (`signoff-pipe-10` and `rc-5`, 27 of 30 caught);
+  at the top the line SRAM's request in pipe 1, the egress record load in pipe 4, the input stage's
+  empty flag, a clock gate's test input, the dispatcher's fetch-pair column compare and the egress
+  bottom-row compare in pipe 1 (26 of 30, and 18 of 20 in control logic).
+* A routed ECO that takes a hold buffer out and routes its net again was tried in a scratch folder
+  and stopped: its detailed route had not left the guide stage after 40 minutes. It is not in the
+  flow, so a setup miss that the Vt steps cannot mend needs a new layout.
 * Resets of both sides that overlap restart the write handshake as at power-up. A write answered with
   status 1 and held for a core reset is then dropped, and an overlap shorter than about four
   `ring_clk` cycles can apply the last write again (*Siberut-IPR integration notes*, "Resets").
 * The bench's picture checker tells pictures apart by their data, so it relies on the two pictures of
   each pair differing at every position.
+* The drc deck ran on 364 of the top's 1,820 windows; the rest were not checked. Scan capture is not
+  simulated. Neither level repeats its layout exactly when rebuilt at the pinned thread counts.
 
 ### Sign-off of the release 1.0 RTL
 
@@ -81,7 +106,8 @@ Release 1.0 is marked at commit 7727dfd (below). Figures below name their run; t
 (`runs/README.rst` has the table of runs). The earlier stage-by-stage sign-off, on `pipe-be-9` and
 `top-be-18` (`signoff-pipe-8`, `signoff-top-8`), is superseded by `rc-3`; `runs/signoff.csv` then
 held those runs' figures, and `rc-3`'s record checks passed against them within their 2% tolerance.
-Its partition rows now hold the bench and power figures of `signoff-pipe-9`, on the mended RTL.
+It now holds figures of the mended RTL: the partition's bench and power from `signoff-pipe-9`,
+and the top's from `signoff-top-10`, against which `rc-5`'s record checks passed.
 
 Closed earlier: the pipe clock balance after the tree and at global route, the routed ECO's skew
 step, the partition's record with the input stage (loop residual 37 cycles), the input stage's mutant
@@ -123,32 +149,32 @@ The outline at the 54% utilization target, from the routed area of `pipe-be-5`, 
 
 ### Targets
 
-The table gives release 1.0's figures (7727dfd). For the mended RTL the bench gives 3.484 samples a
-cycle and the same loop, and its layouts are in `runs/rtl_repairs.rst`.
+The figures are those of the mended RTL at 9773ff8, from `make signoff` run `rc-5` on `pipe-be-12`
+and `top-be-26`; release 1.0's (`rc-3`, 7727dfd) are in `runs/release_candidate.rst`.
 
 | Target | Required | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Throughput, all-intra 8x8 4:2:0 | at least 3.0 samples a cycle | 3.483 | bench `test=workload` in sign-off, `rc-3`, 7727dfd |
-| Reconstruct-to-predict loop | plan: 8 cycles to the predictor | 6 cycles from A's last output beat to B's first, with A in DC, 8x8 luma at (0, 0), and B in mode 18, 8x8 at (8, 0), CTU 32 | bench `test=loop` in sign-off, `rc-3`, 7727dfd |
-| Setup at SS, partition | no violation | met by 6.9 ps at every mode and corner (sign-off, extracted) | `pipe-be-11`, `rc-3`, 7727dfd |
-| Hold at SS and FF, partition | no violation | met by 6.0 ps (sign-off, extracted) | `pipe-be-11`, `rc-3`, 7727dfd |
-| Setup and hold, top | no violation | setup +7.5 ps at SS (`func_on`), +8.6 ps (`func_off`, the inverse-transform inputs); hold +8.0 ps at FF, +14.4 ps at TT; TNS 0 everywhere (sign-off, extracted) | `top-be-24`, `rc-3`, 7727dfd |
-| Flat timing, both levels | no violation | setup +1.9 ps at SS (`func_on`), +7.2 ps (`func_off`); hold +6.0 ps at FF in `func_on` and `func_off`, +1.7 ps in `scan_shift` | `rc-3` own checks, 7727dfd |
-| Clock skew between levels | partition flops within 50 ps of the top's | +14.5 ps at SS, +33.3 ps at FF | `rc-3` own checks, 7727dfd |
-| Partition utilization | 54% | 54.2% routed, own check passes (within one point) | `pipe-be-11`, `rc-3`, 7727dfd |
-| Die | 3:2, two rows of three | 517.664 x 345.205 um (178,700 um2) | floorplan of `top-be-3`; goal check in `rc-3` |
-| Plain top channels | at most 12 um | 5.02 um (routed) | `top-be-24`, `rc-3` own checks |
-| SLVT share | at most 25% of cells | partition 18.5%, top 24.9%, unit 18.8% | `rc-3` own checks, 7727dfd |
-| Global-route overflow | none | 0 at both levels | `pipe-be-11`, `top-be-24` |
-| Detailed route | no violation | partition 0 after nine passes; top 0 after five passes | `pipe-be-11`, `top-be-24` |
-| Static IR of the top grid | at most 2.1% | VDD 1.482%, VDD_PIPE 0.51%, VSS 1.143% at the workload's 107.8 mW, fed at the bumps (sign-off) | `top-be-24`, `rc-3`, 7727dfd |
-| Static IR of the partition grid | at most 0.3% | VDD_PIPE 0.279%, VSS 0.274% at the workload's 16.6 mW (sign-off) | `pipe-be-11`, `rc-3`, 7727dfd |
-| Mutants | 26 of 30, and 14 of 20 in control logic | top 26 and 18, partition 27 and 18 (survivors in `runs/bench.rst`) | `rc-3` sign-off runs, 7727dfd |
-| Coverage | 90% of lines and branches | lines 100% at both levels, branches 99.88% (top) and 99.84% (partition) | `bench-verif-1`, 6884530; passed again in `rc-3`'s sign-off runs |
-| Scan shift flush | every chain | the partition's 2 chains and all 16 top chains (12 through the pipes, 5,124 flops each) through the final netlists of `top-be-24` and `pipe-be-11` | `rc-3`, 7727dfd |
-| Four-state reset and power-off simulations | no unknown output | RTL runs pass (`make power-sim`); netlist run passes on `top-be-24` (`make power-sim-netlist`, `rc-3`); its self-test fails with the clamps opened (b34719c) | 7727dfd |
-| Hand-off views | built and read back | 2,040 port arcs at SS and FF within 3 ps of flat timing (largest 0.002 ps) on `top-be-24`; the LEF reads back; the four spoiled copies are rejected (b34719c) | `rc-3`, 7727dfd |
-| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS ipr_pipe (29 checks) and SIGNOFF PASS ipr_top (31 checks, drc on 364 of 1,820 windows) in one `make signoff` from an empty folder | `rc-3`, 7727dfd |
+| Throughput, all-intra 8x8 4:2:0 | at least 3.0 samples a cycle | 3.484 | bench `test=workload` in sign-off, `rc-5`, 9773ff8 |
+| Reconstruct-to-predict loop | plan: 8 cycles to the predictor | 6 cycles from A's last output beat to B's first, with A in DC, 8x8 luma at (0, 0), and B in mode 18, 8x8 at (8, 0), CTU 32 | bench `test=loop` in sign-off, `rc-5`, 9773ff8 |
+| Setup at SS, partition | no violation | met by 5.0 ps at every mode and corner (sign-off, extracted) | `pipe-be-12`, `rc-5`, 9773ff8 |
+| Hold at SS and FF, partition | no violation | met by 5.1 ps (sign-off, extracted) | `pipe-be-12`, `rc-5`, 9773ff8 |
+| Setup and hold, top | no violation | setup +8.9 ps at SS (`func_on`), +41.1 ps (`func_off`); hold +4.8 ps at FF, +12.5 ps at TT; TNS 0 everywhere (sign-off, extracted) | `top-be-26`, `rc-5`, 9773ff8 |
+| Flat timing, both levels | no violation | setup +5.0 ps at SS (`func_on` and `func_off`); hold +4.8 ps at FF in every mode | `rc-5` own checks, 9773ff8 |
+| Clock skew between levels | partition flops within 50 ps of the top's | +15.7 ps at SS, +39.8 ps at FF | `rc-5` own checks, 9773ff8 |
+| Partition utilization | 54% | 54.4% routed, own check passes (within one point) | `pipe-be-12`, `rc-5`, 9773ff8 |
+| Die | 3:2, two rows of three | 517.664 x 345.205 um (178,700 um2) | floorplan of `top-be-3`; goal check in `rc-5` |
+| Plain top channels | at most 12 um | 5.02 um (routed) | `top-be-26`, `rc-5` own checks |
+| SLVT share | at most 25% of cells | partition 16.8%, top 23.2%, unit 17.1% | `rc-5` own checks, 9773ff8 |
+| Global-route overflow | none | 0 at both levels | `pipe-be-12`, `top-be-26` |
+| Detailed route | no violation | 0 at both levels | `pipe-be-12`, `top-be-26` |
+| Static IR of the top grid | at most 2.1% | VDD 1.111%, VDD_PIPE 0.488%, VSS 0.953% at the workload's 103.18 mW, fed at the bumps (sign-off) | `top-be-26`, `rc-5`, 9773ff8 |
+| Static IR of the partition grid | at most 0.3% | VDD_PIPE 0.276%, VSS 0.271% at the workload's 15.83 mW (sign-off) | `pipe-be-12`, `rc-5`, 9773ff8 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | top 26 and 18, partition 27 and 19 (survivors listed under Status) | `rc-5` sign-off runs, 9773ff8 |
+| Coverage | 90% of lines and branches | lines 100% at both levels, branches 99.88% (top) and 99.84% (partition) | `rc-5` sign-off runs, 9773ff8 |
+| Scan shift flush | every chain | the partition's 2 chains and all 16 top chains (12 through the pipes, 5,124 flops each; 777, 777, 778 and 97 in the spine) through the final netlists of `top-be-26` and `pipe-be-12` | `rc-5`, 9773ff8 |
+| Four-state reset and power-off simulations | no unknown output | RTL runs pass (`make power-sim`); netlist run passes on `top-be-26` (`make power-sim-netlist`) | `rc-5`, 9773ff8 |
+| Hand-off views | built and read back | 2,040 port arcs at SS and FF within 3 ps of flat timing (largest 0.002 ps) on `top-be-26`; the LEF reads back (`make handoff-readback` in `rc-5`) | `rc-5`, 9773ff8 |
+| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS ipr_pipe (29 checks) and SIGNOFF PASS ipr_top (31 checks, drc on 364 of 1,820 windows) in one `make signoff` from a clean checkout, on layouts that its build folder held | `rc-5`, 9773ff8 |
 
 The SRAM timing rests on typical-only models derated by 10%, so every timing figure that involves an
 SRAM is an estimate. Run records, with the tool's own
