@@ -95,7 +95,8 @@ Clocks
 registers, not from the pin. When the chip's tree is built, each clock pin is therefore a sink whose
 registers lie the mean latency behind it (its insertion delay, as for a float pin), so that the
 unit's registers and the chip's flops at the other end of a port are clocked together. At TT, for
-example, the edge must reach the ``clk`` pin 438.9 ps before it reaches those flops.
+example, the edge must reach the ``clk`` pin earlier than it reaches those flops by the mean latency
+in the table's ``clk`` TT row.
 
 The unit's own port registers lie within 50 ps of its mean for ``clk`` and within 250 ps for
 ``ring_clk`` (limits of sign-off's clocks check). Skew between the chip's interface flops and the
